@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 40,000 cells at G = 3
+cells = 80000
+
+[timing]
+
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 0.6667
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.020]
+
+# the partition's share of the 3% drop, the top has 2%
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# estimated macro power
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram7_256x32 = 0.8
