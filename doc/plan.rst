@@ -1,0 +1,275 @@
+=====================
+Khondalite-DOF plan
+=====================
+
+Khondalite-DOF is the depth-of-field (bokeh) engine of a cinematic video ISP.
+It takes a raster stream of linear RGB pixels, each with a signed circle of
+confusion (CoC) from the depth unit, gathers every pixel's neighbourhood on up
+to four rotated rings, and returns the blurred pixel with its position. It is
+built on ASAP7 with a pixel clock of 1.5 GHz.
+
+The design has two levels. The top ``dof_engine`` holds the shared spine logic,
+and the partition ``dof_stripe`` is hardened once and placed eight times as
+``u_stripe0`` to ``u_stripe7``. Stripe ``s`` of a frame is processed by
+``u_stripe<s>``. The ports and registers are specified in the interface
+document (*Khondalite-DOF interface*).
+
+Number formats
+==============
+
+Colour channels are 16-bit unsigned linear values. The CoC is a signed 16-bit
+blur radius in sixteenths of a pixel, so ``coc = 32`` is a radius of two
+pixels. A negative CoC lies in front of the focal plane and a positive one
+behind it. A sample is *nearer* than the centre pixel when its CoC is less than
+the centre's CoC in signed comparison. The magnitude ``|coc|`` is a 16-bit
+unsigned value (``|-32768| = 32768``).
+
+All arithmetic below is on integers and is exact. ``>>`` is a right shift of
+a non-negative value (floor division by a power of two), and
+``clamp(v, lo, hi)`` is ``min(max(v, lo), hi)``.
+
+Frame and stripes
+=================
+
+A frame is ``W`` pixels wide and ``H`` rows high, with ``W`` a multiple of 128
+from 256 to 3840 and ``H`` a multiple of 4 from 16 to 2160. Each row is split
+into eight stripes of ``Ws = W / 8`` columns (a multiple of 16, at most 480).
+Stripe ``s`` owns the core columns ``s*Ws`` to ``s*Ws + Ws - 1``.
+
+Every stripe also receives 8 halo columns on each side, so its *window* is
+``Ww = Ws + 16`` pixels wide (at most 496). Window column ``u`` (0 to
+``Ww - 1``) is frame column ``s*Ws - 8 + u``. Frame columns below 0 take the
+value of column 0 and frame columns above ``W - 1`` take the value of column
+``W - 1``, which are the replicated outer halos of stripes 0 and 7. A core
+pixel at core column ``x`` (0 to ``Ws - 1``) is window column ``x + 8``.
+
+Rows above and below the frame are clamped: a sample at row ``y + dy`` reads
+row ``clamp(y + dy, 0, H - 1)``. Columns need no clamp, because a sample
+never reaches more than 8 columns from its centre.
+
+The algorithm
+=============
+
+Ring samples
+------------
+
+A pixel with ``n`` rings (0 to 4) takes ``S(n) = 1 + 4n(n+1)`` samples
+(1, 9, 25, 49 and 81): the centre and ``8k`` samples on ring ``k`` for ``k`` from
+1 to ``n``. Ring ``k`` has a radius of ``2k`` pixels. Each pixel uses one of two
+rotations, ``r = (x + y) & 1`` with ``x`` the core column and ``y`` the row, and
+sample ``j`` of ring ``k`` lies at
+
+``theta = 2*pi*(j + r/2) / (8k)``,
+``dx = floor(2k*cos(theta) + 0.5)``, ``dy = floor(2k*sin(theta) + 0.5)``.
+
+Positive ``dy`` points down the frame. The offsets are computed once in double
+precision by the table generator in ``model/`` and committed as a table, which
+both the reference model and the RTL read. That table, not the formula, is the
+definition. Two samples of one ring may fall on the same pixel, and both count.
+
+Ring count
+----------
+
+The ring count of a magnitude ``m`` under the ring limit ``L``
+(``cfg_max_rings``, values above 4 act as 4) is
+
+``rings(m) = min(L, 4, (m + 15) >> 5)``.
+
+This is the smallest ring count that includes every ring on which a sample of
+magnitude ``m`` can have a non-zero weight.
+
+Each stripe window is divided into tiles of 16 columns by 4 rows. Tile column
+``T`` covers window columns ``16T`` to ``16T + 15`` (31 tiles at 496 columns), and
+tile row ``t`` covers rows ``4t`` to ``4t + 3``. For every tile the writer keeps the
+minimum and maximum CoC, and the tile's magnitude is ``max(-min, max)``.
+
+A centre pixel in tile row ``t`` and tile column ``T`` takes ``n = rings(M)``
+rings, where ``M`` is the largest tile magnitude over tile rows ``t - 2`` to
+``t + 2`` and tile columns ``T - 1`` to ``T + 1`` that lie inside the frame and the
+window. This neighbourhood holds every pixel within 8 columns and 8 rows of the
+centre, so every sample with a non-zero weight is gathered.
+
+Weights
+-------
+
+Let ``c`` be the centre pixel and ``p`` a sample on ring ``k`` (``k >= 1``).
+
+- ``p`` is *foreground* when ``p.coc < c.coc`` (signed), and *background*
+  otherwise.
+- Its effective magnitude is ``e = |p.coc|`` for a foreground sample and
+  ``e = min(|p.coc|, |c.coc|)`` for a background sample. A background sample
+  thus spreads no further than the centre's own blur, which keeps a sharp
+  subject in front of a blurred background sharp.
+- Its weight, in sixteenths, is ``w = clamp(e - (32k - 16), 0, 16)``. The
+  weight is 16 when ``e`` reaches the ring radius ``32k`` and falls to 0 over one
+  pixel inside it.
+
+The centre sample always enters the background sums with weight 16, so the
+background weight is never zero.
+
+Sums
+----
+
+Over all samples of a pixel:
+
+=========  ====================================================  ==========
+sum        content                                               width
+=========  ====================================================  ==========
+``FR``     sum of ``w * p.r`` over foreground samples (also G, B)  27 bits
+``FW``     sum of ``w`` over foreground samples                  11 bits
+``FC``     sum of ``w * K[m]`` over foreground samples           20 bits
+``BR``     sum of ``w * p.r`` over background samples and the    27 bits
+           centre (also G, B)
+``BW``     sum of ``w`` over background samples and the centre   11 bits
+=========  ====================================================  ==========
+
+The widths hold 81 samples of 16 bits at weight 16 (``81 * 16 * 65535 <
+2^27``, ``81 * 16 = 1296 < 2^11``).
+
+``FC`` is the foreground coverage. Each foreground sample adds its weight over
+the full kernel weight of its own blur, ``16 * S(m)`` with ``m = rings(|p.coc|)``,
+in units of ``2^-16``. The factor ``K[m] = round(4096 / S(m))`` is 455, 164, 84
+and 51 for ``m`` from 1 to 4 (``m`` is at least ``k`` for a sample with a non-zero
+weight, so ``K[0]`` is never used). Coverage therefore does not depend on the
+ring count of the centre's tile. A tile with more rings adds only samples of
+zero weight, and the output does not change at tile or stripe boundaries.
+
+Normalizer
+----------
+
+The quotient of a colour sum ``C`` by a weight sum ``W`` (1 to 2047) is formed
+from a reciprocal with one Newton step:
+
+1. ``s`` is the number of leading zeros of ``W`` as an 11-bit value, and
+   ``N = W << s`` lies in 1024 to 2047.
+2. The seed is ``T = SEED[(N >> 2) & 255]``, with
+   ``SEED[i] = floor((2^21 + c/2) / c)`` and ``c = 1024 + 4i + 2`` (integer
+   division, so ``c/2 = 512 + 2i + 1``). ``T`` lies in 1025 to 2044.
+3. ``E = 2^22 - N * T`` and ``Y = (T * E) >> 12``, a 20-bit reciprocal near
+   ``2^30 / N``.
+4. ``Q = min(65535, (C * Y + 2^(29 - s)) >> (30 - s))``.
+
+``Q`` lies within 0.81 of ``C / W`` for every ``W`` and every ``C`` up to
+``65535 * W``, and equals ``v`` exactly when every sample has the colour ``v``.
+The model's tests sweep this.
+
+The output colour of each channel is
+
+- ``BQ = Q(BR, BW)``, and ``FQ = Q(FR, FW)`` when ``FW > 0``, else 0;
+- ``a = min(FC, 65536)``, the foreground coverage capped at 1;
+- ``out = (a * FQ + (65536 - a) * BQ + 32768) >> 16``.
+
+Coverage over the full kernel weight, not over the gathered weight
+``FW + BW``, keeps the foreground and background apart. Over the gathered
+weight the blend reduces to the plain weighted mean ``(FR + BR) / (FW + BW)``.
+
+The reference model
+-------------------
+
+``model/`` holds a bit-exact Python model of the engine. It computes every
+output pixel with ``n = L`` rings and checks that the tile ring counts give the
+same result, since samples outside a tile's ring count have zero weight. It
+writes the benches' inputs and expected outputs to ``tests/cases/``.
+
+Partition micro-architecture
+============================
+
+Row banks
+---------
+
+The partition keeps its window's last 21 rows in 21 single-port 256x128
+macros (``sram_256x128``), one row each, two pixels a word. Window column ``u``
+is in word ``u >> 1``, in bits ``[63:0]`` when ``u`` is even and ``[127:64]`` when
+it is odd. A row of 496 columns uses 248 words. Rows go to banks by a running
+row count modulo 21, which continues across frames, so a new frame fills free
+banks while the previous frame drains.
+
+Writer
+------
+
+The writer accepts one pixel a cycle from the partition input, packs two into a
+word and writes it to the current row's bank. It keeps partial CoC minimum and
+maximum for the 31 tiles of the current tile row in flip-flops and writes them
+to the tile macro (``sram_256x32``, word ``min`` in ``[15:0]`` and ``max`` in
+``[31:16]``) after the fourth row of the tile row. The tile macro holds 8 tile
+rows of 32 entries, at address ``(tile row count mod 8) * 32 + T``, with the tile
+row count running across frames like the row count.
+
+The writer learns the window width from the first end-of-row flag of a frame
+and the height from the end-of-frame flag. It may write row ``w`` (running
+count) only while ``w <= c + 12``, where ``c`` is the running count of the centre
+row in progress. Rows ``c - 8`` to ``c + 11`` are then resident and one more is
+being filled, which is 21 banks.
+
+Scheduler
+---------
+
+The scheduler walks the centre pixels of the stripe core in raster order. A
+centre row ``c`` of tile row ``t`` may start when the rows up to
+``min(4t + 11, H - 1)`` are written, so that tile rows ``t - 2`` to ``t + 2`` are
+complete. Once per tile row it reads the tile macro and sets the ring count of
+every tile column.
+
+The samples of a pixel come from a ROM issue table with one entry per ring
+count and rotation. An entry packs the samples into groups of at most ``G``,
+with distinct row offsets within a group. The first group holds the centre in
+lane 0. A small table maps the 17 row offsets to bank numbers after the
+vertical clamp, and is renewed at each centre row, so the issue path has no
+modulo arithmetic. Near the top and bottom of a frame the clamp maps several
+offsets to one bank: the issue stage compares the bank numbers of a group after
+the clamp and issues a colliding group over several cycles, so that no bank
+ever receives two addresses in one cycle. Collisions occur only in the first
+and last eight rows of a frame.
+
+The scheduler issues a pixel only when the output FIFO has a slot reserved for
+it, so nothing behind the issue point ever stalls.
+
+Read path
+---------
+
+An issue registered in cycle 0 drives the bank's address and chip enable. The
+macro captures them at the next edge, and its read data goes through the row
+select (bank one-hot and pixel half, 42 inputs of 64 bits for each lane) into
+the lane's pipeline register at the edge after. The issue-to-data latency is
+exactly two cycles for every lane and every bank.
+
+Gather lanes
+------------
+
+``G`` gather lanes (1 to 4, parameter ``G``) each take one sample a cycle. A lane
+computes the sample's side, weight and coverage factor, and accumulates the
+sums of the table above. In the first group of a pixel the centre's CoC comes
+from lane 0 of the same group, and a register holds it for the later groups.
+
+Combine, normalizer and output
+------------------------------
+
+At the last group of a pixel the ``G`` partial sums are added. The normalizer is
+pipelined for one pixel a cycle, because a sharp pixel takes a single cycle.
+Its results go to the output FIFO, which drives ``out_*``.
+
+Throughput and sizing
+=====================
+
+4K30 is ``3840 * 2160 * 30 = 248.8`` Mpixel/s, which is 6.03 engine cycles per
+output pixel at 1.5 GHz. A pixel with ``n`` rings takes ``ceil(S(n) / G)`` issue
+cycles when the table packs its groups fully. The table generator prints the
+counts that it reaches, which can be higher where one row offset holds more
+samples than there are groups (ring 1 at ``G = 4``):
+
+=====  ===  ===  ===  ===  ===
+G      n=0  n=1  n=2  n=3  n=4
+=====  ===  ===  ===  ===  ===
+1      1    9    25   49   81
+2      1    5    13   25   41
+3      1    3    9    17   27
+4      1    3    7    13   21
+=====  ===  ===  ===  ===  ===
+
+With eight partitions working side by side, the engine takes ``ceil(S(n)/G) / 8``
+cycles per output pixel in steady state: 3.38 at ``G = 3`` and four rings, a
+margin of 1.79 on 4K30. At ``G = 1`` four rings take 10.1 cycles and miss 4K30,
+so the ring limit is then set to 2 (3.1 cycles). The engine bench prints
+``FIGURE cycles_per_pixel``, which is engine cycles per output pixel over whole
+steady-state output rows of a 3840-wide frame in which every pixel takes four
+rings.
