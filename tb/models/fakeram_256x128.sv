@@ -1,0 +1,22 @@
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [128-1:0] wd_in,
+  output logic [128-1:0] rd_out
+);
+
+  logic [128-1:0] mem [0:255];
+
+  // write replaces the word; a read returns the word as it was before the edge
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
