@@ -149,7 +149,7 @@ from a reciprocal with one Newton step:
    ``2^30 / N``.
 4. ``Q = min(65535, (C * Y + 2^(29 - s)) >> (30 - s))``.
 
-``Q`` lies within 0.81 of ``C / W`` for every ``W`` and every ``C`` up to
+``Q`` lies within 0.84 of ``C / W`` for every ``W`` and every ``C`` up to
 ``65535 * W``, and equals ``v`` exactly when every sample has the colour ``v``.
 The model's tests sweep this.
 
