@@ -110,4 +110,9 @@ def build_cases():
         Case("rings", [smooth_scene(6 + i, 256, 16, rings) for i, rings in enumerate((0, 2, 4))], None, True),
         Case("sizes", [smooth_scene(9, 256, 16, 4), smooth_scene(10, 384, 20, 4)], None, True),
         Case("workload", [large_coc_scene(11, 3840, 20, 4)], None, True),
+        Case("resize", [smooth_scene(13, 256, 16, 2), smooth_scene(14, 384, 20, 0)], None, True),
+        # partition bench only
+        Case("rings_s5", [smooth_scene(6 + i, 256, 16, rings) for i, rings in enumerate((0, 2, 4))], 5, False),
+        Case("sizes_s7", [smooth_scene(9, 256, 16, 4), smooth_scene(10, 384, 20, 4)], 7, False),
+        Case("uneven_s2", [uneven_scene(5, 256, 16, 4, 2), uneven_scene(15, 256, 16, 4, 2)], 2, False),
     ]

@@ -1,0 +1,1082 @@
+`timescale 1ns/1ps
+
+module dof_engine_tb;
+
+  localparam logic [11:0] REG_CTRL       = 12'h000;
+  localparam logic [11:0] REG_WIDTH      = 12'h004;
+  localparam logic [11:0] REG_HEIGHT     = 12'h008;
+  localparam logic [11:0] REG_RINGS      = 12'h00C;
+  localparam logic [11:0] REG_COMMIT     = 12'h010;
+  localparam logic [11:0] REG_STATUS     = 12'h014;
+  localparam logic [11:0] REG_FRAMES     = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h020;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  localparam int IN_WORDS    = 131072;
+  localparam int OUT_WORDS   = 16384;
+  localparam int MAX_FRAMES  = 8;
+  localparam int MAX_ERRORS  = 20;
+  localparam int HANG_CYCLES = 60000;
+
+  localparam logic [63:0] IN_FILL  = 64'hFFFF_FFFF_FFFF_FFFF;
+  localparam logic [71:0] OUT_FILL = 72'hFF_FFFF_FFFF_FFFF_FFFF;
+
+  // counters and irq are judged this long after a frame completes, which covers the crossing with margin
+  localparam real CROSSING_NS = 50.0;
+
+  logic        clk_pix;
+  logic        rst_pix_n;
+  logic        clk_fab;
+  logic        rst_fab_n;
+  logic        pix_in_valid;
+  logic [63:0] pix_in_data;
+  logic        pix_in_ready;
+  logic        pix_out_valid;
+  logic [71:0] pix_out_data;
+  logic        pix_out_ready;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        irq;
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  dof_engine dut (
+    .clk_pix       (clk_pix),
+    .rst_pix_n     (rst_pix_n),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_data   (pix_in_data),
+    .pix_in_ready  (pix_in_ready),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_data  (pix_out_data),
+    .pix_out_ready (pix_out_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // single-slave bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // run settings
+  string test_name;
+  string case_name;
+  string case_dir;
+  int    seed;
+  bit    bursty_input;
+  bit    output_stalls;
+  real   pix_period_ns;
+  real   fab_period_ns;
+  real   timeout_us;
+
+  // case data
+  logic [31:0] case_words [0:31];
+  logic [63:0] in_words [0:IN_WORDS-1];
+  logic [71:0] out_words [0:8*OUT_WORDS-1];
+  int frame_count;
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+  int frame_rings [MAX_FRAMES];
+  int frame_in_base [MAX_FRAMES];
+  int frame_out_base [MAX_FRAMES][8];
+
+  // frames in the order they are sent, as case frame numbers
+  int schedule [$];
+
+  int  error_count;
+  bit  finished;
+  int  pix_cycle;
+  int  last_activity;
+  bit  checks_live;
+  int  random_state;
+
+  // input driver
+  bit  drive_enable;
+  int  drive_pos;
+  int  drive_pixel;
+  int  drive_hold_pos;
+  int  burst_left;
+  int  gap_left;
+  bit  input_taken;
+  int  ready_left;
+  int  pixels_in;
+
+  // output checker
+  int  check_pos;
+  int  stripe_count [8];
+  int  frames_done;
+  int  frames_since_fabric_reset;
+  real last_done_ns;
+  bit  out_waiting;
+  logic [71:0] out_waiting_data;
+  int  row8_first_cycle;
+  int  stripes_past_steady;
+  int  last_row_cycle;
+
+  // fabric-side shadows for the irq monitor
+  bit  irq_enable_shadow;
+  real irq_enable_ns;
+  real irq_clear_ns;
+  bit  irq_seen;
+
+  function automatic int next_random(input int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    next_random = int'(unsigned'(random_state) % unsigned'(range));
+  endfunction
+
+  function automatic int frame_pixels(input int frame);
+    frame_pixels = frame_width[frame] * frame_height[frame];
+  endfunction
+
+  function automatic int stripe_pixels(input int frame);
+    stripe_pixels = frame_width[frame] / 8 * frame_height[frame];
+  endfunction
+
+  task automatic report_summary;
+    $display("run %s case %s: %0d frame(s) completed, %0d input pixels, %0d error(s)",
+             test_name, case_name, frames_done, pixels_in, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    finished = 1;
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+    if (error_count >= MAX_ERRORS && !finished) begin
+      report_summary();
+    end
+  endtask
+
+  // clocks
+  initial begin
+    clk_pix = 1'b0;
+    pix_period_ns = 0.6667;
+    void'($value$plusargs("period_ns=%f", pix_period_ns));
+    forever begin
+      #(pix_period_ns / 2.0) clk_pix = ~clk_pix;
+    end
+  end
+
+  // the fabric clock starts out of phase with the pixel clock
+  initial begin
+    clk_fab = 1'b0;
+    fab_period_ns = 2.5;
+    #0.37;
+    forever begin
+      #(fab_period_ns / 2.0) clk_fab = ~clk_fab;
+    end
+  end
+
+  // case files
+  task automatic load_case;
+    string path;
+    int in_total;
+    int out_total [8];
+
+    for (int i = 0; i < 32; i++) begin
+      case_words[i] = 32'd0;
+    end
+    for (int i = 0; i < IN_WORDS; i++) begin
+      in_words[i] = IN_FILL;
+    end
+    for (int i = 0; i < 8 * OUT_WORDS; i++) begin
+      out_words[i] = OUT_FILL;
+    end
+
+    path = {case_dir, "/", case_name, "/case.hex"};
+    $readmemh(path, case_words);
+    frame_count = int'(case_words[0]);
+    if (frame_count < 1 || frame_count > MAX_FRAMES) begin
+      fail($sformatf("%s gives %0d frames", path, frame_count));
+      report_summary();
+    end
+
+    in_total = 0;
+    for (int s = 0; s < 8; s++) begin
+      out_total[s] = 0;
+    end
+    for (int f = 0; f < frame_count; f++) begin
+      frame_width[f] = int'(case_words[1 + 3 * f]);
+      frame_height[f] = int'(case_words[2 + 3 * f]);
+      frame_rings[f] = int'(case_words[3 + 3 * f]);
+      frame_in_base[f] = in_total;
+      in_total += frame_pixels(f);
+      for (int s = 0; s < 8; s++) begin
+        frame_out_base[f][s] = out_total[s];
+        out_total[s] += stripe_pixels(f);
+      end
+    end
+    if (in_total > IN_WORDS || out_total[0] > OUT_WORDS) begin
+      fail($sformatf("case %s is larger than the bench's memories", case_name));
+      report_summary();
+    end
+
+    path = {case_dir, "/", case_name, "/engine_in.hex"};
+    $readmemh(path, in_words);
+    if (in_words[in_total - 1] === IN_FILL || in_words[in_total] !== IN_FILL) begin
+      fail($sformatf("%s does not hold %0d pixels", path, in_total));
+    end
+    for (int s = 0; s < 8; s++) begin
+      path = $sformatf("%s/%s/engine_out_s%0d.hex", case_dir, case_name, s);
+      $readmemh(path, out_words, s * OUT_WORDS);
+      if (out_words[s * OUT_WORDS + out_total[s] - 1] === OUT_FILL || out_words[s * OUT_WORDS + out_total[s]] !== OUT_FILL) begin
+        fail($sformatf("%s does not hold %0d pixels", path, out_total[s]));
+      end
+    end
+  endtask
+
+  // pixel side: sampling at the rising edge
+  always @(posedge clk_pix) begin
+    pix_cycle++;
+
+    // nothing passes either port in reset
+    if (!rst_pix_n && checks_live) begin
+      if (pix_in_ready !== 1'b0) begin
+        fail("pix_in_ready is not 0 while rst_pix_n is low");
+      end
+      if (pix_out_valid !== 1'b0) begin
+        fail("pix_out_valid is not 0 while rst_pix_n is low");
+      end
+    end
+
+    if (checks_live) begin
+      if ($isunknown(pix_in_ready) || $isunknown(pix_out_valid)) begin
+        fail("pix_in_ready or pix_out_valid is unknown");
+      end else if (pix_out_valid && $isunknown(pix_out_data)) begin
+        fail("pix_out_data is unknown while pix_out_valid is 1");
+      end
+    end
+
+    // a valid output must stay with its data until taken
+    if (out_waiting && rst_pix_n) begin
+      if (pix_out_valid !== 1'b1 || pix_out_data !== out_waiting_data) begin
+        fail($sformatf("pix_out_valid fell or pix_out_data changed before the transfer (held %h, now valid %b data %h)",
+                       out_waiting_data, pix_out_valid, pix_out_data));
+      end
+    end
+    out_waiting = rst_pix_n && pix_out_valid === 1'b1 && pix_out_ready === 1'b0;
+    out_waiting_data = pix_out_data;
+
+    if (pix_in_valid && pix_in_ready === 1'b1) begin
+      accept_input();
+    end
+    if (pix_out_valid === 1'b1 && pix_out_ready) begin
+      check_output(pix_out_data);
+    end
+
+    if (checks_live && pix_cycle - last_activity > HANG_CYCLES) begin
+      fail($sformatf("no pixel moved for %0d cycles (input frame %0d pixel %0d, output frame %0d)",
+                     HANG_CYCLES, drive_pos, drive_pixel, check_pos));
+      report_summary();
+    end
+  end
+
+  task automatic accept_input;
+    input_taken = 1;
+    last_activity = pix_cycle;
+    pixels_in++;
+    if (drive_pos >= schedule.size()) begin
+      fail("pixel taken that the bench did not offer");
+      return;
+    end
+    drive_pixel++;
+    if (drive_pixel == frame_pixels(schedule[drive_pos])) begin
+      drive_pixel = 0;
+      drive_pos++;
+    end
+  endtask
+
+  task automatic check_output(input logic [71:0] data);
+    int frame;
+    int column;
+    int row;
+    int stripe;
+    int index;
+    bit complete;
+    logic [71:0] expected;
+
+    last_activity = pix_cycle;
+    column = int'(data[59:48]);
+    row = int'(data[71:60]);
+    if (check_pos >= schedule.size()) begin
+      fail($sformatf("output pixel after the last frame: column %0d row %0d", column, row));
+      return;
+    end
+    frame = schedule[check_pos];
+    if (column >= frame_width[frame]) begin
+      fail($sformatf("output column %0d outside frame %0d of width %0d", column, check_pos, frame_width[frame]));
+      return;
+    end
+    stripe = column / (frame_width[frame] / 8);
+    index = stripe_count[stripe];
+    if (index >= stripe_pixels(frame)) begin
+      fail($sformatf("stripe %0d sent column %0d row %0d before frame %0d left every stripe", stripe, column, row, check_pos));
+      return;
+    end
+
+    expected = out_words[stripe * OUT_WORDS + frame_out_base[frame][stripe] + index];
+    if (data !== expected) begin
+      fail($sformatf("frame %0d stripe %0d pixel %0d: got column %0d row %0d rgb %h, expected column %0d row %0d rgb %h",
+                     check_pos, stripe, index, column, row, data[47:0],
+                     int'(expected[59:48]), int'(expected[71:60]), expected[47:0]));
+    end
+    stripe_count[stripe] = index + 1;
+
+    if (row == 8 && row8_first_cycle < 0) begin
+      row8_first_cycle = pix_cycle;
+    end
+    if (row == frame_height[frame] - 9) begin
+      last_row_cycle = pix_cycle;
+    end
+    if (index == frame_width[frame] / 8 * (frame_height[frame] - 8)) begin
+      stripes_past_steady++;
+    end
+
+    complete = 1;
+    for (int s = 0; s < 8; s++) begin
+      if (stripe_count[s] != stripe_pixels(frame)) begin
+        complete = 0;
+      end
+    end
+    if (complete) begin
+      for (int s = 0; s < 8; s++) begin
+        stripe_count[s] = 0;
+      end
+      check_pos++;
+      frames_done++;
+      frames_since_fabric_reset++;
+      last_done_ns = $realtime;
+      $display("frame %0d (%0dx%0d, ring limit %0d) left the engine at %0.1f ns",
+               check_pos - 1, frame_width[frame], frame_height[frame], frame_rings[frame], $realtime);
+    end
+  endtask
+
+  function automatic int outputs_left(input int pos);
+    outputs_left = 0;
+    if (pos >= check_pos && pos < schedule.size()) begin
+      outputs_left = 8 * stripe_pixels(schedule[pos]);
+      if (pos == check_pos) begin
+        for (int s = 0; s < 8; s++) begin
+          outputs_left -= stripe_count[s];
+        end
+      end
+    end
+  endfunction
+
+  // pixel side: driving at the falling edge
+  always @(negedge clk_pix) begin
+    drive_input();
+    drive_output_ready();
+  end
+
+  // ready windows of 1 to 80 cycles between stalls of 1 to 30
+  task automatic drive_output_ready;
+    if (!output_stalls) begin
+      pix_out_ready = 1'b1;
+    end else if (ready_left > 0) begin
+      ready_left--;
+    end else begin
+      pix_out_ready = !pix_out_ready;
+      ready_left = pix_out_ready ? next_random(80) : next_random(30);
+    end
+  endtask
+
+  // bursts of 1 to 64 new pixels with gaps of up to 12 cycles between them
+  task automatic drive_input;
+    bit held;
+    bit offer;
+
+    held = pix_in_valid && !input_taken;
+    input_taken = 0;
+    if (!drive_enable || drive_pos >= schedule.size() || drive_pos == drive_hold_pos) begin
+      pix_in_valid = 1'b0;
+      return;
+    end
+
+    offer = 1;
+    if (bursty_input && !held) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        offer = 0;
+      end else begin
+        if (burst_left == 0) begin
+          burst_left = 1 + next_random(64);
+        end
+        burst_left--;
+        if (burst_left == 0) begin
+          gap_left = next_random(13);
+        end
+      end
+    end
+
+    pix_in_valid = offer;
+    pix_in_data = in_words[frame_in_base[schedule[drive_pos]] + drive_pixel];
+  endtask
+
+  task automatic offer_now;
+    pix_in_valid = drive_enable && drive_pos < schedule.size() && drive_pos != drive_hold_pos;
+    pix_in_data = in_words[frame_in_base[schedule[drive_pos < schedule.size() ? drive_pos : 0]] + drive_pixel];
+  endtask
+
+  // fabric side: bus checks and the irq monitor
+  always @(posedge clk_fab) begin
+    if (rst_fab_n && checks_live) begin
+      if (ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout is not 1");
+      end
+      if (ahb_hresp !== 1'b0) begin
+        fail("ahb_hresp is not OKAY");
+      end
+      if ($isunknown(irq)) begin
+        fail("irq is unknown");
+      end else if (irq) begin
+        irq_seen = 1;
+        if (!irq_enable_shadow && $realtime - irq_enable_ns > 4.0 * fab_period_ns) begin
+          fail("irq is 1 while IRQ_ENABLE is 0");
+        end
+        if (last_done_ns < irq_clear_ns - CROSSING_NS && $realtime - irq_clear_ns > 4.0 * fab_period_ns) begin
+          fail("irq is 1 with no frame completed since IRQ_STATUS was cleared");
+        end
+      end
+    end
+  end
+
+  // timing helpers: the bench drives between edges
+  task automatic pix_step(input int cycles);
+    repeat (cycles) @(posedge clk_pix);
+    #(pix_period_ns * 0.2);
+  endtask
+
+  task automatic fab_wait(input int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  // bus master
+  task automatic ahb_address(input logic [11:0] address, input bit write, input logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic ahb_idle;
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic note_write(input logic [11:0] address, input logic [31:0] data);
+    if (address[11:2] == REG_IRQ_STATUS[11:2] && data[0]) begin
+      irq_clear_ns = $realtime;
+    end
+    if (address[11:2] == REG_IRQ_ENABLE[11:2]) begin
+      irq_enable_shadow = data[0];
+      irq_enable_ns = $realtime;
+    end
+  endtask
+
+  task automatic ahb_write_sized(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+    @(negedge clk_fab);
+    ahb_address(address, 1'b1, size);
+    @(negedge clk_fab);
+    ahb_idle();
+    ahb_hwdata = data;
+    @(posedge clk_fab);
+    note_write(address, data);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_write_sized(address, data, 3'd2);
+  endtask
+
+  task automatic ahb_read_sized(input logic [11:0] address, input logic [2:0] size, output logic [31:0] data);
+    @(negedge clk_fab);
+    ahb_address(address, 1'b0, size);
+    @(negedge clk_fab);
+    ahb_idle();
+    @(posedge clk_fab);
+    data = ahb_hrdata;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_read_sized(address, 3'd2, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %03h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  // consecutive writes, each address phase beside the previous data phase
+  task automatic ahb_write_sequence(input logic [11:0] addresses [$], input logic [31:0] values [$]);
+    @(negedge clk_fab);
+    ahb_address(addresses[0], 1'b1, 3'd2);
+    for (int i = 0; i < addresses.size(); i++) begin
+      @(negedge clk_fab);
+      if (i + 1 < addresses.size()) begin
+        ahb_address(addresses[i + 1], 1'b1, 3'd2);
+      end else begin
+        ahb_idle();
+      end
+      ahb_hwdata = values[i];
+      @(posedge clk_fab);
+      note_write(addresses[i], values[i]);
+    end
+  endtask
+
+  task automatic configure(input int frame, input bit enable);
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_CTRL},
+                       '{32'(frame_width[frame]), 32'(frame_height[frame]), 32'(frame_rings[frame]), 32'(enable)});
+  endtask
+
+  task automatic commit;
+    ahb_write(REG_COMMIT, 32'd1);
+  endtask
+
+  task automatic configure_and_commit(input int frame);
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_CTRL, REG_COMMIT},
+                       '{32'(frame_width[frame]), 32'(frame_height[frame]), 32'(frame_rings[frame]), 32'd1, 32'd1});
+  endtask
+
+  // counters after the crossings have settled
+  task automatic expect_frames(input int frames, input string what);
+    logic [31:0] data;
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    ahb_read(REG_FRAMES, data);
+    if (data !== 32'(frames)) begin
+      fail($sformatf("%s: FRAMES reads %0d, expected %0d", what, data, frames));
+    end
+  endtask
+
+  task automatic expect_irq(input bit status, input string what);
+    logic [31:0] data;
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    ahb_read(REG_IRQ_STATUS, data);
+    if (data !== {31'd0, status}) begin
+      fail($sformatf("%s: IRQ_STATUS reads %h, expected %0d", what, data, status));
+    end
+    fab_wait(2);
+    if (irq !== (status & irq_enable_shadow)) begin
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, status & irq_enable_shadow));
+    end
+  endtask
+
+  task automatic clear_irq;
+    ahb_write(REG_IRQ_STATUS, 32'd1);
+  endtask
+
+  // waits
+  task automatic wait_input(input int pos, input int pixels);
+    while (drive_pos < pos || (drive_pos == pos && drive_pixel < pixels)) begin
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic wait_frames(input int pos);
+    while (check_pos < pos) begin
+      @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic wait_outputs_left(input int pos, input int pixels);
+    while (check_pos <= pos && outputs_left(pos) > pixels) begin
+      @(posedge clk_fab);
+    end
+  endtask
+
+  // resets
+  task automatic pixel_reset_assert;
+    @(posedge clk_pix);
+    #(pix_period_ns * 0.3);
+    rst_pix_n = 1'b0;
+    drive_enable = 0;
+    pix_in_valid = 1'b0;
+    out_waiting = 0;
+  endtask
+
+  // rst_pix_n rises between edges, with a pixel offered from that moment
+  task automatic pixel_reset_release(input int restart_pos);
+    @(posedge clk_pix);
+    #(pix_period_ns * 0.2);
+    for (int s = 0; s < 8; s++) begin
+      stripe_count[s] = 0;
+    end
+    check_pos = restart_pos;
+    drive_pos = restart_pos;
+    drive_pixel = 0;
+    drive_enable = 1;
+    rst_pix_n = 1'b1;
+    offer_now();
+  endtask
+
+  task automatic fabric_reset(input int cycles);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    ahb_idle();
+    frames_since_fabric_reset = 0;
+    irq_enable_shadow = 0;
+    irq_enable_ns = $realtime;
+    irq_clear_ns = $realtime;
+    repeat (cycles) @(negedge clk_fab);
+  endtask
+
+  // bring-up: both resets from time zero, fabric released first
+  task automatic bring_up(input bit check_registers);
+    logic [31:0] data;
+
+    rst_pix_n = 1'b0;
+    rst_fab_n = 1'b0;
+    ahb_idle();
+    ahb_haddr = 12'd0;
+    ahb_hwdata = 32'd0;
+    pix_in_valid = 1'b0;
+    pix_in_data = 64'd0;
+    pix_out_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 12'd0;
+
+    repeat (6) @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    checks_live = 1;
+    last_activity = pix_cycle;
+
+    if (check_registers) begin
+      register_checks();
+    end
+
+    ahb_write(REG_IRQ_ENABLE, 32'd1);
+    configure_and_commit(schedule[0]);
+
+    // a commit made while the pixel side is in reset waits for it
+    fab_wait(10);
+    expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
+    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
+
+    drive_hold_pos = -1;
+    pixel_reset_release(0);
+    last_activity = pix_cycle;
+
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    ahb_read(REG_STATUS, data);
+    if (data[1] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h after the pixel reset ended", data));
+    end
+    expect_register(REG_COMMIT, 32'd0, "commit acknowledged after the pixel reset");
+  endtask
+
+  // reset values, ranges and access sizes
+  task automatic register_checks;
+    logic [31:0] data;
+
+    expect_register(REG_CTRL, 32'd0, "reset value");
+    expect_register(REG_WIDTH, 32'd3840, "reset value");
+    expect_register(REG_HEIGHT, 32'd2160, "reset value");
+    expect_register(REG_RINGS, 32'd4, "reset value");
+    expect_register(REG_COMMIT, 32'd0, "reset value");
+    expect_register(REG_STATUS, 32'd2, "reset value");
+    expect_register(REG_FRAMES, 32'd0, "reset value");
+    expect_register(REG_IRQ_STATUS, 32'd0, "reset value");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "reset value");
+    expect_register(12'h024, 32'd0, "unlisted address");
+    expect_register(12'hFFC, 32'd0, "unlisted address");
+
+    ahb_write(REG_WIDTH, 32'd1000);
+    expect_register(REG_WIDTH, 32'd896, "WIDTH rounded down to a multiple of 128");
+    ahb_write(REG_WIDTH, 32'd100);
+    expect_register(REG_WIDTH, 32'd256, "WIDTH limited to 256");
+    ahb_write(REG_WIDTH, 32'd4095);
+    expect_register(REG_WIDTH, 32'd3840, "WIDTH limited to 3840");
+    ahb_write(REG_HEIGHT, 32'd1083);
+    expect_register(REG_HEIGHT, 32'd1080, "HEIGHT rounded down to a multiple of 4");
+    ahb_write(REG_HEIGHT, 32'd3);
+    expect_register(REG_HEIGHT, 32'd16, "HEIGHT limited to 16");
+    ahb_write(REG_HEIGHT, 32'd4095);
+    expect_register(REG_HEIGHT, 32'd2160, "HEIGHT limited to 2160");
+    ahb_write(REG_RINGS, 32'd7);
+    expect_register(REG_RINGS, 32'd4, "RINGS above 4");
+    ahb_write(REG_RINGS, 32'd2);
+    expect_register(REG_RINGS, 32'd2, "RINGS");
+
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, 32'd0, "CTRL unused bits");
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'd1, "IRQ_ENABLE unused bits");
+    ahb_write(REG_IRQ_ENABLE, 32'd0);
+    expect_register(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE cleared");
+    ahb_write(REG_FRAMES, 32'h1234_5678);
+    expect_register(REG_FRAMES, 32'd0, "FRAMES is read-only");
+    ahb_write(12'h024, 32'hFFFF_FFFF);
+    expect_register(12'h024, 32'd0, "write to an unlisted address");
+    expect_register(REG_CTRL, 32'd0, "CTRL after a write to an unlisted address");
+
+    // byte and halfword accesses act on the whole addressed word
+    ahb_write_sized(12'h006, 32'd640, 3'd0);
+    expect_register(REG_WIDTH, 32'd640, "byte write to WIDTH");
+    ahb_read_sized(12'h007, 3'd0, data);
+    if (data !== 32'd640) begin
+      fail($sformatf("byte read of WIDTH gives %h", data));
+    end
+    ahb_write_sized(12'h00A, 32'd32, 3'd1);
+    ahb_read_sized(12'h008, 3'd1, data);
+    if (data !== 32'd32) begin
+      fail($sformatf("halfword access to HEIGHT gives %h", data));
+    end
+
+    // back-to-back writes, then a read in the next address phase
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS}, '{32'd512, 32'd64, 32'd1});
+    expect_register(REG_RINGS, 32'd1, "read after back-to-back writes");
+    expect_register(REG_WIDTH, 32'd512, "read after back-to-back writes");
+    expect_register(REG_HEIGHT, 32'd64, "read after back-to-back writes");
+
+    // staged fields alone send nothing
+    expect_register(REG_COMMIT, 32'd0, "staged writes without a commit");
+  endtask
+
+  // frames in schedule order, each new configuration committed a quarter into the frame before
+  task automatic run_schedule;
+    for (int pos = 1; pos < schedule.size(); pos++) begin
+      int frame;
+      int previous;
+      frame = schedule[pos];
+      previous = schedule[pos - 1];
+      if (frame_width[frame] != frame_width[previous] || frame_height[frame] != frame_height[previous] ||
+          frame_rings[frame] != frame_rings[previous]) begin
+        wait_input(pos - 1, frame_pixels(previous) / 4);
+        configure_and_commit(frame);
+      end
+    end
+    wait_frames(schedule.size());
+  endtask
+
+  task automatic final_checks;
+    logic [31:0] data;
+    expect_frames(frames_since_fabric_reset, "after the last frame");
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    ahb_read(REG_STATUS, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("STATUS reads %h with every frame out", data));
+    end
+  endtask
+
+  // scenarios
+
+  task automatic scenario_plain;
+    bring_up(test_name == "small");
+    fab_wait(200);
+    expect_register(REG_STATUS, 32'd1, "engine busy within a frame");
+    run_schedule();
+    final_checks();
+    expect_irq(1, "after the last frame");
+    clear_irq();
+    expect_irq(0, "after IRQ_STATUS was cleared");
+  endtask
+
+  // newest commit wins, and staged writes after it stay staged
+  task automatic scenario_sizes;
+    logic [31:0] data;
+    bring_up(0);
+
+    wait_input(0, frame_pixels(schedule[0]) / 8);
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_COMMIT}, '{32'd512, 32'd32, 32'd1, 32'd1});
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_COMMIT, 32'd0, "first copy received while the frame runs");
+
+    // the third copy is committed while the second is still in transfer
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_COMMIT, REG_HEIGHT, REG_COMMIT},
+                       '{32'(frame_width[schedule[1]]), 32'(frame_height[schedule[1]] + 4), 32'(frame_rings[schedule[1]]), 32'd1,
+                         32'(frame_height[schedule[1]]), 32'd1});
+    ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_CTRL}, '{32'd1024, 32'd64, 32'd3, 32'd0});
+
+    wait_frames(1);
+    expect_frames(1, "after the first frame");
+    wait_frames(2);
+    final_checks();
+    ahb_read(REG_WIDTH, data);
+    if (data !== 32'd1024) begin
+      fail($sformatf("staged WIDTH reads %0d, expected 1024", data));
+    end
+    expect_register(REG_CTRL, 32'd0, "staged CTRL");
+  endtask
+
+  // pixel resets: mid-frame with a resend, and idle with a commit in reset
+  task automatic scenario_pixel_reset;
+    logic [31:0] data;
+    bring_up(0);
+
+    // frame 0 with ring limit 0, frame 1 committed during it
+    wait_input(0, frame_pixels(schedule[0]) / 4);
+    configure_and_commit(schedule[1]);
+    wait_frames(1);
+    expect_frames(1, "after frame 0");
+    expect_irq(1, "after frame 0");
+    clear_irq();
+    expect_irq(0, "after IRQ_STATUS was cleared");
+
+    // with frame 1 streaming in and out, stage a ring limit without a commit and reset the pixel side
+    wait_outputs_left(1, 8 * stripe_pixels(schedule[1]) - 100);
+    if (drive_pos != 1) begin
+      $display("note: frame 1 was all in when the pixel reset came");
+    end
+    ahb_write(REG_RINGS, 32'd0);
+    pixel_reset_assert();
+    drive_hold_pos = 2;
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
+    pix_step(20);
+    pixel_reset_release(1);
+
+    // the restarted frame must use the committed ring limit
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_STATUS, 32'd1, "after the pixel reset ended");
+    expect_register(REG_RINGS, 32'd0, "staged RINGS kept over a pixel reset");
+    expect_register(REG_FRAMES, 32'd1, "FRAMES kept over a pixel reset");
+    expect_register(REG_IRQ_ENABLE, 32'd1, "IRQ_ENABLE kept over a pixel reset");
+    expect_irq(0, "dropped frame");
+    wait_frames(2);
+    expect_frames(2, "after the restarted frame 1");
+    expect_irq(1, "after the restarted frame 1");
+    clear_irq();
+
+    // a commit made in reset reaches the pixel side when it leaves reset
+    pixel_reset_assert();
+    fab_wait(4);
+    configure_and_commit(schedule[2]);
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
+    drive_hold_pos = -1;
+    pixel_reset_release(2);
+    wait_frames(3);
+    final_checks();
+    expect_irq(1, "after frame 2");
+  endtask
+
+  // fabric reset mid-frame, then a pixel reset with no commit since
+  task automatic scenario_fabric_reset;
+    bring_up(0);
+    drive_hold_pos = 1;
+
+    // a copy in transfer during the reset must arrive whole or not at all
+    wait_input(0, frame_pixels(schedule[0]) / 3);
+    configure_and_commit(schedule[0]);
+    fabric_reset(3);
+
+    // a transfer in the first cycle after rst_fab_n rises
+    rst_fab_n = 1'b1;
+    ahb_address(REG_IRQ_ENABLE, 1'b1, 3'd2);
+    @(negedge clk_fab);
+    ahb_idle();
+    ahb_hwdata = 32'd1;
+    @(posedge clk_fab);
+    note_write(REG_IRQ_ENABLE, 32'd1);
+    expect_register(REG_IRQ_ENABLE, 32'd1, "write in the first cycle after the fabric reset");
+
+    expect_register(REG_CTRL, 32'd0, "CTRL after the fabric reset");
+    expect_register(REG_WIDTH, 32'd3840, "WIDTH after the fabric reset");
+    expect_register(REG_HEIGHT, 32'd2160, "HEIGHT after the fabric reset");
+    expect_register(REG_RINGS, 32'd4, "RINGS after the fabric reset");
+    expect_register(REG_FRAMES, 32'd0, "FRAMES after the fabric reset");
+    expect_register(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after the fabric reset");
+
+    // the pixel side finishes with the configuration that it holds
+    wait_frames(1);
+    expect_frames(1, "frame completed after the fabric reset");
+    expect_irq(1, "after the fabric reset");
+    clear_irq();
+
+    // nothing is committed since the fabric reset, so the engine stays disabled
+    pixel_reset_assert();
+    pix_step(10);
+    drive_hold_pos = -1;
+    pixel_reset_release(1);
+    pix_step(600);
+    if (drive_pos != 1 || drive_pixel != 0) begin
+      fail("pixel taken after a pixel reset with no commit since the fabric reset");
+    end
+    expect_register(REG_STATUS, 32'd0, "disabled engine");
+    configure_and_commit(schedule[1]);
+    wait_frames(2);
+    final_checks();
+    expect_irq(1, "after the last frame");
+  endtask
+
+  // uneven stripes, and a write-1-to-clear that meets the frame completion
+  task automatic scenario_uneven;
+    int after_done;
+    bring_up(0);
+
+    wait_outputs_left(0, 16);
+    irq_seen = 0;
+    after_done = 0;
+    @(negedge clk_fab);
+    ahb_address(REG_IRQ_STATUS, 1'b1, 3'd2);
+    while (after_done < 40) begin
+      @(negedge clk_fab);
+      ahb_hwdata = 32'd1;
+      if (check_pos >= 1) begin
+        after_done++;
+      end
+      if (after_done == 40) begin
+        ahb_idle();
+      end
+      @(posedge clk_fab);
+      note_write(REG_IRQ_STATUS, 32'd1);
+    end
+    if (!irq_seen) begin
+      fail("a frame completion met continuous IRQ_STATUS clears and irq never rose");
+    end
+    expect_frames(1, "after frame 0");
+
+    wait_frames(2);
+    final_checks();
+    expect_irq(1, "after frame 1");
+  endtask
+
+  // the run ends once every stripe has passed the steady-state rows
+  task automatic scenario_workload;
+    real cycles_per_pixel;
+    int pixels;
+    bring_up(0);
+    while (stripes_past_steady < 8) begin
+      @(posedge clk_fab);
+    end
+    pixels = frame_width[schedule[0]] * (frame_height[schedule[0]] - 16);
+    if (row8_first_cycle < 0 || last_row_cycle <= row8_first_cycle) begin
+      fail("no steady-state rows were seen");
+    end else begin
+      cycles_per_pixel = real'(last_row_cycle - row8_first_cycle + 1) / real'(pixels);
+      $display("rows 8 to %0d: %0d pixels in %0d cycles", frame_height[schedule[0]] - 9, pixels, last_row_cycle - row8_first_cycle + 1);
+      $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
+    end
+  endtask
+
+  // watchdog on simulated time
+  initial begin
+    timeout_us = 1000.0;
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    #(timeout_us * 1000.0);
+    fail($sformatf("run exceeded %0.0f us of simulated time", timeout_us));
+    report_summary();
+  end
+
+  initial begin
+    error_count = 0;
+    finished = 0;
+    pix_cycle = 0;
+    last_activity = 0;
+    checks_live = 0;
+    drive_enable = 0;
+    drive_pos = 0;
+    drive_pixel = 0;
+    drive_hold_pos = -1;
+    burst_left = 0;
+    gap_left = 0;
+    input_taken = 0;
+    ready_left = 0;
+    pixels_in = 0;
+    check_pos = 0;
+    for (int s = 0; s < 8; s++) begin
+      stripe_count[s] = 0;
+    end
+    frames_done = 0;
+    frames_since_fabric_reset = 0;
+    last_done_ns = -1.0e9;
+    out_waiting = 0;
+    out_waiting_data = 72'd0;
+    row8_first_cycle = -1;
+    stripes_past_steady = 0;
+    last_row_cycle = -1;
+    irq_enable_shadow = 0;
+    irq_enable_ns = 0.0;
+    irq_clear_ns = 0.0;
+    irq_seen = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "small";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ seed;
+    bursty_input = test_name == "stalls" || test_name == "uneven";
+    output_stalls = bursty_input;
+    case_dir = "tests/cases";
+    void'($value$plusargs("case_dir=%s", case_dir));
+
+    case (test_name)
+      "sizes":    case_name = "resize";
+      "pixreset": case_name = "rings";
+      "fabreset": case_name = "rings";
+      "stalls":   case_name = "resize";
+      default:    case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+
+    load_case();
+    for (int f = 0; f < frame_count; f++) begin
+      schedule.push_back(f);
+    end
+    if (test_name == "edges") begin
+      schedule = '{0};
+    end
+    if (test_name == "pixreset") begin
+      schedule = '{0, 1, 0};
+    end
+    if (test_name == "fabreset") begin
+      schedule = '{0, 0};
+    end
+    $display("run %s: case %s, %0d frame(s), clk_pix %0.4f ns, seed %0d", test_name, case_name, schedule.size(), pix_period_ns, seed);
+
+    case (test_name)
+      "sizes":    scenario_sizes();
+      "pixreset": scenario_pixel_reset();
+      "fabreset": scenario_fabric_reset();
+      "uneven":   scenario_uneven();
+      "workload": scenario_workload();
+      default:    scenario_plain();
+    endcase
+
+    fab_wait(20);
+    report_summary();
+  end
+
+endmodule
