@@ -244,9 +244,29 @@ from lane 0 of the same group, and a register holds it for the later groups.
 Combine, normalizer and output
 ------------------------------
 
-At the last group of a pixel the ``G`` partial sums are added. The normalizer is
-pipelined for one pixel a cycle, because a sharp pixel takes a single cycle.
-Its results go to the output FIFO, which drives ``out_*``.
+At the last group of a pixel the ``G`` partial sums are added. A sharp pixel
+(``FW = 0`` and ``BW = 16``, the centre alone) takes a single issue cycle, and its
+output is exactly its colour, since the quotient is exact for a flat colour. It
+passes the normalizer on a bypass lane. A pixel with one ring or more takes at
+least three issue cycles at every ``G`` (``ceil(9/G) >= 3``), so no pixel arrives
+in the two cycles before it. The normalizer uses that gap to take the red, green
+and blue quotients and blends in three successive cycles through one pair of
+quotient multipliers and one blend multiplier, with one reciprocal unit for
+``FW`` and ``BW``. Every pixel has the same latency, so pixels leave in the order
+in which they arrived. An assertion checks the arrival rule. The results go to
+the output FIFO, which drives ``out_*``.
+
+====================  ========================================================
+stage                 latency in cycles
+====================  ========================================================
+issue to lane data    2
+gather and combine    8 from the last group of a pixel
+normalizer            11
+output FIFO           2 from push to ``out_valid``
+====================  ========================================================
+
+The output FIFO has 32 entries. A pixel is issued only with a slot reserved,
+and at most 20 reservations are outstanding at one sharp pixel a cycle.
 
 Throughput and sizing
 =====================
@@ -273,3 +293,100 @@ so the ring limit is then set to 2 (3.1 cycles). The engine bench prints
 ``FIGURE cycles_per_pixel``, which is engine cycles per output pixel over whole
 steady-state output rows of a 3840-wide frame in which every pixel takes four
 rings.
+
+Top micro-architecture
+======================
+
+Splitter and spine
+------------------
+
+The input stream enters on the left edge. The splitter counts columns and rows
+against the applied frame size, sends the pixel of column 0 nine times (the
+eight halo columns of stripe 0 and the pixel itself) and the pixel of column
+``W - 1`` nine times, and tags each item with a mask of the one or two stripes
+whose windows hold that column, with flags for the first and last window
+column and the first and last row. Each input row thus takes ``W + 16`` cycles
+on the spine.
+
+The tagged stream runs right along the spine through one register slice per
+column. Column ``c`` holds stripe ``2c`` in the lower row and ``2c + 1`` in the
+upper row, so the halo shared by those two stays within one column. A slice
+hands the item to its partitions whose mask bits are set, forwards it while
+later columns still need it, and releases it when every target has taken it.
+Ready goes back one slice per cycle through skid buffers, so no combinational
+ready path crosses the die.
+
+Merge chain and frame order
+---------------------------
+
+The merge chain runs right along the spine with one stage per column. Each
+stage arbitrates between the upstream stream and its two partitions, with
+weights in proportion to the stripes each source carries (``2c``, 1 and 1), adds
+the stripe's column offset ``s * Ws`` to the position, and registers the result.
+The last stage drives ``pix_out_*``.
+
+Frames leave in order. The last stage marks each stripe whose end-of-frame
+pixel has left, and when all eight have, it completes the frame and flips a
+frame parity that goes back along the chain. Each partition's entry to the
+chain admits that partition's pixels only while the parity of the frame they
+belong to equals the stage's copy of the chain parity. A stripe that finishes
+early therefore waits at its own entry, and the stripes that still have pixels
+of the current frame pass it. Holding next-frame pixels at the last stage
+instead would block the single chain behind them, and the engine would hang.
+
+Configuration and status crossings
+----------------------------------
+
+The AHB-Lite registers run on ``clk_fab``. A commit takes a snapshot of the
+staged fields into a held register. A transfer register is loaded from it only
+while the request and the synchronized acknowledge are both low, and is then
+held for a four-phase handshake into ``clk_pix``. The transfer register has no
+reset, so a fabric reset never changes its bits while the pixel side captures
+them. A fabric reset clears only the request, the held copy's pending flag and
+a copy-valid flag, and the fabric resends the held copy after a pixel reset
+only when that flag is set.
+
+The pixel side keeps the newest received copy and applies it when the engine
+is idle: no frame in flight (a frame enters with its first input pixel and
+leaves when all eight stripes have sent its last output pixel) and the splitter
+at a frame boundary. It holds ``pix_in_ready`` low at the frame boundary until
+then.
+
+Busy and the pixel side's reset status cross as levels through two-flop
+synchronizers. Frame done crosses as a toggle through three flops, one more
+than the reset status, so that the status never arrives later than a toggle
+that the same reset cleared. While the synchronized status shows the pixel side
+in reset, and after a fabric reset, the fabric's reference follows the toggle
+without raising an event.
+
+Resets
+------
+
+``rst_pix_n`` is asserted asynchronously and released through a ``reset_sync``,
+one for the top's pixel logic and one inside every partition. ``rst_fab_n`` is
+the AHB-Lite HRESETn, which the bus releases synchronously to HCLK, so the
+register block uses it directly as a synchronous reset and takes a transfer in
+the first cycle after it. Every other flip-flop has a synchronous reset or
+none, because ASAP7's scan flip-flops have no asynchronous reset. In test mode
+each ``reset_sync`` output follows its reset port, so scan controls the resets.
+
+A pixel reset alone drops the frame in flight. The pixel side leaves reset
+disabled, and the engine takes the next pixel as the first of a new frame once
+the fabric has sent its copy again. A fabric reset alone returns the registers
+to their defaults without sending a copy, so the pixel side finishes its frames
+with the configuration it holds.
+
+Test
+----
+
+Full scan uses SDFH flip-flops swapped in after the floorplan and stitched by
+location after global placement. A partition has four chains. At the top,
+chains 0 to 7 each run through the four chains of one partition, joined at the
+partition's edge, chains 8 to 10 hold the top's ``clk_pix`` flops and chain 11
+its ``clk_fab`` flops, so no chain changes clock. ``clk_pix``, ``rst_pix_n``,
+``scan_en``, ``test_mode`` and the scan ports are not registered at the
+partition pins, because a register on ``scan_en`` would shift one cycle late.
+
+Clock gates are ``clock_gate`` wrappers around the ICG cell with ``SE`` on
+``scan_en``. They gate each gather lane, the combine and normalizer, the
+writer's tile registers, the output FIFO storage and the register file.

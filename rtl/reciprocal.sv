@@ -20,37 +20,24 @@ module reciprocal (
 
   localparam seed_table_t SEEDS = seed_table();
 
-  logic [10:0] r1_seed;
-  logic [13:0] r1_error;
-  logic [1:0]  r1_step;
-  logic [10:0] r2_seed;
-  logic [13:0] r2_error;
-  logic [10:0] r3_seed;
-  logic [17:0] r3_low;
-  logic [17:0] r3_high;
+  logic [10:0] seed;
+  logic [13:0] group_error;
+  logic [13:0] error;
+  logic [10:0] stored_seed;
+  logic [13:0] stored_error;
   logic [31:0] scaled;
 
-  // seed lookup
+  // seed lookup and E - 2^21 for the full N
+  assign {seed, group_error} = SEEDS[mantissa[9:2]];
+  assign error = group_error - 14'(mantissa[1:0]) * 14'(seed);
+
   always_ff @(posedge clk) begin
-    {r1_seed, r1_error} <= SEEDS[mantissa[9:2]];
-    r1_step <= mantissa[1:0];
+    stored_seed <= seed;
+    stored_error <= error;
   end
 
-  // E - 2^21 for the full N
-  always_ff @(posedge clk) begin
-    r2_seed <= r1_seed;
-    r2_error <= r1_error - 14'(r1_step) * 14'(r1_seed);
-  end
-
-  // T * (E - 2^21) in two slices of the error
-  always_ff @(posedge clk) begin
-    r3_seed <= r2_seed;
-    r3_low <= 18'(r2_seed) * 18'(r2_error[6:0]);
-    r3_high <= 18'(signed'({1'b0, r2_seed}) * signed'(r2_error[13:7]));
-  end
-
-  // Y = T * E >> 12
-  assign scaled = {r3_seed, 21'd0} + 32'(signed'(r3_high) <<< 7) + 32'(r3_low);
+  // Y = T * E >> 12, with E - 2^21 signed
+  assign scaled = {stored_seed, 21'd0} + 32'(signed'({1'b0, stored_seed}) * signed'(stored_error));
 
   always_ff @(posedge clk) begin
     inverse <= scaled[31:12];
