@@ -99,10 +99,11 @@ address     name             bits    access  function
 Unused bits read 0. Reset values: ``CTRL`` 0, ``WIDTH`` 3840, ``HEIGHT`` 2160,
 ``RINGS`` 4, all others 0.
 
-Written values are brought into range as they are stored. ``WIDTH`` is rounded
-down to a multiple of 128 and then limited to 256 to 3840. ``HEIGHT`` is rounded
-down to a multiple of 4 and limited to 16 to 2160. ``RINGS`` above 4 is stored as
-4.
+Written values are brought into range as they are stored, with the whole
+32-bit write data taken as an unsigned number. ``WIDTH`` is rounded down to a
+multiple of 128 and then limited to 256 to 3840, so ``0x1000`` is stored as 3840.
+``HEIGHT`` is rounded down to a multiple of 4 and limited to 16 to 2160.
+``RINGS`` above 4 is stored as 4.
 
 ``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``. When a frame completes (the last
 output pixel of its eight stripes has left the engine), ``FRAMES`` counts up
@@ -138,7 +139,9 @@ partitions and returns the pixel side to disabled. No frame-done event is
 raised for the dropped frame. When the pixel side leaves reset, the fabric side
 sends its last committed copy again, if there has been a commit since the
 fabric reset, and the engine takes the next input pixel as the first of a new
-frame. ``STATUS[1]`` shows the pixel side in reset. Register values, ``FRAMES``
+frame. ``STATUS[1]`` shows the pixel side in reset. It stays set for 32
+``clk_pix`` cycles after the synchronized reset is released, so that the fabric
+sees even a pixel reset shorter than one ``clk_fab`` cycle. Register values, ``FRAMES``
 and ``IRQ_STATUS`` are unchanged.
 
 A fabric reset (``rst_fab_n`` low at a ``clk_fab`` edge) returns every register

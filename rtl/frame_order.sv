@@ -1,0 +1,33 @@
+module frame_order (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       pixel_valid,
+  input  logic       pixel_ready,
+  input  logic [2:0] pixel_stripe,
+  input  logic       pixel_eof,
+  output logic       parity
+);
+
+  logic [7:0] ended;
+  logic [7:0] ended_next;
+  logic       stripe_end;
+
+  assign stripe_end = pixel_valid && pixel_ready && pixel_eof;
+  assign ended_next = ended | (8'd1 << pixel_stripe);
+
+  // parity toggles once the eighth stripe has sent the end of the frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ended  <= '0;
+      parity <= 1'b0;
+    end else if (stripe_end) begin
+      if (ended_next == 8'hff) begin
+        ended  <= '0;
+        parity <= !parity;
+      end else begin
+        ended <= ended_next;
+      end
+    end
+  end
+
+endmodule
