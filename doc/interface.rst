@@ -190,7 +190,9 @@ port               dir  width  function
 The input is the stripe window in raster order, ``Ww`` pixels a row, with the
 flags on the pixels that they name. The partition takes the window width from
 the first ``in_eol`` of a frame and the height from ``in_eof``. ``in_ready`` and
-``out_valid`` are 0 while the partition is in reset. ``cfg_max_rings`` must not
+``out_valid`` come from flops next to their pins, so they fall at the first
+``clk_pix`` edge after ``rst_pix_n`` falls, when every register on both sides of
+the boundary is cleared, and stay 0 while the partition is in reset. ``cfg_max_rings`` must not
 change while ``status_busy`` is 1. ``status_busy`` is 1 from the first accepted
 pixel of a frame until its last output pixel has left ``out_*``.
 

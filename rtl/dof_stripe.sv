@@ -105,9 +105,9 @@ module dof_stripe #(
 
   assign rst = !rst_n_sync;
 
-  // The reset synchronizer asserts at once, so both handshakes drop without waiting for an edge.
-  assign in_ready = in_ready_q && rst_n_sync;
-  assign out_valid = out_valid_q && rst_n_sync;
+  // both handshakes come straight from flops, so the partition's timing view has no arc from the reset
+  assign in_ready = in_ready_q;
+  assign out_valid = out_valid_q;
 
   // input port registers
   always_ff @(posedge clk_pix) begin
