@@ -1,0 +1,106 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+LEVELS = dof_stripe dof_engine
+
+include flow/asap7.mk
+include tools/tools.mk
+
+# the top takes the placed partition as a hardened block
+SYNTH_BLACKBOXES_dof_engine = dof_stripe
+PARTITION_ABSTRACT = $(BUILD)/dof_stripe/abstract
+SYNTH_EXTRA_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
+SYNTH_EXTRA_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
+PICTURE_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
+
+.PHONY: all synth floorplan place check cts route gds views
+all: place
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
+
+# floorplan and scan targets of level $(1) on DEF $(2)
+define floorplan_check
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PICTURE_LEFS_$(1))" DEF_FILE=$(2) LEVEL=$(1) CONFIG_FILE=flow/$(1)/config.mk \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2).check.log
+endef
+
+PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl vt_cap.tcl)
+FLOORPLAN_SCRIPTS = $(filter-out $(PLACE_SCRIPTS) $(addprefix flow/scripts/,picture.tcl report_timing.tcl trunk_trial.tcl write_def.tcl),$(wildcard flow/scripts/*.tcl))
+
+define level_rules
+.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1)
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) constraints/$(1)_func.sdc tools/synth.tcl flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(1))
+	$$(call synthesize,$(1))
+
+# The stock makefile does not see the hooks, so a stage whose inputs changed is cleared first.
+floorplan-$(1): $(BUILD)/$(1)/floorplan.def
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) constraints/$(1)_func.sdc
+	mkdir -p $(BUILD)/$(1)
+	$$(call orfs,$(1),synth)
+	rm -f $$(call ORFS_RESULTS,$(1))/2_* $$(call ORFS_RESULTS,$(1))/3_*
+	$$(call orfs,$(1),floorplan)
+	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/2_floorplan.odb,$$@)
+
+place-$(1): $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.png
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/floorplan.def $(PLACE_SCRIPTS)
+	rm -f $$(call ORFS_RESULTS,$(1))/3_*
+	$$(call orfs,$(1),place)
+	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/3_place.odb,$$@)
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/scripts/picture.tcl
+	$$(call picture,$$<,$$@,$(PICTURE_LEFS_$(1)))
+
+timing-$(1): $(BUILD)/$(1)/place_timing.rpt
+$(BUILD)/$(1)/place_timing.rpt: $(BUILD)/$(1)/place.def
+	$$(call timing_report,$$(call ORFS_RESULTS,$(1))/3_place.odb,constraints/$(1)_func.sdc,$(SYNTH_EXTRA_LIBS_$(1))) 2>&1 | tee $$@
+
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.def
+	mkdir -p $(BUILD)/$(1)/abstract
+	# the views come from an SDC without the port drivers, which name the slow library and
+	# would be counted into every arc. Each corner's view is written in a session of its own.
+	cp $$(call ORFS_RESULTS,$(1))/3_place.odb $$(call ORFS_RESULTS,$(1))/3_views.odb
+	grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/3_place.sdc > $$(call ORFS_RESULTS,$(1))/3_views.sdc
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow)
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast)
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typical)
+	cp $$(addprefix $$(call ORFS_RESULTS,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib) $(BUILD)/$(1)/abstract/
+
+check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def
+	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/synth/$(1).v 2>&1 | tee $(BUILD)/$(1)/check_slvt_synth.log
+	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/place.def 2>&1 | tee $(BUILD)/$(1)/check_slvt_place.log
+	$$(call floorplan_check,$(1),$(BUILD)/$(1)/floorplan.def)
+	$$(call floorplan_check,$(1),$(BUILD)/$(1)/place.def)
+
+# later stages
+cts-$(1) route-$(1) gds-$(1) views-$(1): place-$(1)
+	@echo "$$@: the flow stops at placement for now" >&2; exit 1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the top waits for the partition's views
+$(addprefix $(PARTITION_ABSTRACT)/dof_stripe_,slow.lib fast.lib typical.lib): $(PARTITION_ABSTRACT)/dof_stripe.lef ;
+$(BUILD)/dof_engine/floorplan.def: $(PARTITION_ABSTRACT)/dof_stripe.lef $(PARTITION_ABSTRACT)/dof_stripe_fast.lib
+
+# a trial of the clk_pix trunk to the partition pins, before its latency budget is relied on
+.PHONY: trunk-dof_engine
+trunk-dof_engine: $(BUILD)/dof_engine/trunk_trial.rpt
+$(BUILD)/dof_engine/trunk_trial.rpt: $(BUILD)/dof_engine/place.def
+	$(call trunk_trial,$(call ORFS_RESULTS,dof_engine)/3_place.odb,constraints/dof_engine_func.sdc,$(SYNTH_EXTRA_LIBS_dof_engine)) 2>&1 | tee $@
+
+# feed points of the top's supply for sign-off, from its power grid
+.PHONY: sources-dof_engine
+sources-dof_engine: $(BUILD)/dof_engine/power_sources.toml
+$(BUILD)/dof_engine/power_sources.toml: $(BUILD)/dof_engine/place.def scripts/bump_sources.tcl
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PICTURE_LEFS_dof_engine)" DEF_FILE=$< \
+	openroad -exit -no_init -no_splash scripts/bump_sources.tcl > $@.log 2>&1
+	grep '^sources\.' $@.log > $@

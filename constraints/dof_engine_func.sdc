@@ -1,0 +1,107 @@
+# units are ps and fF, as in the ASAP7 libraries
+source /opt/signoff/sdc.tcl
+
+set pix_period 666.7
+set fab_period 2500.0
+set shift_period 10000.0
+
+# clocks
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
+set_clock_uncertainty -setup 20 [get_clocks {clk_pix clk_fab}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_pix clk_fab}]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so they are derated by 10%.
+set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32}]
+if {[llength $memories]} {
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
+}
+
+# mode pins
+# test_mode only bypasses the reset synchronizers for the tester, so it is 0 in this mode.
+set_case_analysis 0 [get_ports test_mode]
+# the layout flow leaves scan_en free, so that shift paths get hold repair. Sign-off holds it at 0.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is constant in each mode and changes only with the clocks stopped, so its fan-out
+    # is not timed at the pixel rate.
+    set_false_path -from [get_ports scan_en]
+    # with scan_en free the chain inputs reach the far partitions at the pixel rate.
+    # they carry data only in shift mode, where the whole shift period is theirs.
+    set_max_delay $shift_period -from [get_ports scan_in*]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# pixel input from the depth unit
+set pix_outside [at_mean_arrival clk_pix]
+set_input_delay {*}$pix_outside -max 270 [get_ports {pix_in_valid pix_in_data*}]
+set_input_delay {*}$pix_outside -min 0 [get_ports {pix_in_valid pix_in_data*}]
+set_output_delay {*}$pix_outside -max 270 [get_ports pix_in_ready]
+set_output_delay {*}$pix_outside -min 0 [get_ports pix_in_ready]
+
+# pixel output to the write DMA
+set_output_delay {*}$pix_outside -max 330 [get_ports {pix_out_valid pix_out_data*}]
+set_output_delay {*}$pix_outside -min 0 [get_ports {pix_out_valid pix_out_data*}]
+set_input_delay {*}$pix_outside -max 330 [get_ports pix_out_ready]
+set_input_delay {*}$pix_outside -min 0 [get_ports pix_out_ready]
+
+# AHB-Lite slave and interrupt
+# rst_fab_n is HRESETn, which the bus releases synchronously to HCLK.
+set fab_outside [at_mean_arrival clk_fab]
+set fab_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}]
+set fab_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_input_delay {*}$fab_outside -max 1100 $fab_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_inputs
+set_output_delay {*}$fab_outside -max 1100 $fab_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# scan ports
+# chains 0 to 10 are on clk_pix and chain 11 on clk_fab. They carry no data in this mode and take
+# the budget of the pixel input, whose edge they share.
+set pix_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set pix_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$pix_outside 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$pix_outside -max 270 $pix_scan_inputs
+set_input_delay {*}$pix_outside -min 0 $pix_scan_inputs
+set_output_delay {*}$pix_outside -max 270 $pix_scan_outputs
+set_output_delay {*}$pix_outside -min 0 $pix_scan_outputs
+set_input_delay {*}$fab_outside -max 270 [get_ports {scan_in[11]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$fab_outside -max 270 [get_ports {scan_out[11]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[11]}]
+# scan_out carries chain data that the tester reads only in shift mode, up to 1 mm from the chain's last flop.
+# in func mode it must only settle within one shift period.
+set_max_delay $shift_period -to [get_ports scan_out*]
+
+# reset synchronizers
+# a synchronizer's clear takes effect at once and has no timing requirement towards the logic behind it.
+# release is timed by the recovery check and the clock-to-output arc, so the clear arc is left out.
+set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
+
+# pixel reset
+set_input_delay {*}$pix_outside 0 [get_ports rst_pix_n]
+# rst_pix_n is asserted asynchronously and released through the reset synchronizers.
+# it is bounded to one pixel period from the pin, with no clock latency counted.
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
+# rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
+set_false_path -hold -from [get_ports rst_pix_n]
+
+# clock domain crossings
+# every crossing goes through a synchronizer or a held handshake register, so it is bounded
+# to one pixel period with no clock latency counted, and has no hold requirement.
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency $pix_period -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+# hold between the asynchronous clocks has no meaning.
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_pix]

@@ -1,0 +1,83 @@
+# units are ps and fF, as in the ASAP7 libraries
+source /opt/signoff/sdc.tcl
+
+set shift_period 10000.0
+
+# both clocks at the shift rate
+create_clock -name clk_pix -period $shift_period [get_ports clk_pix]
+create_clock -name clk_fab -period $shift_period [get_ports clk_fab]
+set_clock_uncertainty -setup 20 [get_clocks {clk_pix clk_fab}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_pix clk_fab}]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so they are derated by 10%.
+set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32}]
+if {[llength $memories]} {
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
+}
+
+# mode pins
+# shift mode: every scan flop takes SI, the clock gates are open and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# scan ports
+# the tester drives and strobes the chains at 20% of the shift period.
+# chains 0 to 10 are on clk_pix and chain 11 on clk_fab.
+set pix_outside [at_mean_arrival clk_pix]
+set fab_outside [at_mean_arrival clk_fab]
+set pix_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set pix_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$pix_outside -max 2000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$pix_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$pix_outside -max 2000 $pix_scan_inputs
+set_input_delay {*}$pix_outside -min 0 $pix_scan_inputs
+set_output_delay {*}$pix_outside -max 2000 $pix_scan_outputs
+set_output_delay {*}$pix_outside -min 0 $pix_scan_outputs
+set_input_delay {*}$fab_outside -max 2000 [get_ports {scan_in[11]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[11]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[11]}]
+
+# functional ports
+# they keep their func mode budgets, which are easy at the shift rate.
+set_input_delay {*}$pix_outside -max 270 [get_ports {pix_in_valid pix_in_data*}]
+set_input_delay {*}$pix_outside -min 0 [get_ports {pix_in_valid pix_in_data*}]
+set_output_delay {*}$pix_outside -max 270 [get_ports pix_in_ready]
+set_output_delay {*}$pix_outside -min 0 [get_ports pix_in_ready]
+set_output_delay {*}$pix_outside -max 330 [get_ports {pix_out_valid pix_out_data*}]
+set_output_delay {*}$pix_outside -min 0 [get_ports {pix_out_valid pix_out_data*}]
+set_input_delay {*}$pix_outside -max 330 [get_ports pix_out_ready]
+set_input_delay {*}$pix_outside -min 0 [get_ports pix_out_ready]
+set fab_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}]
+set fab_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_input_delay {*}$fab_outside -max 1100 $fab_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_inputs
+set_output_delay {*}$fab_outside -max 1100 $fab_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# pixel reset
+set_input_delay {*}$pix_outside 0 [get_ports rst_pix_n]
+# with test_mode at 1 the reset synchronizers pass rst_pix_n straight to the registers.
+# it is bounded to one shift period from the pin, with no clock latency counted.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_pix_n]
+# the tester changes rst_pix_n only with the clocks stopped, so the pin has no hold requirement.
+set_false_path -hold -from [get_ports rst_pix_n]
+
+# clock domain crossings
+# both clocks run at the shift rate from separate tester pins, and no chain crosses between them.
+# crossing paths keep the func mode bound, relaxed to one shift period, with no hold requirement.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+# hold between the separately driven clocks has no meaning.
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_pix]

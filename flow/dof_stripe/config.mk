@@ -1,0 +1,49 @@
+export DESIGN_NAME = dof_stripe
+export DESIGN_NICKNAME = dof_stripe
+export PLATFORM = asap7
+
+include $(PROJECT_ROOT)/flow/asap7.mk
+export ASAP7_USE_VT
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_stripe/synth/dof_stripe.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dof_stripe_func.sdc
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+
+# floorplan
+# the core holds the macros and the synthesized cells at 62%, and its width is that of the macro rows.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_shape.tcl
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.stage*
+export SCAN_ENABLE = scan_en
+
+# macros, taps and power grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_CHANNEL = 10
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+export SCAN_CHAINS = clk_pix:0 clk_pix:1 clk_pix:2 clk_pix:3
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
