@@ -1,6 +1,5 @@
 # equivalence and four-state checks of each level
 
-DESIGN_FILES = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
 EQUIV_BOXES_dof_engine = dof_stripe
 EQUIV_CLOCKS_dof_stripe = clk_pix

@@ -14,7 +14,7 @@ define synthesize
 	DESIGN_NAME=$(1) \
 	SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
-	SYNTH_RTL_FILES="$(RTL_FILES)" \
+	SYNTH_RTL_FILES="$(call DESIGN_FILES,$(1))" \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_$(1))" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
 	SYNTH_SDC=constraints/$(1)_func.sdc \
