@@ -6,7 +6,23 @@ BUILD ?= build
 LEVELS = dof_stripe dof_engine
 
 include flow/asap7.mk
+
+# the RTL of a level, as its design file lists it
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
 include tools/tools.mk
+include tools/check.mk
+
+# A stamp holds the hashes of its inputs and is rewritten only when their content changes,
+# so a stage is redone for a changed input and not for a touched one.
+.PHONY: FORCE
+FORCE:
+define stamp_rule
+$(BUILD)/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 # the top takes the placed partition as a hardened block
 SYNTH_BLACKBOXES_dof_engine = dof_stripe
@@ -39,12 +55,12 @@ define level_rules
 .PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
-$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) constraints/$(1)_func.sdc tools/synth.tcl flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(1))
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/$(1)_synth.sha
 	$$(call synthesize,$(1))
 
 # The stock makefile does not see the hooks, so a stage whose inputs changed is cleared first.
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
-$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) constraints/$(1)_func.sdc
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/stamps/$(1)_floorplan.sha
 	mkdir -p $(BUILD)/$(1)
 	$$(call orfs,$(1),synth)
 	rm -f $$(call ORFS_RESULTS,$(1))/2_* $$(call ORFS_RESULTS,$(1))/3_*
@@ -52,7 +68,7 @@ $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk flow
 	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/2_floorplan.odb,$$@)
 
 place-$(1): $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.png
-$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/floorplan.def $(PLACE_SCRIPTS)
+$(BUILD)/$(1)/place.def: $(BUILD)/stamps/$(1)_place.sha
 	rm -f $$(call ORFS_RESULTS,$(1))/3_*
 	$$(call orfs,$(1),place)
 	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/3_place.odb,$$@)
@@ -86,6 +102,25 @@ cts-$(1) route-$(1) gds-$(1) views-$(1): place-$(1)
 	@echo "$$@: the flow stops at placement for now" >&2; exit 1
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_synth,$(call DESIGN_FILES,$(level)) constraints/$(level)_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) constraints/$(level)_func.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def $(PLACE_SCRIPTS))))
+
+# equivalence of the placed netlist with the RTL, and the four-state check
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/place.def
+	$(call write_netlist,$(call ORFS_RESULTS,$*)/3_place.odb,$(BUILD)/$*/netlist/place.v)
+	$(call equiv,$*,$(BUILD)/$*/netlist/place.v)
+$(addprefix xcheck-,$(LEVELS)): xcheck-%:
+	$(call xcheck,$*)
+
+# what CI runs
+.PHONY: test ci cases
+test ci:
+	scripts/ci.sh
+cases:
+	python3 model/gen_cases.py
 
 # the top waits for the partition's views
 $(addprefix $(PARTITION_ABSTRACT)/dof_stripe_,slow.lib fast.lib typical.lib): $(PARTITION_ABSTRACT)/dof_stripe.lef ;

@@ -21,3 +21,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# partition port budgets, version 1 (derived in the plan, section on partition budgets)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.05, 0.30]
+output_ns = [0.05, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
