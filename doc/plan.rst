@@ -308,31 +308,48 @@ whose windows hold that column, with flags for the first and last window
 column and the first and last row. Each input row thus takes ``W + 16`` cycles
 on the spine.
 
-The tagged stream runs right along the spine through one register slice per
-column. Column ``c`` holds stripe ``2c`` in the lower row and ``2c + 1`` in the
-upper row, so the halo shared by those two stays within one column. A slice
-hands the item to its partitions whose mask bits are set, forwards it while
-later columns still need it, and releases it when every target has taken it.
-Ready goes back one slice per cycle through skid buffers, so no combinational
-ready path crosses the die.
+The splitter's ready is a register that is computed one cycle ahead, and a
+second register with the same value drives ``pix_in_ready`` from beside the
+port.
+
+The tagged stream runs right along the spine through one slice per column.
+Column ``c`` holds stripe ``2c`` in the lower row and ``2c + 1`` in the upper
+row, so the halo shared by those two stays within one column. A slice hands the
+item to its partitions whose mask bits are set, forwards it while later columns
+still need it, and releases it when every target has taken it.
+
+Neighbouring columns are about 270 um apart, so every hop between them is
+register to register. A slice takes the item from the column before into two
+entries written alternately, which have nothing in front of them but their
+enables, and its ready back to that column is a register. The item goes on to
+the next column from an onward register of its own, whose enable is the only
+logic that the next column's ready meets. An item thus spends two cycles in
+each slice.
 
 Merge chain and frame order
 ---------------------------
 
 The merge chain runs right along the spine with one stage per column. Each
-stage arbitrates between the upstream stream and its two partitions, with
-weights in proportion to the stripes each source carries (``2c``, 1 and 1), adds
-the stripe's column offset ``s * Ws`` to the position, and registers the result.
-The last stage drives ``pix_out_*``.
+stage registers the output of its two partitions as it arrives, in an entry
+buffer whose ready toward the partition is a register. In the next cycle it
+arbitrates between the upstream stream and the two entries, with weights in
+proportion to the stripes each source carries (``2c``, 1 and 1), adds the
+stripe's column offset ``s * Ws`` to the position, and registers the result in
+a skid buffer. The offset is a multiple of 16, so only bits [11:4] are added.
+The last stage drives ``pix_out_*`` straight from its skid buffer, and the
+port's ready only enables its registers.
 
 Frames leave in order. The last stage marks each stripe whose end-of-frame
 pixel has left, and when all eight have, it completes the frame and flips a
 frame parity that goes back along the chain. Each partition's entry to the
 chain admits that partition's pixels only while the parity of the frame they
-belong to equals the stage's copy of the chain parity. A stripe that finishes
-early therefore waits at its own entry, and the stripes that still have pixels
-of the current frame pass it. Holding next-frame pixels at the last stage
-instead would block the single chain behind them, and the engine would hang.
+belong to equals the stage's copy of the chain parity. The gate is applied at
+the output of the entry buffer, so a stripe that finishes early waits in its
+own entry buffer, and the stripes that still have pixels of the current frame
+pass it. Holding next-frame pixels at the last stage instead would block the
+single chain behind them, and the engine would hang. An assertion in each stage
+checks that a partition's pixel is taken only in the frame that the chain is
+in.
 
 Configuration and status crossings
 ----------------------------------
@@ -363,7 +380,14 @@ Resets
 ------
 
 ``rst_pix_n`` is asserted asynchronously and released through a ``reset_sync``,
-one for the top's pixel logic and one inside every partition. ``rst_fab_n`` is
+one for the top's pixel logic, one beside the pixel output port and one inside
+every partition. The top's synchronized reset reaches its logic through two
+registers, one near the middle of the die and one in each column, so that no
+reset net crosses the die and every column enters and leaves reset at the same
+edge, two cycles after the synchronizer. ``pix_in_ready`` and ``pix_out_valid``
+are held low by their synchronizers as soon as ``rst_pix_n`` falls, and by the
+column register until it falls. Frame completion counts only pixels that have
+passed the port. ``rst_fab_n`` is
 the AHB-Lite HRESETn, which the bus releases synchronously to HCLK, so the
 register block uses it directly as a synchronous reset and takes a transfer in
 the first cycle after it. Every other flip-flop has a synchronous reset or
@@ -390,3 +414,99 @@ partition pins, because a register on ``scan_en`` would shift one cycle late.
 Clock gates are ``clock_gate`` wrappers around the ICG cell with ``SE`` on
 ``scan_en``. They gate each gather lane, the combine and normalizer, the
 writer's tile registers, the output FIFO storage and the register file.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a rectangle with its pins on one long edge, the spine edge.
+Its 21 row banks (16.72 x 84.00 um, pins on one long edge on M4) stand
+unrotated in two rows, 11 along the far edge and 10 along the spine edge, as
+facing pairs (MY and R0) that share a 10 um channel, so that every macro pin
+faces a channel and no pin edge is further than 84 um from the logic band
+between the rows. The near row leaves a gap at its centre for the partition
+pins (on M5, ``in_*`` on the left of the gap, ``clk_pix`` at its centre and
+``out_*`` on the right) and the tile macro. The row select spreads along the
+band next to the channels, and the writer, the tile macro and the scheduler sit
+near the ``in_*`` pins.
+
+The core is as wide as the far row needs: 11 macros, five pairs and one single
+macro with its own channel, and 3 um between groups, which is
+``11 * 16.72 + 6 * 10 + 5 * 3 = 258.9`` um. Its height gives 62% utilization of
+the macros (29,845 um2) and the synthesized cells and taps. At ``G = 3`` that is
+217.1 um, so the logic band between the rows is 49 um and the aspect ratio is
+1.19, within the 1.5 limit. ``G = 4`` adds about 600 um2 of cells and 4 um of
+height. Signals use M1 to M6. Power is M1 and M2 rails, M5 straps over the
+macros to reach their M4 pins, and M6 straps that are also the partition's
+supply pins.
+
+Top
+---
+
+The top is a rectangle with two rows of four partitions facing a horizontal
+spine of shared logic. The lower row stands at R0 and the upper row at MX, so
+every partition's pins sit on the spine edge in the same order. Column ``c``
+holds stripe ``2c`` below the spine and ``2c + 1`` above it. With 10 um channels
+between partitions, a 30 um spine and 12 um margins at the ends, the top is
+``4 * 261.1 + 3 * 10 + 2 * 12 = 1098.3`` um wide and about 479 um high at
+``G = 3``. The pixel clock enters at the lower-left corner, pixel input, AHB-Lite
+and the other clock and resets on the left edge, and pixel output on the right.
+Top signals use M1 to M7, and power uses M8 and M9, joined to the partitions'
+M6 pins through stacked vias.
+
+Clocks and budgets
+==================
+
+Insertion delay is at most 0.65 ns to any flop or macro at SS. The top's trunk
+runs on double-width M6 and M7 from the corner to the centre of each
+partition's spine edge, and the spine slices take taps near their own column.
+The far partition pin is about 1.2 mm of route from the corner, so the budget
+is shared as at most 0.40 ns from the port to a partition clock pin and at most
+0.22 ns inside the partition, with 0.03 ns in reserve. All eight partition
+pins must lie in one latency range of at most 0.04 ns, which with 0.06 ns of
+skew inside a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in
+reserve (design review finding 8). The spine slices are clocked at the
+partition registers' mean arrival, so that paths between the levels see little
+skew.
+
+Partition constraint set, version 1
+-----------------------------------
+
+One constraint set serves all eight placements.
+
+=======================  ==============  ===================================================
+item                     value           reason
+=======================  ==============  ===================================================
+clock latency at pin     0.36 to 0.40 ns the trunk's share of insertion, within a 0.04 ns range
+``in_*`` input delay     0.30 ns max,    the top's slice register is next to the spine edge:
+                         0.05 ns min     clock-to-output of a scan flop (about 0.10 to
+                                         0.13 ns at SS), a repeater and up to 150 um of wire
+``out_*`` output delay   0.30 ns max,    the same path into the top's merge entry register
+                         0.05 ns min
+``cfg_max_rings``        as ``in_*``     registered at the pin like the stream ports
+scan ports               as ``in_*``     not registered at the pins, chains start and end
+                                         next to them
+=======================  ==============  ===================================================
+
+Both sides of the boundary register their ports next to the pins, so the
+0.6467 ns left after uncertainty is split into two near-equal halves. The
+minimum delays are the fastest clock-to-output and wire at the FF corner. The
+budgets count from the mean clock arrival at the partition's port registers,
+and the latency range is timed at its midpoint inside the partition, because
+every register of one placement shares one value of it. The flat timing of
+the assembled engine with extracted parasitics at both corners judges these
+numbers, and the set is revised once from that result.
+
+Static IR drop
+==============
+
+The drop limit of 3% of the supply is shared between the levels because their
+drops add: 2% for the top, from the bumps to the partition pins, and 1% inside
+a partition. The top is fed from a micro-bump array on M9, each rail on a 50 um
+grid with 16 um pads, and each bump feeds the M9 straps under its pad at
+several points (design review finding 7). The estimate is 43 mW a partition in
+its macros (21 x 2.0 mW and 0.8 mW) and about 60 mW in logic, so the engine
+draws about 0.85 W. These figures are estimates until the workload's power is
+computed on the routed netlist.
