@@ -28,9 +28,10 @@ First review
      - high
      - The issue stage compares the clamped bank numbers of a group and
        issues a colliding group over several cycles.
-     - Bench runs on 16-row and 24-row frames at four rings, compared with the
-       model; an assertion in the row banks that no bank receives two
-       addresses in one cycle.
+     - ``dof_engine_tb +test=edges`` and ``dof_stripe_tb +test=edges`` (16-row
+       and 24-row frames at four rings, compared with the model); the
+       assertion in ``row_banks`` that no bank receives two addresses in one
+       cycle.
    * - 2
      - Coverage ``Fw / (Fw + Bw)`` reduces the blend to the plain weighted
        mean, so the foreground and background split changes no pixel.
@@ -39,8 +40,9 @@ First review
        centre always enters the background at full weight. The second review
        (case 2 below) moved the kernel weight to each sample's own ring
        count.
-     - Model test of a sharp background pixel beside a foreground edge with
-       a CoC of 8 pixels; bench run on the same image.
+     - Model test ``test_design_review_case`` (coverage 0.498 beside a
+       half-plane with a CoC of 8 pixels, against the plain weighted mean);
+       ``dof_engine_tb +test=coverage`` and ``dof_stripe_tb +test=coverage``.
    * - 3
      - Width, height and enable written in consecutive cycles cross as
        separate transfers, and two input frames become one; back-to-back
@@ -48,8 +50,9 @@ First review
      - high
      - All fields are staged and sent as one copy on a commit write. The
        pixel side applies a copy only when the engine is idle between frames.
-     - Bench run with a configuration written during a frame and committed;
-       the frame completes with the old size and the next uses the new one.
+     - ``dof_engine_tb +test=sizes``: a configuration written during a frame
+       and committed; the frame completes with the old size and the next uses
+       the new one, with every output position checked.
    * - 4
      - A pixel reset alone clears the pixel-side configuration and nothing
        resends it; a reset leaves a frame-done toggle reference stale and
@@ -57,17 +60,17 @@ First review
      - high
      - The fabric side resends the last committed copy when the pixel side
        leaves reset, and each toggle receiver reloads its reference.
-     - Bench run with a pixel reset alone and a fabric reset alone in
-       mid-traffic, checking the applied configuration, ``FRAMES`` and irq.
+     - ``dof_engine_tb +test=pixreset`` and ``+test=fabreset``: each reset alone
+       in mid-traffic, checking the applied configuration, ``FRAMES`` and irq.
    * - 5
      - ``rst_fab_n`` through a reset synchronizer holds the AHB slave in reset
        for two cycles after HRESETn rises, and a write in the first cycle is
        lost.
      - high
      - ``rst_fab_n`` is used directly as a synchronous reset.
-     - Bench run with a register write and read-back in the first cycle after
-       ``rst_fab_n`` rises, and a pixel offered in the first cycle after
-       ``rst_pix_n`` rises.
+     - ``dof_engine_tb +test=fabreset`` (a register write and read-back in the
+       first cycle after ``rst_fab_n`` rises) and ``+test=pixreset`` (a pixel
+       offered from the moment ``rst_pix_n`` rises).
    * - 6
      - The far partition clock pin is about 1.2 mm from the corner; a
        repeated M7 wire at 0.37 ps/um takes 0.45 ns, which with 0.27 ns in
@@ -75,8 +78,9 @@ First review
      - high
      - A double-width trunk on M6 and M7, shared as at most 0.40 ns to the
        partition pin and 0.22 ns inside the partition.
-     - Run: trial trunk at the first top placement; insertion delay script on
-       the routed engine at SS (not made yet).
+     - Run T2: the trial trunk reaches the partition pins at 474 to 507 ps,
+       over the 0.40 ns share, so the split is not yet met. The insertion
+       delay script on the routed engine has not been run.
    * - 7
      - At 1.6 W/mm2 with one source point a bump, the top drops 2.7% against
        its 2% share.
@@ -97,7 +101,8 @@ First review
      - medium
      - ``G`` is set from the count as placed; the write data to the 21 macros
        is delayed once at its driver.
-     - Run: cell counts at synthesis and first placement in the run records.
+     - Runs P2 and P3 in the run records: cell counts at synthesis and first
+       placement for ``G = 3`` and ``G = 4``.
    * - 10
      - Tiles are 4 rows tall and four rings reach 8 rows, so an object in
        tile row ``t - 2`` gives tile row ``t`` no rings and the blur stops in a
@@ -105,7 +110,8 @@ First review
      - medium
      - Ring count from tile rows ``t - 2`` to ``t + 2`` and one tile column
        either side; a centre row waits for row ``c + 11``.
-     - Model and bench run with a CoC-8 object above an in-focus region.
+     - Model self-check (every pixel at the ring limit and at the tile ring
+       count agree); ``dof_engine_tb +test=object_above``.
    * - 11
      - Back-to-back frames with uneven stripe load: stripe 0 starts frame
        ``f + 1`` while stripe 7 still has frame ``f``, and a DMA that changes
@@ -113,7 +119,9 @@ First review
      - medium
      - Frames leave in order (see case 1 of the second review for where the
        hold sits).
-     - Bench run with two back-to-back frames of uneven stripe load.
+     - ``dof_engine_tb +test=uneven`` and ``dof_stripe_tb +test=uneven``: two
+       back-to-back frames with one stripe at four rings and the others
+       sharp.
    * - 12
      - A register on ``scan_en`` at the partition pin shifts the partition one
        cycle late against the top's chains.
@@ -127,7 +135,8 @@ First review
        not 107 ps.
      - low
      - Macro pin edges stay within 84 um of the logic band.
-     - Run: placed timing of the partition at SS with the read path reported.
+     - Run P2: the read path meets with 42.5 ps at SS after placement, before
+       the clock tree.
 
 Second review
 =============
@@ -149,7 +158,7 @@ Second review
      - high
      - Next-frame pixels wait at each partition's entry to the merge chain
        until every stripe has sent the end of the current frame.
-     - Bench run with back-to-back frames of uneven stripe load.
+     - ``dof_engine_tb +test=uneven`` (frame order at the output and no hang).
    * - 2
      - Coverage over the tile's kernel weight ``16 * S(n)`` changes when a
        far object raises the tile's ring count, so the foreground blur jumps
@@ -157,20 +166,22 @@ Second review
      - medium
      - Each foreground sample adds its weight over the kernel weight of its
        own ring count. Samples of zero weight change nothing.
-     - Model test that a far object in a neighbouring tile leaves a pixel's
-       output unchanged; bench run on the same image.
+     - Model test ``test_far_object_leaves_output``; ``dof_engine_tb
+       +test=coverage`` on the same image.
    * - 3
      - A second commit while the first is pending has no defined outcome.
      - medium
      - Each commit takes a snapshot, and the newest commit wins.
-     - Bench run with a second commit while the first is pending.
+     - ``dof_engine_tb +test=sizes`` (a third copy committed while the second
+       is in transfer; the newest is applied).
    * - 4
      - A fabric reset during a transfer can change the transfer register
        while the pixel side captures it.
      - medium
      - The transfer register is not reset. A fabric reset clears only the
        request and a copy-valid flag, and a resend needs that flag.
-     - Bench run with a fabric reset during a transfer.
+     - ``dof_engine_tb +test=fabreset`` (a fabric reset while a copy is in
+       transfer).
    * - 5
      - The pixel I/O budgets do not say when the neighbours' clocks arrive,
        so a neighbour clocked early meets a hold failure in silicon.
@@ -178,7 +189,9 @@ Second review
      - The budgets count from the mean clock arrival at the port registers,
        and the integration notes require both neighbours to clock their
        registers there.
-     - Run: port timing at both corners in sign-off (not made yet).
+     - The port budgets use the sign-off's mean-arrival reference, which
+       early sign-off accepts; port timing at both corners on the routed
+       engine has not been run.
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.
@@ -186,4 +199,5 @@ Second review
      - While the synchronized status shows the pixel side in reset, the
        reference follows the toggle without an event. The toggle passes one
        more flop than the status.
-     - Bench run with a pixel reset after a completed frame.
+     - ``dof_engine_tb +test=pixreset`` (a pixel reset after a completed frame
+       and one shorter than a ``clk_fab`` cycle).
