@@ -36,8 +36,11 @@ module dof_engine (
   /* verilator lint_off PINCONNECTEMPTY */
 
   // pixel reset
-  logic rst_pix_sync_n;
-  logic rst_pix;
+  logic       rst_pix_sync_n;
+  logic       rst_spread;
+  logic [3:0] column_rst;
+  logic       in_closed;
+  logic       out_closed;
 
   reset_sync u_reset_pix (
     .clk        (clk_pix),
@@ -46,7 +49,19 @@ module dof_engine (
     .rst_n_sync (rst_pix_sync_n)
   );
 
-  assign rst_pix = !rst_pix_sync_n;
+  // the reset reaches each column through a register at the middle of the die and one in the column,
+  // so that no reset net crosses the die and every column enters and leaves reset at the same edge.
+  // the ports are closed at once by their synchronizers, and then by copies of the column registers
+  // that sit beside them, until the columns leave reset.
+  always_ff @(posedge clk_pix) begin
+    rst_spread <= !rst_pix_sync_n;
+  end
+
+  always_ff @(posedge clk_pix) begin
+    column_rst <= {4{rst_spread}};
+    in_closed  <= rst_spread;
+    out_closed <= rst_spread;
+  end
 
   // register file
   logic        cfg_req;
@@ -91,7 +106,7 @@ module dof_engine (
 
   cfg_receiver u_cfg (
     .clk          (clk_pix),
-    .rst          (rst_pix),
+    .rst          (column_rst[0]),
     .cfg_req      (cfg_req),
     .cfg_copy     (cfg_copy),
     .cfg_ack      (cfg_ack),
@@ -118,12 +133,14 @@ module dof_engine (
   logic [3:0]       spine_last_row;
   logic [3:0]       spine_ready;
 
-  // ready is held low next to the port while the pixel side is in reset
-  assign pix_in_ready = split_ready && rst_pix_sync_n;
+  // ready comes from a register of its own beside the port and is held low while the pixel side is in reset
+  logic port_ready;
+
+  assign pix_in_ready = port_ready && rst_pix_sync_n && !in_closed;
 
   splitter u_split (
     .clk           (clk_pix),
-    .rst           (rst_pix),
+    .rst           (column_rst[0]),
     .enable        (applied_enable),
     .waiting       (waiting),
     .width         (applied_width),
@@ -131,6 +148,7 @@ module dof_engine (
     .in_valid      (pix_in_valid),
     .in_data       (pix_in_data),
     .in_ready      (split_ready),
+    .port_ready    (port_ready),
     .frame_start   (frame_start),
     .at_boundary   (at_boundary),
     .out_valid     (spine_valid[0]),
@@ -156,7 +174,7 @@ module dof_engine (
     .COLUMN (0)
   ) u_slice0 (
     .clk           (clk_pix),
-    .rst           (rst_pix),
+    .rst           (column_rst[0]),
     .rings_in      (applied_rings),
     .rings         (column_rings[0]),
     .in_valid      (spine_valid[0]),
@@ -193,7 +211,7 @@ module dof_engine (
     .COLUMN (1)
   ) u_slice1 (
     .clk           (clk_pix),
-    .rst           (rst_pix),
+    .rst           (column_rst[1]),
     .rings_in      (column_rings[0]),
     .rings         (column_rings[1]),
     .in_valid      (spine_valid[1]),
@@ -230,7 +248,7 @@ module dof_engine (
     .COLUMN (2)
   ) u_slice2 (
     .clk           (clk_pix),
-    .rst           (rst_pix),
+    .rst           (column_rst[2]),
     .rings_in      (column_rings[1]),
     .rings         (column_rings[2]),
     .in_valid      (spine_valid[2]),
@@ -267,7 +285,7 @@ module dof_engine (
     .COLUMN (3)
   ) u_slice3 (
     .clk           (clk_pix),
-    .rst           (rst_pix),
+    .rst           (column_rst[3]),
     .rings_in      (column_rings[2]),
     .rings         (column_rings[3]),
     .in_valid      (spine_valid[3]),
@@ -526,7 +544,7 @@ module dof_engine (
     .COLUMN (0)
   ) u_merge0 (
     .clk         (clk_pix),
-    .rst         (rst_pix),
+    .rst         (column_rst[0]),
     .width_in    (applied_width),
     .width       (merge_width[0]),
     .parity_in   (merge_parity[1]),
@@ -563,7 +581,7 @@ module dof_engine (
     .COLUMN (1)
   ) u_merge1 (
     .clk         (clk_pix),
-    .rst         (rst_pix),
+    .rst         (column_rst[1]),
     .width_in    (merge_width[0]),
     .width       (merge_width[1]),
     .parity_in   (merge_parity[2]),
@@ -600,7 +618,7 @@ module dof_engine (
     .COLUMN (2)
   ) u_merge2 (
     .clk         (clk_pix),
-    .rst         (rst_pix),
+    .rst         (column_rst[2]),
     .width_in    (merge_width[1]),
     .width       (merge_width[2]),
     .parity_in   (merge_parity[3]),
@@ -637,7 +655,7 @@ module dof_engine (
     .COLUMN (3)
   ) u_merge3 (
     .clk         (clk_pix),
-    .rst         (rst_pix),
+    .rst         (column_rst[3]),
     .width_in    (merge_width[2]),
     .width       (),
     .parity_in   (frame_parity),
@@ -671,10 +689,11 @@ module dof_engine (
   );
 
   // output
+  // a frame completes only with pixels that passed the port, never with one held back by the reset
   frame_order u_order (
     .clk          (clk_pix),
-    .rst          (rst_pix),
-    .pixel_valid  (merge_valid[3]),
+    .rst          (column_rst[3]),
+    .pixel_valid  (pix_out_valid),
     .pixel_ready  (pix_out_ready),
     .pixel_stripe (merge_stripe[3]),
     .pixel_eof    (merge_eof[3]),
@@ -692,7 +711,7 @@ module dof_engine (
     .rst_n_sync (rst_out_sync_n)
   );
 
-  assign pix_out_valid = merge_valid[3] && rst_out_sync_n;
+  assign pix_out_valid = merge_valid[3] && rst_out_sync_n && !out_closed;
   assign pix_out_data  = {merge_row[3], merge_column[3], merge_data[3]};
 
   /* verilator lint_on PINCONNECTEMPTY */

@@ -8,12 +8,26 @@ module frame_order (
   output logic       parity
 );
 
+  // the end of a stripe is registered first, because the port's ready arrives late in the cycle
+  logic       stripe_end;
+  logic [2:0] end_stripe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stripe_end <= 1'b0;
+    end else begin
+      stripe_end <= pixel_valid && pixel_ready && pixel_eof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_stripe <= pixel_stripe;
+  end
+
   logic [7:0] ended;
   logic [7:0] ended_next;
-  logic       stripe_end;
 
-  assign stripe_end = pixel_valid && pixel_ready && pixel_eof;
-  assign ended_next = ended | (8'd1 << pixel_stripe);
+  assign ended_next = ended | (8'd1 << end_stripe);
 
   // parity toggles once the eighth stripe has sent the end of the frame
   always_ff @(posedge clk) begin

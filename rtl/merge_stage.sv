@@ -42,12 +42,13 @@ module merge_stage #(
   localparam int UPPER = LOWER + 1;
 
   // stripe offsets, one register per column
-  logic [11:0] lower_offset;
-  logic [11:0] upper_offset;
+  // an offset is a multiple of 16, so only its bits [11:4] are kept and added
+  logic [7:0] lower_offset;
+  logic [7:0] upper_offset;
 
   always_ff @(posedge clk) begin
     width        <= width_in;
-    upper_offset <= 12'(width_in) * 12'(16 * UPPER);
+    upper_offset <= 8'(width_in) * 8'(UPPER);
   end
 
   // frame parity, one register per column
@@ -60,8 +61,48 @@ module merge_stage #(
   end
 
   // partition entries
-  // a partition that has sent the end of its frame waits here until the whole frame has left the engine
-  // the gates are registered from next-cycle values, so that the ready path back to the partition stays short
+  // each partition's stream is registered as it arrives, before any logic, and its ready is a register
+  logic        lower_held;
+  logic [47:0] lower_held_data;
+  logic [8:0]  lower_held_x;
+  logic [11:0] lower_held_y;
+  logic        lower_held_eof;
+  logic        lower_take;
+  logic        upper_held;
+  logic [47:0] upper_held_data;
+  logic [8:0]  upper_held_x;
+  logic [11:0] upper_held_y;
+  logic        upper_held_eof;
+  logic        upper_take;
+
+  skid_buffer #(
+    .WIDTH (70)
+  ) u_lower_entry (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (lower_valid),
+    .in_data   ({lower_data, lower_x, lower_y, lower_eof}),
+    .in_ready  (lower_ready),
+    .out_valid (lower_held),
+    .out_data  ({lower_held_data, lower_held_x, lower_held_y, lower_held_eof}),
+    .out_ready (lower_take)
+  );
+
+  skid_buffer #(
+    .WIDTH (70)
+  ) u_upper_entry (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (upper_valid),
+    .in_data   ({upper_data, upper_x, upper_y, upper_eof}),
+    .in_ready  (upper_ready),
+    .out_valid (upper_held),
+    .out_data  ({upper_held_data, upper_held_x, upper_held_y, upper_held_eof}),
+    .out_ready (upper_take)
+  );
+
+  // frame gates
+  // a partition that has sent the end of its frame waits in its entry until the whole frame has left the engine
   logic lower_phase;
   logic upper_phase;
   logic lower_phase_next;
@@ -71,8 +112,8 @@ module merge_stage #(
   logic lower_open;
   logic upper_open;
 
-  assign lower_phase_next = lower_phase ^ (lower_ready && lower_eof);
-  assign upper_phase_next = upper_phase ^ (upper_ready && upper_eof);
+  assign lower_phase_next = lower_phase ^ (lower_take && lower_held_eof);
+  assign upper_phase_next = upper_phase ^ (upper_take && upper_held_eof);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,8 +129,16 @@ module merge_stage #(
     end
   end
 
-  assign lower_open = lower_valid && lower_gate;
-  assign upper_open = upper_valid && upper_gate;
+  assign lower_open = lower_held && lower_gate;
+  assign upper_open = upper_held && upper_gate;
+
+  // a partition's pixel enters the chain only in the frame that the chain is in
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lower_take && lower_phase != parity_in));
+      assert (!(upper_take && upper_phase != parity_in));
+    end
+  end
 
   // weighted arbitration
   // the local pair gets one turn in COLUMN + 1 and the upstream the rest, in proportion to the stripes behind each
@@ -114,15 +163,15 @@ module merge_stage #(
   assign pick_upper  = !pick_chain && upper_open && (prefer_upper || !lower_open);
   assign pick_lower  = !pick_chain && lower_open && !pick_upper;
 
-  assign upper_ready = stage_ready && pick_upper;
-  assign lower_ready = stage_ready && pick_lower;
+  assign upper_take = stage_ready && pick_upper;
+  assign lower_take = stage_ready && pick_lower;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefer_upper <= 1'b0;
-    end else if (lower_ready) begin
+    end else if (lower_take) begin
       prefer_upper <= 1'b1;
-    end else if (upper_ready) begin
+    end else if (upper_take) begin
       prefer_upper <= 1'b0;
     end
   end
@@ -151,7 +200,7 @@ module merge_stage #(
     assign chain_ready = stage_ready && pick_chain;
 
     always_ff @(posedge clk) begin
-      lower_offset <= 12'(width_in) * 12'(16 * LOWER);
+      lower_offset <= 8'(width_in) * 8'(LOWER);
     end
 
     skid_buffer #(
@@ -185,8 +234,10 @@ module merge_stage #(
   logic [75:0] chain_item;
   logic [75:0] stage_item;
 
-  assign lower_item = {lower_data, lower_offset + {3'd0, lower_x}, lower_y, 3'(LOWER), lower_eof};
-  assign upper_item = {upper_data, upper_offset + {3'd0, upper_x}, upper_y, 3'(UPPER), upper_eof};
+  assign lower_item = {lower_held_data, lower_offset + {3'd0, lower_held_x[8:4]}, lower_held_x[3:0], lower_held_y, 3'(LOWER),
+                       lower_held_eof};
+  assign upper_item = {upper_held_data, upper_offset + {3'd0, upper_held_x[8:4]}, upper_held_x[3:0], upper_held_y, 3'(UPPER),
+                       upper_held_eof};
   assign chain_item = {chain_data, chain_column, chain_row, chain_stripe, chain_eof};
 
   always_comb begin
@@ -200,56 +251,18 @@ module merge_stage #(
   end
 
   // output register
-  if (COLUMN == 3) begin : g_port
-
-    // two entries read alternately, so that the late ready from the port only moves the read side
-    logic [1:0]       full;
-    logic [1:0][75:0] entry;
-    logic             write_side;
-    logic             read_side;
-
-    assign stage_ready = !full[write_side];
-    assign out_valid   = full[read_side];
-    assign {out_data, out_column, out_row, out_stripe, out_eof} = entry[read_side];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        full       <= '0;
-        write_side <= 1'b0;
-        read_side  <= 1'b0;
-      end else begin
-        if (stage_valid && stage_ready) begin
-          full[write_side] <= 1'b1;
-          write_side       <= !write_side;
-        end
-        if (out_valid && out_ready) begin
-          full[read_side] <= 1'b0;
-          read_side       <= !read_side;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (stage_valid && stage_ready) begin
-        entry[write_side] <= stage_item;
-      end
-    end
-
-  end else begin : g_spine
-
-    skid_buffer #(
-      .WIDTH (76)
-    ) u_output (
-      .clk       (clk),
-      .rst       (rst),
-      .in_valid  (stage_valid),
-      .in_data   (stage_item),
-      .in_ready  (stage_ready),
-      .out_valid (out_valid),
-      .out_data  ({out_data, out_column, out_row, out_stripe, out_eof}),
-      .out_ready (out_ready)
-    );
-
-  end
+  // the last stage drives the port from these registers too, and the port's ready only enables them
+  skid_buffer #(
+    .WIDTH (76)
+  ) u_output (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (stage_valid),
+    .in_data   (stage_item),
+    .in_ready  (stage_ready),
+    .out_valid (out_valid),
+    .out_data  ({out_data, out_column, out_row, out_stripe, out_eof}),
+    .out_ready (out_ready)
+  );
 
 endmodule

@@ -8,6 +8,7 @@ module splitter (
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic        in_ready,
+  output logic        port_ready,
   output logic        frame_start,
   output logic        at_boundary,
   output logic        out_valid,
@@ -156,19 +157,24 @@ module splitter (
 
   // input ready
   // the output buffer's spare entry is predicted one cycle ahead so that in_ready can be a register
+  // port_ready is a second register with the same value, which drives only the port
   logic spare_next;
   logic free_next;
   logic boundary_next;
+  logic ready_next;
 
   assign spare_next    = out_valid && !out_ready && (!item_ready || item_valid);
   assign free_next     = copies_next == 4'd0 || (copies_next == 4'd1 && !spare_next);
   assign boundary_next = take ? last_column && last_row : at_boundary;
+  assign ready_next    = enable && !(waiting && boundary_next) && free_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_ready <= 1'b0;
+      in_ready   <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
-      in_ready <= enable && !(waiting && boundary_next) && free_next;
+      in_ready   <= ready_next;
+      port_ready <= ready_next;
     end
   end
 
