@@ -58,7 +58,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/dof_engine/config.mk",
-    "sdc": ["constraints/dof_engine_func.sdc", "constraints/dof_engine_shift.sdc"]
+    "sdc": ["constraints/dof_engine_func.sdc"]
   },
   "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -39,7 +39,8 @@
       "+test=stalls +case=rings_s5 +seed=4",
       "+test=sizes",
       "+test=stalls +case=sizes_s7 +seed=3",
-      "+test=uneven"
+      "+test=uneven",
+      "+test=wide"
     ]
   },
   "spec": "doc/plan.rst",
@@ -48,7 +49,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/dof_stripe/config.mk",
-    "sdc": ["constraints/dof_stripe_func.sdc", "constraints/dof_stripe_shift.sdc"]
+    "sdc": ["constraints/dof_stripe_func.sdc"]
   },
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

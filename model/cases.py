@@ -85,6 +85,12 @@ def object_above_scene(width, height, rings):
     paint(green, 32, 0, 224, 4, 0)
     paint(blue, 32, 0, 224, 4, 20000)
     paint(coc, 32, 0, 224, 4, -128)
+    # below row 16, two-row streaks in the middle rows of each tile row, one every 64 columns
+    # and eight wide, so that every stripe has tiles of one or two rings beside tiles of none
+    for y in range(16, height):
+        if y % 4 in (1, 2):
+            for left in range(24, width, 64):
+                paint(coc, left, y, left + 8, y + 1, -24 if left // 64 % 2 else -56)
     return Frame(width, height, rings, red, green, blue, coc)
 
 
@@ -95,6 +101,30 @@ def uneven_scene(seed, width, height, rings, busy_stripe):
     left = busy_stripe * stripe_width(width)
     right = left + stripe_width(width)
     coc = [[row[x] if left <= x < right else 0 for x in range(width)] for row in large]
+    # two-row streaks, 16 columns wide on every other stripe boundary, in tile rows 0 and 3, so that
+    # every other stripe has a tile column with fewer rings than the one before it
+    for y, first in ((1, 56), (2, 56), (height - 3, 24), (height - 2, 24)):
+        for x in range(width):
+            if (x - first) % 64 < 16 and not left <= x < right:
+                coc[y][x] = -56
+    return Frame(width, height, rings, red, green, blue, coc)
+
+
+def banded_scene(seed, width, height, rings):
+    # bands of 80 columns alternate between a CoC of zero and the magnitudes
+    # of one to four rings, and shift by one band halfway down, so that a
+    # full-width window sees every ring count
+    rng = random.Random(seed)
+    red, green, blue = smooth_colour(rng, width, height)
+    sign = smooth_field(rng, width, height, 16, -100, 100)
+    levels = (0, 24, 0, 56, 0, 88, 0, 120)
+    coc = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            magnitude = levels[(x // 80 + y // 12) % len(levels)]
+            row.append(magnitude if sign[y][x] >= 0 else -magnitude)
+        coc.append(row)
     return Frame(width, height, rings, red, green, blue, coc)
 
 
@@ -112,7 +142,10 @@ def build_cases():
         Case("workload", [large_coc_scene(11, 3840, 20, 4)], None, True),
         Case("resize", [smooth_scene(13, 256, 16, 2), smooth_scene(14, 384, 20, 0)], None, True),
         # partition bench only
-        Case("rings_s5", [smooth_scene(6 + i, 256, 16, rings) for i, rings in enumerate((0, 2, 4))], 5, False),
-        Case("sizes_s7", [smooth_scene(9, 256, 16, 4), smooth_scene(10, 384, 20, 4)], 7, False),
+        Case("rings_s5", [smooth_scene(6 + i, 256, 16, rings) for i, rings in enumerate((0, 2, 4))]
+             + [large_coc_scene(16, 256, 20, 3), smooth_scene(17, 256, 20, 1), smooth_scene(18, 256, 16, 7)], 5, False),
+        # the last frame is still coming in when its row 19 starts, and has windows wider than 128
+        Case("sizes_s7", [smooth_scene(9, 256, 16, 4), smooth_scene(10, 384, 20, 4), smooth_scene(20, 2048, 48, 1)], 7, False),
+        Case("wide_s4", [banded_scene(19, 3840, 24, 4)], 4, False),
         Case("uneven_s2", [uneven_scene(5, 256, 16, 4, 2), uneven_scene(15, 256, 16, 4, 2)], 2, False),
     ]

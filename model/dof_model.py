@@ -47,6 +47,10 @@ def sample_count(rings):
     return 1 + 4 * rings * (rings + 1)
 
 
+def issue_cycles(rings, lanes=3):
+    return -(-sample_count(rings) // lanes)
+
+
 def load_ring_offsets(path=RING_OFFSETS_CSV):
     table = {}
     with open(path, newline="") as handle:

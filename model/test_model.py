@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dof_model
 import gen_cases
+import gen_issue_table
 import gen_ring_offsets
 from cases import Case
 from dof_model import Frame
@@ -96,6 +97,12 @@ class RingOffsetTest(unittest.TestCase):
         self.assertEqual([dof_model.sample_count(n) for n in range(5)], [1, 9, 25, 49, 81])
         self.assertEqual(list(dof_model.KFACTOR[1:]), [round(4096 / dof_model.sample_count(m)) for m in range(1, 5)])
 
+    def test_issue_cycles(self):
+        # the plan's throughput table
+        table = {1: [1, 9, 25, 49, 81], 2: [1, 5, 13, 25, 41], 3: [1, 3, 9, 17, 27], 4: [1, 3, 7, 13, 21]}
+        for lanes, counts in table.items():
+            self.assertEqual([dof_model.issue_cycles(n, lanes) for n in range(5)], counts, lanes)
+
 
 class WindowTest(unittest.TestCase):
 
@@ -162,6 +169,24 @@ class TileTest(unittest.TestCase):
             for column, count in enumerate(row):
                 near = 3 <= t <= 7 and 1 <= column <= 2
                 self.assertEqual(count, 4 if near else 0, (t, column))
+
+    def test_row_cycles(self):
+        # core columns 8 to 31 lie in tile columns 1 and 2, which take four rings in tile rows 3 to 7,
+        # and rows 12 to 31 are more than eight rows from either edge
+        frame = flat_frame(256, 48, 7)
+        frame.coc[22][60] = -128
+        tables = gen_issue_table.build(gen_issue_table.load_offsets(dof_model.RING_OFFSETS_CSV))
+        rows = gen_cases.row_cycles(frame, 1, tables, 3)
+        for y, cycles in enumerate(rows):
+            expected = 8 + 24 * 27 if 12 <= y < 32 else 32
+            self.assertEqual(cycles, expected, y)
+
+        # next to the top and bottom edges, samples that clamp onto one row take a cycle each
+        frame = flat_frame(256, 16, 4, coc=128)
+        rows = gen_cases.row_cycles(frame, 1, tables, 3)
+        self.assertGreater(rows[0], 32 * 27)
+        self.assertGreater(rows[15], 32 * 27)
+        self.assertGreaterEqual(min(rows), 32 * 27)
 
 
 class CoverageTest(unittest.TestCase):
@@ -256,6 +281,9 @@ class FrameOrderTest(unittest.TestCase):
             self.assertEqual([i for i, w in enumerate(stripe_in) if w >> 64 & 1], [0, 48 * 16])
             self.assertEqual([i for i, w in enumerate(stripe_in) if w >> 66 & 1], [48 * 16 - 1, len(stripe_in) - 1])
             self.assertEqual(sum(w >> 65 & 1 for w in stripe_in), 16 + 20)
+
+            stripe_cycles = [int(word, 16) for word in read("stripe_cycles.hex")]
+            self.assertEqual(stripe_cycles, [32] * 16 + [48] * 20)
 
             stripe_out = [int(word, 16) for word in read("stripe_out.hex")]
             expected = [(x, y) for y in range(16) for x in range(32)] + [(x, y) for y in range(20) for x in range(48)]

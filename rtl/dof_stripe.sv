@@ -1,5 +1,5 @@
 module dof_stripe #(
-  parameter int G = 3
+  parameter int G = 4
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,

@@ -27,6 +27,19 @@ module dof_engine_tb;
   // counters and irq are judged this long after a frame completes, which covers the crossing with margin
   localparam real CROSSING_NS = 50.0;
 
+  // merge shares: after a long output stall every partition has a full output FIFO, and the
+  // first SHARE_PIXELS outputs must then come about equally from the eight stripes
+  localparam int SHARE_STALL  = 1000;
+  localparam int SHARE_PIXELS = 128;
+  localparam int SHARE_SLACK  = 6;
+
+  // A partition takes window row w while w <= c + 12, c being its centre row, which is never below the
+  // row of its last output pixel. While every stripe allows the next input row, pix_in_ready may be
+  // low only for the 8 halo cycles of a row edge and the hops back through the spine. The first pixel
+  // of a frame is left out, since a copy that arrived during the frame before holds it until the drain.
+  localparam int ROW_LEAD   = 12;
+  localparam int HOLD_GRACE = 16;
+
   logic        clk_pix;
   logic        rst_pix_n;
   logic        clk_fab;
@@ -138,6 +151,17 @@ module dof_engine_tb;
   int  row8_first_cycle;
   int  stripes_past_steady;
   int  last_row_cycle;
+
+  // input hold-back, in runs with one configuration and no reset
+  bit  hold_checks;
+  int  held_cycles;
+  int  stripe_last_row [8];
+
+  // merge shares
+  bit  hold_output;
+  bit  share_counting;
+  int  share_seen;
+  int  share_count [8];
 
   // fabric-side shadows for the irq monitor
   bit  irq_enable_shadow;
@@ -292,10 +316,20 @@ module dof_engine_tb;
     out_waiting = rst_pix_n && pix_out_valid === 1'b1 && pix_out_ready === 1'b0;
     out_waiting_data = pix_out_data;
 
+    if (hold_checks && drive_pixel > 0 && pix_in_valid && pix_in_ready === 1'b0 && row_buffers_open()) begin
+      held_cycles++;
+      if (held_cycles == HOLD_GRACE + 1) begin
+        fail($sformatf("pix_in_ready held low for %0d cycles at input frame %0d pixel %0d, with every stripe's row buffer open",
+                       held_cycles, drive_pos, drive_pixel));
+      end
+    end else begin
+      held_cycles = 0;
+    end
+
     if (pix_in_valid && pix_in_ready === 1'b1) begin
       accept_input();
     end
-    if (pix_out_valid === 1'b1 && pix_out_ready) begin
+    if (checks_live && pix_out_valid === 1'b1 && pix_out_ready) begin
       check_output(pix_out_data);
     end
 
@@ -356,6 +390,11 @@ module dof_engine_tb;
                      int'(expected[59:48]), int'(expected[71:60]), expected[47:0]));
     end
     stripe_count[stripe] = index + 1;
+    stripe_last_row[stripe] = running_row(check_pos, row);
+    if (share_counting && share_seen < SHARE_PIXELS) begin
+      share_count[stripe]++;
+      share_seen++;
+    end
 
     if (row == 8 && row8_first_cycle < 0) begin
       row8_first_cycle = pix_cycle;
@@ -386,6 +425,28 @@ module dof_engine_tb;
     end
   endtask
 
+  // rows count on across frames, as in the partitions
+  function automatic int running_row(input int pos, input int row);
+    running_row = row;
+    for (int p = 0; p < pos && p < schedule.size(); p++) begin
+      running_row += frame_height[schedule[p]];
+    end
+  endfunction
+
+  function automatic bit row_buffers_open;
+    int next_row;
+    row_buffers_open = 0;
+    if (drive_pos < schedule.size()) begin
+      next_row = running_row(drive_pos, drive_pixel / frame_width[schedule[drive_pos]]);
+      row_buffers_open = 1;
+      for (int s = 0; s < 8; s++) begin
+        if (next_row > stripe_last_row[s] + ROW_LEAD) begin
+          row_buffers_open = 0;
+        end
+      end
+    end
+  endfunction
+
   function automatic int outputs_left(input int pos);
     outputs_left = 0;
     if (pos >= check_pos && pos < schedule.size()) begin
@@ -406,7 +467,9 @@ module dof_engine_tb;
 
   // ready windows of 1 to 80 cycles between stalls of 1 to 30
   task automatic drive_output_ready;
-    if (!output_stalls) begin
+    if (hold_output) begin
+      pix_out_ready = 1'b0;
+    end else if (!output_stalls) begin
       pix_out_ready = 1'b1;
     end else if (ready_left > 0) begin
       ready_left--;
@@ -661,7 +724,7 @@ module dof_engine_tb;
   endtask
 
   // bring-up: both resets from time zero, fabric released first
-  task automatic bring_up(input bit check_registers);
+  task automatic bring_up(input bit check_registers, input bit hold_input = 0);
     logic [31:0] data;
 
     rst_pix_n = 1'b0;
@@ -693,7 +756,7 @@ module dof_engine_tb;
     expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
     expect_register(REG_STATUS, 32'd2, "pixel side in reset");
 
-    drive_hold_pos = -1;
+    drive_hold_pos = hold_input ? 0 : -1;
     pixel_reset_release(0);
     last_activity = pix_cycle;
 
@@ -733,8 +796,14 @@ module dof_engine_tb;
     expect_register(REG_HEIGHT, 32'd16, "HEIGHT limited to 16");
     ahb_write(REG_HEIGHT, 32'd4095);
     expect_register(REG_HEIGHT, 32'd2160, "HEIGHT limited to 2160");
+    ahb_write(REG_WIDTH, 32'h0000_1000);
+    expect_register(REG_WIDTH, 32'd3840, "WIDTH of 0x1000");
+    ahb_write(REG_HEIGHT, 32'h8000_0010);
+    expect_register(REG_HEIGHT, 32'd2160, "HEIGHT with bit 31 set");
     ahb_write(REG_RINGS, 32'd7);
     expect_register(REG_RINGS, 32'd4, "RINGS above 4");
+    ahb_write(REG_RINGS, 32'h0000_0008);
+    expect_register(REG_RINGS, 32'd4, "RINGS of 8");
     ahb_write(REG_RINGS, 32'd2);
     expect_register(REG_RINGS, 32'd2, "RINGS");
 
@@ -799,12 +868,43 @@ module dof_engine_tb;
     end
   endtask
 
+  // output stall in the middle of frame pos, then the stripes of the next outputs
+  task automatic check_merge_shares(input int pos);
+    wait_outputs_left(pos, 8 * stripe_pixels(schedule[pos]) / 2);
+    @(negedge clk_pix);
+    hold_output = 1;
+    pix_step(SHARE_STALL);
+    for (int s = 0; s < 8; s++) begin
+      share_count[s] = 0;
+    end
+    share_seen = 0;
+    share_counting = 1;
+    @(negedge clk_pix);
+    hold_output = 0;
+    while (share_seen < SHARE_PIXELS) begin
+      @(posedge clk_pix);
+    end
+    share_counting = 0;
+    $display("outputs after a stall of %0d cycles, by stripe 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", SHARE_STALL,
+             share_count[0], share_count[1], share_count[2], share_count[3],
+             share_count[4], share_count[5], share_count[6], share_count[7]);
+    for (int s = 0; s < 8; s++) begin
+      if (share_count[s] < SHARE_PIXELS / 8 - SHARE_SLACK || share_count[s] > SHARE_PIXELS / 8 + SHARE_SLACK) begin
+        fail($sformatf("stripe %0d sent %0d of the first %0d outputs after a stall, expected %0d to %0d",
+                       s, share_count[s], SHARE_PIXELS, SHARE_PIXELS / 8 - SHARE_SLACK, SHARE_PIXELS / 8 + SHARE_SLACK));
+      end
+    end
+  endtask
+
   // scenarios
 
   task automatic scenario_plain;
     bring_up(test_name == "small");
     fab_wait(200);
     expect_register(REG_STATUS, 32'd1, "engine busy within a frame");
+    if (test_name == "edges") begin
+      check_merge_shares(0);
+    end
     run_schedule();
     final_checks();
     expect_irq(1, "after the last frame");
@@ -842,6 +942,7 @@ module dof_engine_tb;
   // pixel resets: mid-frame with a resend, and idle with a commit in reset
   task automatic scenario_pixel_reset;
     logic [31:0] data;
+    bit seen_in_reset;
     bring_up(0);
 
     // frame 0 with ring limit 0, frame 1 committed during it
@@ -858,13 +959,19 @@ module dof_engine_tb;
     if (drive_pos != 1) begin
       $display("note: frame 1 was all in when the pixel reset came");
     end
+    // the reset is shorter than a clk_fab cycle, and STATUS[1] must still show it
     ahb_write(REG_RINGS, 32'd0);
     pixel_reset_assert();
     drive_hold_pos = 2;
-    fab_wait(int'(CROSSING_NS / fab_period_ns));
-    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
-    pix_step(20);
     pixel_reset_release(1);
+    seen_in_reset = 0;
+    for (int i = 0; i < 6 && !seen_in_reset; i++) begin
+      ahb_read(REG_STATUS, data);
+      seen_in_reset = data[1];
+    end
+    if (!seen_in_reset) begin
+      fail("STATUS[1] never showed a pixel reset of one clk_pix cycle");
+    end
 
     // the restarted frame must use the committed ring limit
     fab_wait(int'(CROSSING_NS / fab_period_ns));
@@ -883,6 +990,7 @@ module dof_engine_tb;
     fab_wait(4);
     configure_and_commit(schedule[2]);
     fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
     expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
     drive_hold_pos = -1;
     pixel_reset_release(2);
@@ -943,7 +1051,12 @@ module dof_engine_tb;
   // uneven stripes, and a write-1-to-clear that meets the frame completion
   task automatic scenario_uneven;
     int after_done;
-    bring_up(0);
+
+    // The copy committed in reset arrives twice, at the release and as the resend. The input waits for
+    // both, since a copy that arrives during frame 0 would drain the engine before frame 1.
+    bring_up(0, 1);
+    expect_register(REG_COMMIT, 32'd0, "both copies sent");
+    drive_hold_pos = -1;
 
     wait_outputs_left(0, 16);
     irq_seen = 0;
@@ -1026,6 +1139,13 @@ module dof_engine_tb;
     row8_first_cycle = -1;
     stripes_past_steady = 0;
     last_row_cycle = -1;
+    hold_output = 0;
+    held_cycles = 0;
+    for (int s = 0; s < 8; s++) begin
+      stripe_last_row[s] = -1;
+    end
+    share_counting = 0;
+    share_seen = 0;
     irq_enable_shadow = 0;
     irq_enable_ns = 0.0;
     irq_clear_ns = 0.0;
@@ -1038,6 +1158,7 @@ module dof_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ seed;
     bursty_input = test_name == "stalls" || test_name == "uneven";
+    hold_checks = test_name != "sizes" && test_name != "pixreset" && test_name != "fabreset" && test_name != "stalls";
     output_stalls = bursty_input;
     case_dir = "tests/cases";
     void'($value$plusargs("case_dir=%s", case_dir));

@@ -5,11 +5,24 @@ module dof_stripe_tb;
   localparam int IN_WORDS    = 32768;
   localparam int OUT_WORDS   = 32768;
   localparam int MAX_FRAMES  = 8;
+  localparam int MAX_ROWS    = 1024;
   localparam int MAX_ERRORS  = 20;
   localparam int HANG_CYCLES = 20000;
 
   // status_busy follows the ports through a register on each side
   localparam int BUSY_LAG = 4;
+
+  // The release passes two synchronizer stages, and in_ready is registered at its pin.
+  localparam int RELEASE_EDGES = 3;
+
+  // row timing at G = 4
+  // A row start costs at most ROW_OVERHEAD cycles. The first row of a tile row also scans the
+  // tile macro, five reads for each tile column and for one column more, plus SCAN_OVERHEAD.
+  localparam int LANES           = 4;
+  localparam int ISSUE_TO_OUTPUT = 23;
+  localparam int INPUT_TO_ISSUE  = 16;
+  localparam int ROW_OVERHEAD    = 8;
+  localparam int SCAN_OVERHEAD   = 4;
 
   localparam logic [67:0] IN_FILL  = 68'hF_FFFF_FFFF_FFFF_FFFF;
   localparam logic [71:0] OUT_FILL = 72'hFF_FFFF_FFFF_FFFF_FFFF;
@@ -75,6 +88,9 @@ module dof_stripe_tb;
   int frame_rings [MAX_FRAMES];
   int frame_in_base [MAX_FRAMES];
   int frame_out_base [MAX_FRAMES];
+  int frame_row_base [MAX_FRAMES];
+  logic [31:0] row_issue [0:MAX_ROWS-1];
+  int input_row_done [MAX_ROWS];
 
   int schedule [$];
 
@@ -84,6 +100,7 @@ module dof_stripe_tb;
   int  last_activity;
   bit  checks_live;
   int  reset_edges;
+  int  release_edges;
   int  random_state;
 
   // input driver
@@ -106,6 +123,15 @@ module dof_stripe_tb;
   int  frames_open;
   int  busy_changed;
 
+  // row timing, in runs without stalls or resets
+  bit  timing_checks;
+  int  previous_row_done;
+  int  rows_timed;
+  int  rows_timed_tight;
+  int  frame_issue_cycles;
+  int  frame_row_cycles;
+  int  frame_row_bound;
+
   function automatic int next_random(input int range);
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -119,6 +145,10 @@ module dof_stripe_tb;
 
   function automatic int core_pixels(input int frame);
     core_pixels = frame_width[frame] / 8 * frame_height[frame];
+  endfunction
+
+  function automatic int window_width(input int frame);
+    window_width = frame_width[frame] / 8 + 16;
   endfunction
 
   task automatic report_summary;
@@ -156,6 +186,7 @@ module dof_stripe_tb;
     string path;
     int in_total;
     int out_total;
+    int rows_total;
 
     for (int i = 0; i < 32; i++) begin
       case_words[i] = 32'd0;
@@ -177,16 +208,19 @@ module dof_stripe_tb;
 
     in_total = 0;
     out_total = 0;
+    rows_total = 0;
     for (int f = 0; f < frame_count; f++) begin
       frame_width[f] = int'(case_words[1 + 3 * f]);
       frame_height[f] = int'(case_words[2 + 3 * f]);
       frame_rings[f] = int'(case_words[3 + 3 * f]);
       frame_in_base[f] = in_total;
       frame_out_base[f] = out_total;
+      frame_row_base[f] = rows_total;
       in_total += window_pixels(f);
       out_total += core_pixels(f);
+      rows_total += frame_height[f];
     end
-    if (in_total >= IN_WORDS || out_total >= OUT_WORDS) begin
+    if (in_total >= IN_WORDS || out_total >= OUT_WORDS || rows_total >= MAX_ROWS) begin
       fail($sformatf("case %s is larger than the bench's memories", case_name));
       report_summary();
     end
@@ -201,6 +235,15 @@ module dof_stripe_tb;
     if (out_words[out_total - 1] === OUT_FILL || out_words[out_total] !== OUT_FILL) begin
       fail($sformatf("%s does not hold %0d pixels", path, out_total));
     end
+
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      row_issue[i] = 32'hFFFF_FFFF;
+    end
+    path = {case_dir, "/", case_name, "/stripe_cycles.hex"};
+    $readmemh(path, row_issue);
+    if (row_issue[rows_total - 1] === 32'hFFFF_FFFF || row_issue[rows_total] !== 32'hFFFF_FFFF) begin
+      fail($sformatf("%s does not hold %0d rows", path, rows_total));
+    end
   endtask
 
   // sampling at the rising edge
@@ -211,8 +254,15 @@ module dof_stripe_tb;
     // the port registers clear at the first edge of the reset
     if (!rst_pix_n) begin
       reset_edges++;
+      release_edges = 0;
     end else begin
       reset_edges = 0;
+      if (release_edges < RELEASE_EDGES + 1) begin
+        release_edges++;
+      end
+    end
+    if (checks_live && rst_pix_n && release_edges <= RELEASE_EDGES && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready is %b at edge %0d after rst_pix_n rose", in_ready, release_edges));
     end
     if (reset_edges >= 2 && checks_live) begin
       if (in_ready !== 1'b0) begin
@@ -238,6 +288,7 @@ module dof_stripe_tb;
       end
     end
 
+    // Registers start random in gate runs, so no output is judged before the reset has acted.
     word = {out_eof, out_y, out_x, out_data};
     if (out_waiting && rst_pix_n) begin
       if (out_valid !== 1'b1 || word !== out_waiting_word) begin
@@ -245,13 +296,13 @@ module dof_stripe_tb;
                        out_waiting_word, out_valid, word));
       end
     end
-    out_waiting = rst_pix_n && out_valid === 1'b1 && out_ready === 1'b0;
+    out_waiting = checks_live && rst_pix_n && out_valid === 1'b1 && out_ready === 1'b0;
     out_waiting_word = word;
 
     if (in_valid && in_ready === 1'b1) begin
       accept_input();
     end
-    if (out_valid === 1'b1 && out_ready) begin
+    if (checks_live && out_valid === 1'b1 && out_ready) begin
       check_output(word);
     end
 
@@ -273,6 +324,9 @@ module dof_stripe_tb;
     if (drive_pixel == 0) begin
       frames_open++;
       busy_changed = cycle;
+    end
+    if ((drive_pixel + 1) % window_width(schedule[drive_pos]) == 0) begin
+      input_row_done[frame_row_base[schedule[drive_pos]] + drive_pixel / window_width(schedule[drive_pos])] = cycle;
     end
     drive_pixel++;
     if (drive_pixel == window_pixels(schedule[drive_pos])) begin
@@ -297,6 +351,9 @@ module dof_stripe_tb;
                      check_pos, check_pixel, word[56:48], word[68:57], word[69], word[47:0],
                      expected[56:48], expected[68:57], expected[69], expected[47:0]));
     end
+    if ((check_pixel + 1) % (frame_width[frame] / 8) == 0) begin
+      check_row_time(frame, check_pixel / (frame_width[frame] / 8));
+    end
     check_pixel++;
     if (check_pixel == core_pixels(frame)) begin
       check_pixel = 0;
@@ -304,11 +361,75 @@ module dof_stripe_tb;
       frames_done++;
       $display("frame %0d (%0dx%0d, ring limit %0d) left the partition at %0.1f ns",
                check_pos - 1, frame_width[frame], frame_height[frame], frame_rings[frame], $realtime);
+      if (timing_checks && frame_height[frame] > 16) begin
+        $display("frame %0d rows 8 to %0d: %0d issue cycles, %0d taken, bound %0d",
+                 check_pos - 1, frame_height[frame] - 9, frame_issue_cycles, frame_row_cycles, frame_row_bound);
+      end
     end
     if (word[69]) begin
       frames_open--;
       busy_changed = cycle;
     end
+  endtask
+
+  // Row y of a frame leaves at least its issue cycles after row y - 1. A row outside the first
+  // and last eight, which has no bank collisions, takes at most its issue cycles and the row and
+  // tile-scan overheads, counted from the later of the previous row's last issue and the arrival
+  // of the last input row that it needs. A row with collisions may take up to LANES times its
+  // issue cycles.
+  task automatic check_row_time(input int frame, input int y);
+    int height;
+    int needed;
+    int issue;
+    int start;
+    int overhead;
+    int bound;
+    bit interior;
+
+    if (!timing_checks) begin
+      return;
+    end
+    height = frame_height[frame];
+    issue = int'(row_issue[frame_row_base[frame] + y]);
+    if (y == 0) begin
+      previous_row_done = cycle;
+      frame_issue_cycles = 0;
+      frame_row_cycles = 0;
+      frame_row_bound = 0;
+      return;
+    end
+
+    needed = 4 * (y / 4) + 11;
+    if (needed > height - 1) begin
+      needed = height - 1;
+    end
+    start = previous_row_done - ISSUE_TO_OUTPUT;
+    if (input_row_done[frame_row_base[frame] + needed] + INPUT_TO_ISSUE > start) begin
+      start = input_row_done[frame_row_base[frame] + needed] + INPUT_TO_ISSUE;
+    end
+    overhead = ROW_OVERHEAD;
+    if (y % 4 == 0) begin
+      overhead += 5 * (window_width(frame) / 16 + 1) + SCAN_OVERHEAD;
+    end
+    interior = y >= 8 && y <= height - 9;
+    bound = start + overhead + (interior ? issue : LANES * issue) + ISSUE_TO_OUTPUT;
+
+    if (cycle - previous_row_done < issue) begin
+      fail($sformatf("frame %0d row %0d left %0d cycles after the row before, under its %0d issue cycles",
+                     check_pos, y, cycle - previous_row_done, issue));
+    end
+    if (cycle > bound) begin
+      fail($sformatf("frame %0d row %0d left %0d cycles after the row before, %0d over its bound (%0d issue cycles)",
+                     check_pos, y, cycle - previous_row_done, cycle - bound, issue));
+    end
+    rows_timed++;
+    if (interior) begin
+      rows_timed_tight++;
+      frame_issue_cycles += issue;
+      frame_row_cycles += cycle - previous_row_done;
+      frame_row_bound += bound - previous_row_done;
+    end
+    previous_row_done = cycle;
   endtask
 
   // driving at the falling edge
@@ -493,6 +614,13 @@ module dof_stripe_tb;
     out_waiting_word = 70'd0;
     frames_open = 0;
     busy_changed = 0;
+    release_edges = 0;
+    previous_row_done = 0;
+    rows_timed = 0;
+    rows_timed_tight = 0;
+    frame_issue_cycles = 0;
+    frame_row_cycles = 0;
+    frame_row_bound = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "small";
@@ -501,6 +629,7 @@ module dof_stripe_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_F491 ^ seed;
     stalls = test_name == "stalls";
+    timing_checks = !stalls && test_name != "reset";
     case_dir = "tests/cases";
     void'($value$plusargs("case_dir=%s", case_dir));
 
@@ -510,6 +639,7 @@ module dof_stripe_tb;
       "rings":  case_name = "rings_s5";
       "sizes":  case_name = "sizes_s7";
       "uneven": case_name = "uneven_s2";
+      "wide":   case_name = "wide_s4";
       default:  case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -533,6 +663,12 @@ module dof_stripe_tb;
     pix_step(2 * BUSY_LAG);
     if (status_busy !== 1'b0) begin
       fail("status_busy is not 0 after the last frame");
+    end
+    if (timing_checks) begin
+      $display("row timing: %0d rows checked, %0d of them outside the first and last eight", rows_timed, rows_timed_tight);
+      if (rows_timed == 0) begin
+        fail("no row was timed");
+      end
     end
     report_summary();
   end
