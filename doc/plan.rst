@@ -288,7 +288,9 @@ G      n=0  n=1  n=2  n=3  n=4
 
 With eight partitions working side by side, the engine takes ``ceil(S(n)/G) / 8``
 cycles per output pixel in steady state: 3.38 at ``G = 3`` and four rings, a
-margin of 1.79 on 4K30. At ``G = 1`` four rings take 10.1 cycles and miss 4K30,
+margin of 1.79 on 4K30, and 2.63 at ``G = 4``. ``G`` is set to 4, because the engine
+as placed then comes nearest the planned 345,000 cells (the run records give
+the counts). At ``G = 1`` four rings take 10.1 cycles and miss 4K30,
 so the ring limit is then set to 2 (3.1 cycles). The engine bench prints
 ``FIGURE cycles_per_pixel``, which is engine cycles per output pixel over whole
 steady-state output rows of a 3840-wide frame in which every pixel takes four
