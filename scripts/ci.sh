@@ -40,7 +40,7 @@ early_checks() {
 function_pid=$!
 
 step model python3 -m unittest discover -s model
-step flow make BUILD=$build place abstract-dof_stripe
+step flow make BUILD=$build place abstract-dof_stripe timing-dof_stripe timing-dof_engine
 step floorplan_dof_stripe make BUILD=$build check-dof_stripe
 step floorplan_dof_engine make BUILD=$build check-dof_engine
 step slack_dof_stripe python3 scripts/check_slack.py $build/dof_stripe/place_timing.rpt dof_stripe
