@@ -1,6 +1,6 @@
 `timescale 1ps/1ps
 
-module engine_xcheck_tb;
+module dof_engine_xcheck_tb;
 
   logic        clk_pix = 1'b0;
   logic        clk_fab = 1'b0;

@@ -1,6 +1,6 @@
 `timescale 1ps/1ps
 
-module stripe_xcheck_tb;
+module dof_stripe_xcheck_tb;
 
   logic        clk_pix = 1'b0;
   logic        rst_pix_n = 1'b0;
