@@ -21,6 +21,11 @@ stages=$(realpath "$stages")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
+# the libraries are read from the work folder, so their paths are made absolute
+absolute_libs=""
+for lib in $libs; do absolute_libs="$absolute_libs $(realpath "$lib")"; done
+libs=$absolute_libs
+
 ref_args=()
 for lib in $libs; do ref_args+=(--lib "$lib"); done
 for box in $boxes; do ref_args+=(--blackbox "$box"); done
