@@ -36,7 +36,7 @@ early_checks() {
 }
 
 # the sign-off's function checks run beside the flow
-(function_checks dof_stripe > "$logs/function_dof_stripe.log" 2>&1; echo $? > "$logs/function_dof_stripe.rc") &
+(function_checks dof_stripe > "$logs/function_dof_stripe.out" 2>&1; echo $? > "$logs/function_dof_stripe.rc") &
 function_pid=$!
 
 step model python3 -m unittest discover -s model
@@ -53,7 +53,7 @@ step xcheck_dof_stripe make BUILD=$build xcheck-dof_stripe
 step xcheck_dof_engine make BUILD=$build xcheck-dof_engine
 
 wait $function_pid
-step function_dof_stripe bash -c "cat $logs/function_dof_stripe.log; exit \$(cat $logs/function_dof_stripe.rc)"
+step function_dof_stripe bash -c "cat $logs/function_dof_stripe.out; exit \$(cat $logs/function_dof_stripe.rc)"
 step function_dof_engine function_checks dof_engine
 
 echo
