@@ -68,5 +68,28 @@ hold buffers, still to come, add about 1 to 3%, which keeps ``G = 4`` nearest.
 ``G`` is therefore set to 4. A four-ring pixel then takes 21 issue cycles, and
 the engine 2.63 cycles per output pixel against the 6.03 that 4K30 needs.
 
-Not checked here: hold after the clock tree, routing, and the placement of
-``G = 4`` with the top.
+P4: placement at G = 4
+======================
+
+The CI flow at commit d208d57 builds the partition at ``G = 4`` with the
+handshake outputs driven straight from flops:
+
+====================================  ==============
+figure                                P4
+====================================  ==============
+cells at synthesis                    35,273
+cells placed (no taps)                40,400
+core                                  258.88 x 221.13 um, aspect 1.17
+die                                   261.08 x 223.46 um
+utilization (start / placed)          62% / 64.4%
+setup WNS at SS                       +18.1 ps
+macro read path slack                 +38.9 ps
+hold (ideal clocks)                   +25.5 ps
+SLVT share (synthesis / placed)       7.7% / 20.4%
+scan chains                           4 of 2,174 or 2,175 flops
+====================================  ==============
+
+With the top of run T3 (15,121 cells), the engine as placed holds
+``8 * (40,400 + 22) + 15,121 = 338,497`` cells, 1.9% under the target.
+
+Not checked here: hold after the clock tree, and routing.

@@ -43,3 +43,40 @@ be missed by up to 80 ps (design review finding 6). The stock tree builder was
 worse (727 to 898 ps), because it balanced the partition pins against the spine
 flops. A trunk of its own, on double-width M6 and M7, is the next step; the
 split of the budget is kept until that trunk is measured.
+
+T3: placement with the registered spine at G = 4
+================================================
+
+After the merge entries, the spine hops and the input ready were registered,
+the top placed at commit d208d57 (CI flow) meets ``clk_pix`` everywhere but at
+``pix_in_ready``::
+
+  pix_in_ready (output)                          376.70  419.85  -43.15 (VIOLATED)
+  u_merge0.u_upper_entry.out_data[55]$_DFFE_PP_/D  614.51  610.39    4.12 (MET)
+
+The path-delay bounds from ``rst_pix_n`` fail::
+
+  pix_out_valid (output)                336.70  980.54 -643.84 (VIOLATED)
+  pix_in_ready (output)                 396.70  674.85 -278.15 (VIOLATED)
+  u_stripe6/rst_pix_n (dof_stripe)      595.19  819.41 -224.22 (VIOLATED)
+
+``pix_out_valid`` and ``pix_in_ready`` are gated by the synchronized reset, so
+the assertion of ``rst_pix_n`` at the left edge must reach the output port on
+the right edge within one period less the 0.33 ns output budget, which no
+wire across 1.1 mm meets. The reset pins of the far partitions are a wire and
+buffering problem for the layout. Both stand in ``signoff/pending``.
+
+====================================  ==============  ==============
+figure                                T1              T3
+====================================  ==============  ==============
+G                                     3               4
+cells at synthesis                    8,441           12,197
+cells placed (no taps)                11,366          15,121
+clk_pix setup WNS                     -367.2 ps       -43.2 ps
+failing clk_pix endpoints             863             1
+worst path-delay bound                -728.3 ps       -643.8 ps
+hold (ideal clocks)                   -0.5 ps         +0.6 ps
+die                                   1098.32 x       1098.32 x
+                                      478.92 um       486.92 um
+SLVT share placed                     25.0%           9.9%
+====================================  ==============  ==============
