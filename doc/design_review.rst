@@ -158,7 +158,10 @@ Second review
      - high
      - Next-frame pixels wait at each partition's entry to the merge chain
        until every stripe has sent the end of the current frame.
-     - ``dof_engine_tb +test=uneven`` (frame order at the output and no hang).
+     - ``dof_engine_tb +test=uneven`` checks frame order at the output and
+       that the engine does not hang, but its timing does not reach the hold
+       itself. The merge stage asserts that a held pixel never enters the
+       chain. A directed engine-level test of the hold is still open.
    * - 2
      - Coverage over the tile's kernel weight ``16 * S(n)`` changes when a
        far object raises the tile's ring count, so the foreground blur jumps
