@@ -539,7 +539,7 @@ module dof_engine_tb;
     end
   end
 
-  // timing helpers: the bench drives between edges
+  // timing tasks: the bench drives between edges
   task automatic pix_step(input int cycles);
     repeat (cycles) @(posedge clk_pix);
     #(pix_period_ns * 0.2);
