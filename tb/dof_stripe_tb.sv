@@ -15,10 +15,9 @@ module dof_stripe_tb;
   // The release passes two synchronizer stages, and in_ready is registered at its pin.
   localparam int RELEASE_EDGES = 3;
 
-  // row timing at G = 4
+  // row timing
   // A row start costs at most ROW_OVERHEAD cycles. The first row of a tile row also scans the
   // tile macro, five reads for each tile column and for one column more, plus SCAN_OVERHEAD.
-  localparam int LANES           = 4;
   localparam int ISSUE_TO_OUTPUT = 23;
   localparam int INPUT_TO_ISSUE  = 16;
   localparam int ROW_OVERHEAD    = 8;
@@ -127,7 +126,6 @@ module dof_stripe_tb;
   bit  timing_checks;
   int  previous_row_done;
   int  rows_timed;
-  int  rows_timed_tight;
   int  frame_issue_cycles;
   int  frame_row_cycles;
   int  frame_row_bound;
@@ -361,9 +359,9 @@ module dof_stripe_tb;
       frames_done++;
       $display("frame %0d (%0dx%0d, ring limit %0d) left the partition at %0.1f ns",
                check_pos - 1, frame_width[frame], frame_height[frame], frame_rings[frame], $realtime);
-      if (timing_checks && frame_height[frame] > 16) begin
-        $display("frame %0d rows 8 to %0d: %0d issue cycles, %0d taken, bound %0d",
-                 check_pos - 1, frame_height[frame] - 9, frame_issue_cycles, frame_row_cycles, frame_row_bound);
+      if (timing_checks) begin
+        $display("frame %0d rows 1 to %0d: %0d issue cycles, %0d taken, bound %0d",
+                 check_pos - 1, frame_height[frame] - 1, frame_issue_cycles, frame_row_cycles, frame_row_bound);
       end
     end
     if (word[69]) begin
@@ -372,11 +370,9 @@ module dof_stripe_tb;
     end
   endtask
 
-  // Row y of a frame leaves at least its issue cycles after row y - 1. A row outside the first
-  // and last eight, which has no bank collisions, takes at most its issue cycles and the row and
-  // tile-scan overheads, counted from the later of the previous row's last issue and the arrival
-  // of the last input row that it needs. A row with collisions may take up to LANES times its
-  // issue cycles.
+  // Row y of a frame leaves at least its issue cycles after row y - 1, and at most its issue cycles
+  // and the row and tile-scan overheads after the later of the previous row's last issue and the
+  // arrival of the last input row that it needs.
   task automatic check_row_time(input int frame, input int y);
     int height;
     int needed;
@@ -384,7 +380,6 @@ module dof_stripe_tb;
     int start;
     int overhead;
     int bound;
-    bit interior;
 
     if (!timing_checks) begin
       return;
@@ -411,8 +406,7 @@ module dof_stripe_tb;
     if (y % 4 == 0) begin
       overhead += 5 * (window_width(frame) / 16 + 1) + SCAN_OVERHEAD;
     end
-    interior = y >= 8 && y <= height - 9;
-    bound = start + overhead + (interior ? issue : LANES * issue) + ISSUE_TO_OUTPUT;
+    bound = start + overhead + issue + ISSUE_TO_OUTPUT;
 
     if (cycle - previous_row_done < issue) begin
       fail($sformatf("frame %0d row %0d left %0d cycles after the row before, under its %0d issue cycles",
@@ -423,12 +417,9 @@ module dof_stripe_tb;
                      check_pos, y, cycle - previous_row_done, cycle - bound, issue));
     end
     rows_timed++;
-    if (interior) begin
-      rows_timed_tight++;
-      frame_issue_cycles += issue;
-      frame_row_cycles += cycle - previous_row_done;
-      frame_row_bound += bound - previous_row_done;
-    end
+    frame_issue_cycles += issue;
+    frame_row_cycles += cycle - previous_row_done;
+    frame_row_bound += bound - previous_row_done;
     previous_row_done = cycle;
   endtask
 
@@ -617,7 +608,6 @@ module dof_stripe_tb;
     release_edges = 0;
     previous_row_done = 0;
     rows_timed = 0;
-    rows_timed_tight = 0;
     frame_issue_cycles = 0;
     frame_row_cycles = 0;
     frame_row_bound = 0;
@@ -665,7 +655,7 @@ module dof_stripe_tb;
       fail("status_busy is not 0 after the last frame");
     end
     if (timing_checks) begin
-      $display("row timing: %0d rows checked, %0d of them outside the first and last eight", rows_timed, rows_timed_tight);
+      $display("row timing: %0d rows checked", rows_timed);
       if (rows_timed == 0) begin
         fail("no row was timed");
       end
