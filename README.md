@@ -70,8 +70,13 @@ and open misses in `signoff/pending`.
 - Clock trees, hold repair, routing, GDS, the partition's routed abstract,
   flat timing of the assembled engine, IR drop and the full sign-off run are
   not made. Coverage has not been measured.
-- The engine bench does not reach the case where a partition's next-frame
-  pixels are held at its merge entry; the hold was shown only in a unit bench.
+- The engine bench's `uneven` run now lets its two frames follow without a
+  drain, but it has not been shown (with the hold forced open) that the run
+  reaches the case where a partition's next-frame pixels wait at their merge
+  entry; the hold was shown in a unit bench and is asserted in the merge stage.
+- A commit made while the pixel side is in reset is sent twice (at the release
+  and again as the resend), so the first frame after a pixel reset waits for a
+  drain. This meets the interface document but costs a drain.
 - The engine bench runs take about 53 s against the sign-off's guideline of
   40 s, which makes its mutant run long (about 19 minutes).
 - The assertions in `row_banks` fire from a random start state before the
