@@ -19,7 +19,11 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the port
-  assign rst_n_sync = test_mode ? rst_n : stage1;
+  // scan drives the reset straight from the port. The bypass stays a cell of its own, so that
+  // with test_mode held at 0 no path runs from rst_n through it into the logic behind.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode ? rst_n : stage1;
+  assign rst_n_sync = bypass;
 
 endmodule
