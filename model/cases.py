@@ -1,3 +1,4 @@
+import math
 import random
 from collections import namedtuple
 
@@ -128,6 +129,21 @@ def banded_scene(seed, width, height, rings):
     return Frame(width, height, rings, red, green, blue, coc)
 
 
+def cone_scene(seed, width, height, rings, apexes):
+    # The blur in front of each apex grows by one pixel of radius for every pixel of distance, so
+    # the samples of every ring are foreground at full weight and the apex's coverage passes 1.
+    rng = random.Random(seed)
+    red, green, blue = smooth_colour(rng, width, height)
+    coc = constant_field(width, height, 0)
+    for column, row in apexes:
+        for y in range(height):
+            for x in range(width):
+                distance = math.isqrt(256 * ((x - column) ** 2 + (y - row) ** 2))
+                if distance <= 144:
+                    coc[y][x] = min(coc[y][x], -(distance + 8))
+    return Frame(width, height, rings, red, green, blue, coc)
+
+
 # cases
 
 def build_cases():
@@ -143,7 +159,8 @@ def build_cases():
         Case("resize", [smooth_scene(13, 256, 16, 2), smooth_scene(14, 384, 20, 0)], None, True),
         # partition bench only
         Case("rings_s5", [smooth_scene(6 + i, 256, 16, rings) for i, rings in enumerate((0, 2, 4))]
-             + [large_coc_scene(16, 256, 20, 3), smooth_scene(17, 256, 20, 1), smooth_scene(18, 256, 16, 7)], 5, False),
+             + [large_coc_scene(16, 256, 20, 3), smooth_scene(17, 256, 20, 1), smooth_scene(18, 256, 16, 7)]
+             + [cone_scene(21, 256, 16, 4, [(168, 5), (184, 10)])], 5, False),
         # the last frame is still coming in when its row 19 starts, and has windows wider than 128
         Case("sizes_s7", [smooth_scene(9, 256, 16, 4), smooth_scene(10, 384, 20, 4), smooth_scene(20, 2048, 48, 1)], 7, False),
         Case("wide_s4", [banded_scene(19, 3840, 24, 4)], 4, False),

@@ -11,7 +11,7 @@ import dof_model
 import gen_cases
 import gen_issue_table
 import gen_ring_offsets
-from cases import Case
+from cases import Case, cone_scene
 from dof_model import Frame
 
 OFFSETS = dof_model.load_ring_offsets()
@@ -233,6 +233,14 @@ class CoverageTest(unittest.TestCase):
         for before, after in zip(near_out, far_out):
             if after.x + 32 < 48 and 8 <= after.y < 24:
                 self.assertEqual(before, after)
+
+    def test_cone_apex_passes_full_coverage(self):
+        frame = cone_scene(21, 256, 16, 4, [(168, 5), (184, 10)])
+        window = dof_model.StripeWindow(frame, 5)
+        for x, y in ((8, 5), (24, 10)):
+            _, full = window.pixel_sums(OFFSETS, x, y)
+            self.assertGreater(full.fg_cover, 65536)
+            self.assertEqual(dof_model.coverage(full), 65536)
 
 
 class FrameOrderTest(unittest.TestCase):

@@ -37,3 +37,19 @@ input_ns = [0.05, 0.30]
 output_ns = [0.05, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "scheduler"
+text = ["default: begin"]
+reason = "the row state register is only ever loaded with its six named states, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "issue_table"
+text = ["default: entry = '0;"]
+reason = "the ring count and group index are loaded at each row start, the ring count is at most 4 and the index returns to 0 after the entry with the last flag, so every index that is issued has an entry"
+
+[[coverage.exclude]]
+module = "gather_array"
+text = ["assign ring_limit = max_rings > 3'd4"]
+reason = "max_rings comes from the scheduler's register, which already limits it to 4"

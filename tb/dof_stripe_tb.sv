@@ -13,7 +13,9 @@ module dof_stripe_tb;
   localparam int BUSY_LAG = 4;
 
   // The release passes two synchronizer stages, and in_ready is registered at its pin.
+  // In test mode the synchronizer passes rst_pix_n straight through.
   localparam int RELEASE_EDGES = 3;
+  localparam int TEST_RELEASE_EDGES = 1;
 
   // row timing
   // A row start costs at most ROW_OVERHEAD cycles. The first row of a tile row also scans the
@@ -76,6 +78,7 @@ module dof_stripe_tb;
   int    seed;
   bit    stalls;
   real   pix_period_ns;
+  bit    clock_stopped;
   real   timeout_us;
 
   logic [31:0] case_words [0:31];
@@ -100,6 +103,8 @@ module dof_stripe_tb;
   bit  checks_live;
   int  reset_edges;
   int  release_edges;
+  int  release_limit;
+  bit  test_release;
   int  random_state;
 
   // input driver
@@ -173,10 +178,14 @@ module dof_stripe_tb;
 
   initial begin
     clk_pix = 1'b0;
+    clock_stopped = 0;
     pix_period_ns = 0.6667;
     void'($value$plusargs("period_ns=%f", pix_period_ns));
     forever begin
-      #(pix_period_ns / 2.0) clk_pix = ~clk_pix;
+      #(pix_period_ns / 2.0);
+      if (clk_pix || !clock_stopped) begin
+        clk_pix = ~clk_pix;
+      end
     end
   end
 
@@ -255,12 +264,16 @@ module dof_stripe_tb;
       release_edges = 0;
     end else begin
       reset_edges = 0;
-      if (release_edges < RELEASE_EDGES + 1) begin
+      if (release_edges < RELEASE_EDGES + 2) begin
         release_edges++;
       end
     end
-    if (checks_live && rst_pix_n && release_edges <= RELEASE_EDGES && in_ready !== 1'b0) begin
+    release_limit = test_release ? TEST_RELEASE_EDGES : RELEASE_EDGES;
+    if (checks_live && rst_pix_n && release_edges <= release_limit && in_ready !== 1'b0) begin
       fail($sformatf("in_ready is %b at edge %0d after rst_pix_n rose", in_ready, release_edges));
+    end
+    if (checks_live && rst_pix_n && release_edges == release_limit + 1 && in_ready !== 1'b1) begin
+      fail($sformatf("in_ready is %b at edge %0d after rst_pix_n rose (test mode %b)", in_ready, release_edges, test_release));
     end
     if (reset_edges >= 2 && checks_live) begin
       if (in_ready !== 1'b0) begin
@@ -553,26 +566,38 @@ module dof_stripe_tb;
     reset_release(0);
   endtask
 
-  task automatic reset_when(input int outputs);
+  task automatic reset_when(input int outputs, input bit in_test_mode);
     while (check_pos == 0 && check_pixel < outputs) begin
       @(posedge clk_pix);
     end
     reset_assert();
-    pix_step(12);
+    pix_step(6);
+
+    // test_mode may change only with the clock stopped
+    if (in_test_mode) begin
+      clock_stopped = 1;
+      #(pix_period_ns * 2.0);
+      test_mode = 1'b1;
+      test_release = 1;
+      #(pix_period_ns * 2.0);
+      clock_stopped = 0;
+    end
+
+    pix_step(6);
     if (status_busy !== 1'b0) begin
       fail("status_busy is not 0 in reset");
     end
     reset_release(0);
   endtask
 
-  // a reset while the frame still streams in, then one while it drains
+  // a reset while the frame still streams in, then one that enters test mode while it drains
   task automatic scenario_reset;
     bring_up();
-    reset_when(8);
+    reset_when(8, 0);
     if (drive_pos != 0) begin
       fail("the first reset came after the whole frame was in");
     end
-    reset_when(core_pixels(schedule[0]) / 2);
+    reset_when(core_pixels(schedule[0]) / 2, 1);
     wait_frames(schedule.size());
   endtask
 
@@ -591,6 +616,8 @@ module dof_stripe_tb;
     last_activity = 0;
     checks_live = 0;
     reset_edges = 0;
+    release_limit = RELEASE_EDGES;
+    test_release = 0;
     drive_enable = 0;
     drive_pos = 0;
     drive_pixel = 0;
