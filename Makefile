@@ -12,6 +12,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 
 include tools/tools.mk
 include tools/check.mk
+include tools/scan.mk
 
 # A stamp holds the hashes of its inputs and is rewritten only when their content changes,
 # so a stage is redone for a changed input and not for a touched one.
@@ -24,9 +25,9 @@ $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# the top takes the placed partition as a hardened block
+# the top takes the routed partition as a hardened block
 SYNTH_BLACKBOXES_dof_engine = dof_stripe
-PARTITION_ABSTRACT = $(BUILD)/dof_stripe/abstract
+PARTITION_ABSTRACT = $(BUILD)/dof_stripe/views
 SYNTH_EXTRA_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
 SYNTH_EXTRA_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
 PICTURE_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
@@ -48,8 +49,15 @@ define floorplan_check
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2).check.log
 endef
 
+# the hooks of each stage
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl scan_swap.tcl \
+	stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl tapcell.tcl write_netlist.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl vt_cap.tcl)
-FLOORPLAN_SCRIPTS = $(filter-out $(PLACE_SCRIPTS) $(addprefix flow/scripts/,picture.tcl report_timing.tcl trunk_trial.tcl write_def.tcl),$(wildcard flow/scripts/*.tcl))
+PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl
+CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
+CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_trunk.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
+ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl
 
 define level_rules
 .PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1)
@@ -59,11 +67,12 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/$(1)_synth.sha
 	$$(call synthesize,$(1))
 
 # The stock makefile does not see the hooks, so a stage whose inputs changed is cleared first.
+# Each stage clears only its own results: a later stage whose inputs kept their content keeps its own.
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 $(BUILD)/$(1)/floorplan.def: $(BUILD)/stamps/$(1)_floorplan.sha
 	mkdir -p $(BUILD)/$(1)
 	$$(call orfs,$(1),synth)
-	rm -f $$(call ORFS_RESULTS,$(1))/2_* $$(call ORFS_RESULTS,$(1))/3_*
+	rm -f $$(call ORFS_RESULTS,$(1))/2_*
 	$$(call orfs,$(1),floorplan)
 	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/2_floorplan.odb,$$@)
 
@@ -97,15 +106,53 @@ check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def
 	$$(call floorplan_check,$(1),$(BUILD)/$(1)/floorplan.def)
 	$$(call floorplan_check,$(1),$(BUILD)/$(1)/place.def)
 
-# later stages
-cts-$(1) route-$(1) gds-$(1) views-$(1): place-$(1)
-	@echo "$$@: the flow stops at placement for now" >&2; exit 1
+cts-$(1): $(BUILD)/$(1)/cts.def
+$(BUILD)/$(1)/cts.def: $(BUILD)/stamps/$(1)_cts.sha
+	rm -f $$(call ORFS_RESULTS,$(1))/4_*
+	$$(call orfs,$(1),do-cts)
+	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/4_cts.odb,$$@)
+
+route-$(1): $(BUILD)/$(1)/route.def
+$(BUILD)/$(1)/route.def: $(BUILD)/stamps/$(1)_route.sha
+	rm -f $$(call ORFS_RESULTS,$(1))/5_*
+	$$(call orfs,$(1),do-route)
+	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/5_route.odb,$$@)
+
+# the final database, its netlist and the GDS with the memories (and at the top the partitions) merged
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+$(BUILD)/$(1)/final.gds: $(BUILD)/stamps/$(1)_final.sha
+	rm -f $$(call ORFS_RESULTS,$(1))/6_*
+	$$(call orfs,$(1),do-finish)
+	$$(call orfs,$(1),do-gds)
+	cp $$(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $$(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$@
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.gds flow/scripts/picture.tcl
+	$$(call picture,$(BUILD)/$(1)/final.def,$$@,$(PICTURE_LEFS_$(1)))
+
+# a hardened block's abstract and timing views, each corner in a session of its own
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.gds
+	mkdir -p $(BUILD)/$(1)/views
+	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(call ORFS_RESULTS,$(1))/6_views.odb
+	grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/6_final.sdc > $$(call ORFS_RESULTS,$(1))/6_views.sdc
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
+	cp $$(call ORFS_RESULTS,$(1))/$(1)_slow.lib $(BUILD)/$(1)/views/
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+	cp $$(call ORFS_RESULTS,$(1))/$(1)_fast.lib $(BUILD)/$(1)/views/
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical)
+	cp $$(call ORFS_RESULTS,$(1))/$(1)_typical.lib $(BUILD)/$(1)/views/
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
+	cp $$(call ORFS_RESULTS,$(1))/$(1).lef $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_synth,$(call DESIGN_FILES,$(level)) constraints/$(level)_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) constraints/$(level)_func.sdc)))
-$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def $(PLACE_SCRIPTS))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_final,$(BUILD)/$(level)/route.def constraints/$(level)_func.sdc)))
 
 # equivalence of the placed netlist with the RTL, and the four-state check
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
@@ -114,6 +161,16 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/place.def
 	$(call equiv,$*,$(BUILD)/$*/netlist/place.v)
 $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 	$(call xcheck,$*)
+
+# scan shift through every chain of the final netlist; the top also reads the partition's
+SCAN_PARTITIONS_dof_engine = $(BUILD)/dof_stripe/final.v
+.PHONY: $(addprefix scan-,$(LEVELS))
+scan-dof_engine: $(BUILD)/dof_stripe/final.gds
+$(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
+	mkdir -p $(BUILD)/scan
+	python3 scripts/scan_shift.py $* $(BUILD)/$*/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
+		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
+	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
 
 # what CI runs
 .PHONY: test ci cases
@@ -132,10 +189,12 @@ trunk-dof_engine: $(BUILD)/dof_engine/trunk_trial.rpt
 $(BUILD)/dof_engine/trunk_trial.rpt: $(BUILD)/dof_engine/place.def
 	$(call trunk_trial,$(call ORFS_RESULTS,dof_engine)/3_place.odb,constraints/dof_engine_func.sdc,$(SYNTH_EXTRA_LIBS_dof_engine)) 2>&1 | tee $@
 
-# feed points of the top's supply for sign-off, from its power grid
+# feed points of the top's supply for sign-off, from its power grid. The result is committed
+# as signoff/dof_engine.power.toml, which the top's sign-off configuration includes.
 .PHONY: sources-dof_engine
-sources-dof_engine: $(BUILD)/dof_engine/power_sources.toml
-$(BUILD)/dof_engine/power_sources.toml: $(BUILD)/dof_engine/place.def scripts/bump_sources.tcl
+sources-dof_engine: $(BUILD)/dof_engine/floorplan.def scripts/bump_sources.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PICTURE_LEFS_dof_engine)" DEF_FILE=$< \
-	openroad -exit -no_init -no_splash scripts/bump_sources.tcl > $@.log 2>&1
-	grep '^sources\.' $@.log > $@
+	openroad -exit -no_init -no_splash scripts/bump_sources.tcl > $(BUILD)/dof_engine/power_sources.log 2>&1
+	( echo "# generated by scripts/bump_sources.tcl from the top's floorplan (make sources-dof_engine)"; \
+	  echo "[power]"; grep '^sources\.' $(BUILD)/dof_engine/power_sources.log ) > signoff/dof_engine.power.toml
+	test $$(grep -c '^sources\.' signoff/dof_engine.power.toml) -eq 2

@@ -69,9 +69,10 @@ set_output_delay {*}$outside -min 50 [get_ports scan_out*]
 set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
 
 # pixel reset
-set_input_delay {*}$outside 0 [get_ports rst_pix_n]
+set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 # rst_pix_n is asserted asynchronously and released through the reset synchronizer.
-# it is bounded to one period from the pin, with no clock latency counted.
+# it is bounded to one period from the pin, with no clock latency counted, so its input delay
+# counts from the clock edge and not from the registers' mean arrival.
 set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]

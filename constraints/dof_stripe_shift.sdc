@@ -54,7 +54,7 @@ set_output_delay {*}$outside -max 300 $stream_outputs
 set_output_delay {*}$outside -min 50 $stream_outputs
 
 # pixel reset
-set_input_delay {*}$outside 0 [get_ports rst_pix_n]
+set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 # with test_mode at 1 the reset synchronizer passes rst_pix_n straight to the registers.
 # it is bounded to one shift period from the pin, with no clock latency counted.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_pix_n]

@@ -9,9 +9,10 @@ export ASAP7_USE_VT
 export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_engine/synth/dof_engine.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 
-# the placed partition as a hardened block
-PARTITION = $(BUILD_ROOT)/dof_stripe/abstract
+# the routed partition as a hardened block
+PARTITION = $(BUILD_ROOT)/dof_stripe/views
 export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(PARTITION)/dof_stripe.lef
+export ADDITIONAL_GDS = $(PARTITION)/dof_stripe.gds
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PARTITION)/dof_stripe_slow.lib
 export CORNER = WC
 export CORNERS = slow fast
@@ -52,3 +53,4 @@ export SCAN_CHAINS = clk_pix:8 clk_pix:9 clk_pix:10 clk_fab:11
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+include $(PROJECT_ROOT)/flow/dof_engine/route.mk

@@ -47,3 +47,4 @@ export SCAN_CHAINS = clk_pix:0 clk_pix:1 clk_pix:2 clk_pix:3
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+include $(PROJECT_ROOT)/flow/dof_stripe/route.mk

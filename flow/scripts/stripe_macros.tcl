@@ -7,3 +7,31 @@ foreach slot [dict get $plan slots] {
     $inst setPlacementStatus LOCKED
 }
 puts "stripe macros: [llength [dict get $plan slots]] placed, pin gap [format {%.2f to %.2f} {*}[dict get $plan gap]] um"
+
+# pin channels
+# every channel that macro pins face is kept free of logic: the placer otherwise fills the
+# channels, and global routing overflows there, where only M5 and M6 pass over the macros.
+# the blockages are soft, since the channel rows keep their taps and end caps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+set channels {}
+foreach slot [dict get $plan slots] {
+    lassign $slot inst x y orientation
+    set box [$inst getBBox]
+    if {$orientation eq "MY"} {
+        set edge [list [$box xMax] [expr {[$box xMax] + $channel}]]
+    } else {
+        set edge [list [expr {[$box xMin] - $channel}] [$box xMin]]
+    }
+    set key [list {*}$edge [$box yMin] [$box yMax]]
+    if {[lsearch -exact $channels $key] < 0} { lappend channels $key }
+}
+set core [$block getCoreArea]
+foreach key $channels {
+    lassign $key lx ux ly uy
+    set lx [expr {max($lx, [$core xMin])}]
+    set ux [expr {min($ux, [$core xMax])}]
+    if {$ux > $lx} { [odb::dbBlockage_create $block $lx $ly $ux $uy] setSoft }
+}
+puts "stripe macros: [llength $channels] pin channels kept free of cells"

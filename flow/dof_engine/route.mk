@@ -1,0 +1,21 @@
+# reset wires
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/engine_nets.tcl
+
+# clock trunk and tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/engine_cts_pre.tcl
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_STEP = 150
+export TRUNK_MARGIN_OFFSET = 5
+export CTS_ARGS = -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
+
+# repair margins
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/engine_nets.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_post.tcl
+export SKIP_REPORT_METRICS = 1
