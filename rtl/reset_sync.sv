@@ -20,10 +20,12 @@ module reset_sync (
   end
 
   // scan drives the reset straight from the port. The bypass stays a cell of its own, so that
-  // with test_mode held at 0 no path runs from rst_n through it into the logic behind.
+  // with test_mode held at 0 no path runs from rst_n through it into the logic behind. It is
+  // written as gates: a choice would also pass rst_n where both arms agree, and synthesis keeps
+  // that term, which the case analysis on test_mode can't disable.
   (* keep *) logic bypass;
 
-  assign bypass = test_mode ? rst_n : stage1;
+  assign bypass = (test_mode & rst_n) | (!test_mode & stage1);
   assign rst_n_sync = bypass;
 
 endmodule
