@@ -97,6 +97,11 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]
+# with test_mode at 0 each synchronizer's bypass equals its second stage, so rst_pix_n has no path
+# through it. Synthesis builds the bypass with a term that also takes rst_pix_n and the second
+# stage together, which the case analysis on test_mode can't disable. The equivalence check proves
+# the netlist equal to the RTL, whose bypass is (test_mode & rst_n) | (!test_mode & stage1).
+set_false_path -from [get_ports rst_pix_n] -through [get_nets {u_reset_pix.bypass u_reset_out.bypass}]
 
 # clock domain crossings
 # every crossing goes through a synchronizer or a held handshake register, so it is bounded

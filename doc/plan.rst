@@ -417,6 +417,20 @@ Clock gates are ``clock_gate`` wrappers around the ICG cell with ``SE`` on
 ``scan_en``. They gate each gather lane, the combine and normalizer, the
 writer's tile registers, the output FIFO storage and the register file.
 
+The chains are checked on the final netlist of each level by a shift
+simulation (``make scan-LEVEL``). ``scripts/scan_shift.py`` traces every chain
+back from its ``scan_out`` bit through the flops' ``QN`` and ``SI`` pins, the
+buffers and inverters that the flow put on the links and ports, and at the top
+through the partition's own netlist. The trace gives each chain's length and
+inversion from the netlist alone, and fails if a chain does not reach its own
+``scan_in`` bit, a scan flop is on two chains or on none, a chain's flops are
+clocked from more than one clock port, or a chain holds a synchronizer stage.
+The bench it writes holds ``scan_en``, ``test_mode`` and both resets at 1,
+shifts a pseudo-random bit into every chain each cycle, and once a chain is
+full compares each ``scan_out`` bit for 65 cycles with the bit sent one chain
+length earlier (inverted where the chain inverts). The cells run without
+delays from unknown start values, and a wrong or unknown bit fails the run.
+
 Floorplan
 =========
 
@@ -462,8 +476,15 @@ Clocks and budgets
 ==================
 
 Insertion delay is at most 0.65 ns to any flop or macro at SS. The top's trunk
-runs on double-width M6 and M7 from the corner to the centre of each
-partition's spine edge, and the spine slices take taps near their own column.
+runs on wide M6 and M7 from the corner to the centre of each partition's spine
+edge, and the spine slices take taps near their own column. The layers allow
+no width between 0.032 um and 0.160 um, so the trunk's wires are 0.160 um wide
+with 0.080 um spacing in place of double width. The trunk is a balanced tree
+of placed buffers: up the left margin, along the spine to its middle, and then
+in two halves to one node for each column of partitions. A column node drives
+its two partition clock pins directly and the spine registers nearest to it
+through a tree that the tree builder balances against the partitions' own
+insertion delay (their timing views carry it).
 The far partition pin is about 1.2 mm of route from the corner, so the budget
 is shared as at most 0.40 ns from the port to a partition clock pin and at most
 0.22 ns inside the partition, with 0.03 ns in reserve. All eight partition

@@ -25,36 +25,28 @@ step() {
   fi
 }
 
-function_checks() {
+# the sign-off's verdict: PASS, or OPEN with every miss in signoff/pending
+signoff_run() {
   local level=$1
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 --out $build/signoff/ci_function_$level
+  signoff run signoff/$level.toml -j 4 --out $build/signoff/$level
 }
 
-early_checks() {
-  local level=$1
-  signoff run signoff/$level.toml --early $build/$level/place.def --out $build/signoff/ci_early_$level
+# the committed feed points must be those of the top's floorplan
+power_sources() {
+  make BUILD=$build sources-dof_engine && git diff --exit-code signoff/dof_engine.power.toml
 }
-
-# the sign-off's function checks run beside the flow
-(function_checks dof_stripe > "$logs/function_dof_stripe.out" 2>&1; echo $? > "$logs/function_dof_stripe.rc") &
-function_pid=$!
 
 step model python3 -m unittest discover -s model
-step flow make BUILD=$build place abstract-dof_stripe timing-dof_stripe timing-dof_engine
-step floorplan_dof_stripe make BUILD=$build check-dof_stripe
-step floorplan_dof_engine make BUILD=$build check-dof_engine
-step slack_dof_stripe python3 scripts/check_slack.py $build/dof_stripe/place_timing.rpt dof_stripe
-step slack_dof_engine python3 scripts/check_slack.py $build/dof_engine/place_timing.rpt dof_engine
-step early_dof_stripe early_checks dof_stripe
-step early_dof_engine early_checks dof_engine
-step equiv_dof_stripe make BUILD=$build equiv-dof_stripe
-step equiv_dof_engine make BUILD=$build equiv-dof_engine
-step xcheck_dof_stripe make BUILD=$build xcheck-dof_stripe
-step xcheck_dof_engine make BUILD=$build xcheck-dof_engine
-
-wait $function_pid
-step function_dof_stripe bash -c "cat $logs/function_dof_stripe.out; exit \$(cat $logs/function_dof_stripe.rc)"
-step function_dof_engine function_checks dof_engine
+step flow make BUILD=$build gds views-dof_stripe
+step power_sources power_sources
+for level in dof_stripe dof_engine; do
+  step check_$level make BUILD=$build check-$level
+  step scan_$level make BUILD=$build scan-$level
+  step equiv_$level make BUILD=$build equiv-$level
+  step xcheck_$level make BUILD=$build xcheck-$level
+done
+step signoff_dof_stripe signoff_run dof_stripe
+step signoff_dof_engine signoff_run dof_engine
 
 echo
 if [ "$failed" -gt 0 ]; then

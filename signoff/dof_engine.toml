@@ -1,4 +1,4 @@
-include = "signoff/dof_engine.limits.toml"
+include = ["signoff/dof_engine.limits.toml", "signoff/dof_engine.power.toml"]
 design = "designs/dof_engine.json"
 
 [files]
@@ -17,9 +17,9 @@ sdc = ["constraints/dof_engine_shift.sdc"]
 # the partition, hardened once and placed eight times
 [[macro]]
 name = "dof_stripe"
-lef = "build/dof_stripe/abstract/dof_stripe.lef"
-gds = "build/dof_stripe/final.gds"
-lib = { slow = "build/dof_stripe/abstract/dof_stripe_slow.lib", fast = "build/dof_stripe/abstract/dof_stripe_fast.lib", typical = "build/dof_stripe/abstract/dof_stripe_typical.lib" }
+lef = "build/dof_stripe/views/dof_stripe.lef"
+gds = "build/dof_stripe/views/dof_stripe.gds"
+lib = { slow = "build/dof_stripe/views/dof_stripe_slow.lib", fast = "build/dof_stripe/views/dof_stripe_fast.lib", typical = "build/dof_stripe/views/dof_stripe_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -62,3 +62,38 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "rst_pix_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan, and the chains are stitched after global placement"
+
+# pixel reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+modes = ["func"]
+reason = "rst_pix_n is asserted asynchronously and released through the reset synchronizers of the top and of each partition"
+
+# code that no configuration of the engine reaches
+[[coverage.exclude]]
+module = "scheduler"
+text = ["if (cfg_max_rings > 3'd4) begin"]
+reason = "the register block stores RINGS as 4 at most, so a limit above 4 reaches the partitions only from the receiver's power-up contents, while the engine is disabled"
+
+[[coverage.exclude]]
+module = "gather_array"
+text = ["assign ring_limit = max_rings > 3'd4"]
+reason = "max_rings comes from the scheduler's register, which already limits it to 4"
+
+[[coverage.exclude]]
+module = "issue_table"
+text = ["default: entry = '0;"]
+reason = "the ring count is at most 4 and the group index returns to 0 after the entry with the last flag, so every index that is issued has an entry"
+
+[[coverage.exclude]]
+module = "scheduler"
+text = ["default: begin"]
+reason = "the row state register is reset to ROW_WAIT and only ever loaded with its six named states, so codes 6 and 7 never occur"

@@ -53,3 +53,17 @@ reason = "the ring count and group index are loaded at each row start, the ring 
 module = "gather_array"
 text = ["assign ring_limit = max_rings > 3'd4"]
 reason = "max_rings comes from the scheduler's register, which already limits it to 4"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan, and the chains are stitched after global placement"
+
+# pixel reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+modes = ["func"]
+reason = "rst_pix_n is asserted asynchronously and released through the reset synchronizer"

@@ -1,0 +1,4 @@
+# the platform gives M8 and M9 no resistance, which stops the flow's drop analysis of the top's
+# straps there. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
