@@ -101,7 +101,8 @@ set_false_path -hold -from [get_ports rst_pix_n]
 # through it. Synthesis builds the bypass with a term that also takes rst_pix_n and the second
 # stage together, which the case analysis on test_mode can't disable. The equivalence check proves
 # the netlist equal to the RTL, whose bypass is (test_mode & rst_n) | (!test_mode & stage1).
-set_false_path -from [get_ports rst_pix_n] -through [get_nets {u_reset_pix.bypass u_reset_out.bypass}]
+set_false_path -from [get_ports rst_pix_n] \
+    -through [get_pins -of_objects [get_nets {u_reset_pix.bypass u_reset_out.bypass}] -filter "direction == output"]
 
 # clock domain crossings
 # every crossing goes through a synchronizer or a held handshake register, so it is bounded

@@ -58,10 +58,11 @@ set_output_delay {*}$outside -min 50 $stream_outputs
 # scan ports
 # they are not registered at the pins. The chains start and end next to the pins, so the same budget holds.
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+# their hold minimum is the shift mode's, so that the layout pads the chain ends for shifting.
 set_input_delay {*}$outside -max 300 $scan_inputs
-set_input_delay {*}$outside -min 50 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
-set_output_delay {*}$outside -min 50 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset synchronizers
 # a synchronizer's clear takes effect at once and has no timing requirement towards the logic behind it.

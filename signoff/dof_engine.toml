@@ -70,6 +70,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan, and the chains are stitched after global placement"
 
+# configuration and status between clk_fab and clk_pix
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.alive", "u_cfg.busy", "u_cfg.cfg_ack", "u_merge0.parity", "u_regs.cfg_req"]
+reason = "the pixel side's alive and busy levels, the acknowledge toggle, the frame parity toggle and the request toggle each enter a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_copy"]
+to = ["u_cfg.received", "u_cfg.received_enable"]
+reason = "the configuration copy is held on clk_fab from before its request toggles until the acknowledge returns, and the pixel side loads it only on the synchronized request"
+
+# pixel reset into the partitions
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n"]
+to = ["u_stripe*"]
+modes = ["func"]
+reason = "each partition releases rst_pix_n through its own reset synchronizer, which the partition's sign-off checks"
+
 # pixel reset
 [[crossing]]
 scheme = "reset"
@@ -97,3 +117,14 @@ reason = "the ring count is at most 4 and the group index returns to 0 after the
 module = "scheduler"
 text = ["default: begin"]
 reason = "the row state register is reset to ROW_WAIT and only ever loaded with its six named states, so codes 6 and 7 never occur"
+
+# register slave ports that the interface document fixes
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and never answers with an error, so HREADYOUT is 1 and HRESP is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is taken as a word access of the addressed word, and idle and busy differ from the two transfer types in HTRANS[1] alone"

@@ -557,10 +557,13 @@ module dof_stripe_tb;
     test_mode = 1'b0;
     scan_in = 4'd0;
 
-    // the reset falls after time zero so that an asynchronous reset sees an edge
+    // the reset falls after time zero so that an asynchronous reset sees an edge. The design's
+    // assertions wait until the reset has reached every register, since they start at random.
+    $assertoff;
     #(pix_period_ns * 1.3);
     rst_pix_n = 1'b0;
     pix_step(4);
+    $asserton;
     checks_live = 1;
     pix_step(6);
     reset_release(0);

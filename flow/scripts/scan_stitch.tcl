@@ -47,6 +47,8 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock bit
@@ -86,11 +88,18 @@ dict for {clock bits} $chains {
                 [$inst findITerm QN] connect $previous
             }
         }
+        # the last flop's output also feeds logic, so the port gets a buffer of its own
         set tail [output_source_net [port_net $block scan_out\[$bit\]]]
+        set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
+        $buffer setLocation {*}[centre [lindex $order end 0]]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set buffered [odb::dbNet_create $block scan_out_buffered_$bit]
+        [$buffer findITerm Y] connect $buffered
         foreach iterm [$tail getITerms] {
-            if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $previous }
+            if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $buffered }
         }
-        foreach bterm [$tail getBTerms] { $bterm disconnect; $bterm connect $previous }
+        foreach bterm [$tail getBTerms] { $bterm disconnect; $bterm connect $buffered }
         if {[llength [$tail getITerms]] == 0 && [llength [$tail getBTerms]] == 0} { odb::dbNet_destroy $tail }
         puts "scan chain $bit on $clock: [llength $order] flops"
         incr total [llength $order]
