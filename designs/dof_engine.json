@@ -41,13 +41,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=small",
-      "+test=edges",
-      "+test=coverage",
-      "+test=object_above",
-      "+test=sizes",
-      "+test=pixreset",
-      "+test=fabreset",
+      "+test=scenes",
+      "+test=resets",
       "+test=uneven +seed=2",
       "+test=workload"
     ]

@@ -28,10 +28,10 @@ First review
      - high
      - The issue stage compares the clamped bank numbers of a group and
        issues a colliding group over several cycles.
-     - ``dof_engine_tb +test=edges`` and ``dof_stripe_tb +test=edges`` (16-row
-       and 24-row frames at four rings, compared with the model); the
-       assertion in ``row_banks`` that no bank receives two addresses in one
-       cycle.
+     - ``dof_engine_tb +test=scenes`` (stripes 4, 5 and 7 at four rings in a
+       16-row frame) and ``dof_stripe_tb +test=edges`` (16-row and 24-row
+       frames at four rings), compared with the model; the assertion in
+       ``row_banks`` that no bank receives two addresses in one cycle.
    * - 2
      - Coverage ``Fw / (Fw + Bw)`` reduces the blend to the plain weighted
        mean, so the foreground and background split changes no pixel.
@@ -42,7 +42,8 @@ First review
        count.
      - Model test ``test_design_review_case`` (coverage 0.498 beside a
        half-plane with a CoC of 8 pixels, against the plain weighted mean);
-       ``dof_engine_tb +test=coverage`` and ``dof_stripe_tb +test=coverage``.
+       ``dof_engine_tb +test=scenes`` (stripes 0 to 2 see the image of the
+       coverage case) and ``dof_stripe_tb +test=coverage``.
    * - 3
      - Width, height and enable written in consecutive cycles cross as
        separate transfers, and two input frames become one; back-to-back
@@ -50,7 +51,7 @@ First review
      - high
      - All fields are staged and sent as one copy on a commit write. The
        pixel side applies a copy only when the engine is idle between frames.
-     - ``dof_engine_tb +test=sizes``: a configuration written during a frame
+     - ``dof_engine_tb +test=scenes``: a configuration written during a frame
        and committed; the frame completes with the old size and the next uses
        the new one, with every output position checked.
    * - 4
@@ -60,17 +61,17 @@ First review
      - high
      - The fabric side resends the last committed copy when the pixel side
        leaves reset, and each toggle receiver reloads its reference.
-     - ``dof_engine_tb +test=pixreset`` and ``+test=fabreset``: each reset alone
-       in mid-traffic, checking the applied configuration, ``FRAMES`` and irq.
+     - ``dof_engine_tb +test=resets``: each reset alone in mid-traffic,
+       checking the applied configuration, ``FRAMES`` and irq.
    * - 5
      - ``rst_fab_n`` through a reset synchronizer holds the AHB slave in reset
        for two cycles after HRESETn rises, and a write in the first cycle is
        lost.
      - high
      - ``rst_fab_n`` is used directly as a synchronous reset.
-     - ``dof_engine_tb +test=fabreset`` (a register write and read-back in the
-       first cycle after ``rst_fab_n`` rises) and ``+test=pixreset`` (a pixel
-       offered from the moment ``rst_pix_n`` rises).
+     - ``dof_engine_tb +test=resets`` (a register write and read-back in the
+       first cycle after ``rst_fab_n`` rises, and a pixel offered from the
+       moment ``rst_pix_n`` rises).
    * - 6
      - The far partition clock pin is about 1.2 mm from the corner; a
        repeated M7 wire at 0.37 ps/um takes 0.45 ns, which with 0.27 ns in
@@ -111,7 +112,8 @@ First review
      - Ring count from tile rows ``t - 2`` to ``t + 2`` and one tile column
        either side; a centre row waits for row ``c + 11``.
      - Model self-check (every pixel at the ring limit and at the tile ring
-       count agree); ``dof_engine_tb +test=object_above``.
+       count agree); ``dof_engine_tb +test=scenes`` (stripe 6 has an object
+       in tile row 0 and no CoC in tile rows 1 and 2).
    * - 11
      - Back-to-back frames with uneven stripe load: stripe 0 starts frame
        ``f + 1`` while stripe 7 still has frame ``f``, and a DMA that changes
@@ -119,9 +121,9 @@ First review
      - medium
      - Frames leave in order (see case 1 of the second review for where the
        hold sits).
-     - ``dof_engine_tb +test=uneven`` and ``dof_stripe_tb +test=uneven``: two
-       back-to-back frames with one stripe at four rings and the others
-       sharp.
+     - ``dof_engine_tb +test=uneven`` (two back-to-back frames, stripe 2 at
+       four rings in the first and every other pixel at two rings at most)
+       and ``dof_stripe_tb +test=uneven``.
    * - 12
      - A register on ``scan_en`` at the partition pin shifts the partition one
        cycle late against the top's chains.
@@ -158,10 +160,14 @@ Second review
      - high
      - Next-frame pixels wait at each partition's entry to the merge chain
        until every stripe has sent the end of the current frame.
-     - ``dof_engine_tb +test=uneven`` checks frame order at the output and
-       that the engine does not hang, but its timing does not reach the hold
-       itself. The merge stage asserts that a held pixel never enters the
-       chain. A directed engine-level test of the hold is still open.
+     - ``dof_engine_tb +test=uneven``: stripes 0 and 1 receive the rows of
+       frame ``f + 1`` that their first output row needs while stripe 2 still
+       has its last row of frame ``f`` to compute. The bench times from those
+       input pixels how long both merge entries must hold a pixel of frame
+       ``f + 1`` (over 1,200 cycles in the run) and fails under 200, and it
+       checks frame order at the output. With the gate held open in the merge
+       stage the run fails on frame order. The merge stage asserts that a
+       held pixel never enters the chain.
    * - 2
      - Coverage over the tile's kernel weight ``16 * S(n)`` changes when a
        far object raises the tile's ring count, so the foreground blur jumps
@@ -170,12 +176,12 @@ Second review
      - Each foreground sample adds its weight over the kernel weight of its
        own ring count. Samples of zero weight change nothing.
      - Model test ``test_far_object_leaves_output``; ``dof_engine_tb
-       +test=coverage`` on the same image.
+       +test=scenes``, whose stripes 0 to 2 see the same image.
    * - 3
      - A second commit while the first is pending has no defined outcome.
      - medium
      - Each commit takes a snapshot, and the newest commit wins.
-     - ``dof_engine_tb +test=sizes`` (a third copy committed while the second
+     - ``dof_engine_tb +test=scenes`` (a third copy committed while the second
        is in transfer; the newest is applied).
    * - 4
      - A fabric reset during a transfer can change the transfer register
@@ -183,7 +189,7 @@ Second review
      - medium
      - The transfer register is not reset. A fabric reset clears only the
        request and a copy-valid flag, and a resend needs that flag.
-     - ``dof_engine_tb +test=fabreset`` (a fabric reset while a copy is in
+     - ``dof_engine_tb +test=resets`` (a fabric reset while a copy is in
        transfer).
    * - 5
      - The pixel I/O budgets do not say when the neighbours' clocks arrive,
@@ -202,5 +208,5 @@ Second review
      - While the synchronized status shows the pixel side in reset, the
        reference follows the toggle without an event. The toggle passes one
        more flop than the status.
-     - ``dof_engine_tb +test=pixreset`` (a pixel reset after a completed frame
+     - ``dof_engine_tb +test=resets`` (pixel resets after a completed frame
        and one shorter than a ``clk_fab`` cycle).

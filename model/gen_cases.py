@@ -7,6 +7,7 @@ import time
 import dof_model
 import gen_issue_table
 from cases import build_cases
+from engine_cases import build_engine_cases
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -135,7 +136,7 @@ def main():
 
     offsets = dof_model.load_ring_offsets()
     tables = gen_issue_table.build(gen_issue_table.load_offsets(dof_model.RING_OFFSETS_CSV))
-    cases = build_cases()
+    cases = build_cases() + build_engine_cases()
     known = [case.name for case in cases]
     unknown = [name for name in args.names if name not in known]
     if unknown:

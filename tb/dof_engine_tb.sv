@@ -28,10 +28,12 @@ module dof_engine_tb;
   localparam real CROSSING_NS = 50.0;
 
   // merge shares: after a long output stall every partition has a full output FIFO, and the
-  // first SHARE_PIXELS outputs must then come about equally from the eight stripes
+  // first SHARE_PIXELS outputs must then come about equally from the eight stripes. The workload
+  // stalls after SHARE_ROWS rows, where every stripe is at four rings and before the rows of its figure.
   localparam int SHARE_STALL  = 1000;
   localparam int SHARE_PIXELS = 128;
   localparam int SHARE_SLACK  = 6;
+  localparam int SHARE_ROWS   = 4;
 
   // A partition takes window row w while w <= c + 12, c being its centre row, which is never below the
   // row of its last output pixel. While every stripe allows the next input row, pix_in_ready may be
@@ -39,6 +41,20 @@ module dof_engine_tb;
   // of a frame is left out, since a copy that arrived during the frame before holds it until the drain.
   localparam int ROW_LEAD   = 12;
   localparam int HOLD_GRACE = 16;
+
+  // Merge-entry hold, in the uneven run. Stripe 2 alone takes four rings in frame 0, from row 4 on.
+  // The spine hands items over in raster order and a partition takes row w only while w <= c + 12, so
+  // stripes 0 and 1 get row 11 of frame 1 (row 27 as rows count on) only once stripe 2 has taken row
+  // 26 and started its centre row 14. Stripes 0 and 1 have then sent all of frame 0, and their first
+  // pixel of frame 1, at two rings at most, reaches its merge entry within ENTRY_CYCLES of the input
+  // pixel that ends their window row 11 (about 70 cycles are seen). Stripe 2 still has its row 15 to
+  // send, 32 pixels with bank collisions at over 21 cycles each. Every cycle from then until frame 0
+  // completes at the port is one in which the entry holds a pixel of frame 1, which check_output
+  // fails if it leaves early.
+  localparam int SLOW_STRIPE  = 2;
+  localparam int HOLD_ROW     = 11;
+  localparam int ENTRY_CYCLES = 200;
+  localparam int HOLD_MIN     = 200;
 
   logic        clk_pix;
   logic        rst_pix_n;
@@ -156,6 +172,11 @@ module dof_engine_tb;
   bit  hold_checks;
   int  held_cycles;
   int  stripe_last_row [8];
+
+  // merge-entry hold
+  bit  hold_watch;
+  int  entry_ready_cycle [8];
+  int  stripe_done_cycle [8];
 
   // merge shares
   bit  hold_output;
@@ -348,6 +369,9 @@ module dof_engine_tb;
       fail("pixel taken that the bench did not offer");
       return;
     end
+    if (hold_watch && drive_pos == 1) begin
+      watch_hold_input();
+    end
     drive_pixel++;
     if (drive_pixel == frame_pixels(schedule[drive_pos])) begin
       drive_pixel = 0;
@@ -390,6 +414,9 @@ module dof_engine_tb;
                      int'(expected[59:48]), int'(expected[71:60]), expected[47:0]));
     end
     stripe_count[stripe] = index + 1;
+    if (check_pos == 0 && stripe_count[stripe] == stripe_pixels(frame)) begin
+      stripe_done_cycle[stripe] = pix_cycle;
+    end
     stripe_last_row[stripe] = running_row(check_pos, row);
     if (share_counting && share_seen < SHARE_PIXELS) begin
       share_count[stripe]++;
@@ -413,6 +440,9 @@ module dof_engine_tb;
       end
     end
     if (complete) begin
+      if (hold_watch && check_pos == 0) begin
+        judge_hold();
+      end
       for (int s = 0; s < 8; s++) begin
         stripe_count[s] = 0;
       end
@@ -422,6 +452,40 @@ module dof_engine_tb;
       last_done_ns = $realtime;
       $display("frame %0d (%0dx%0d, ring limit %0d) left the engine at %0.1f ns",
                check_pos - 1, frame_width[frame], frame_height[frame], frame_rings[frame], $realtime);
+    end
+  endtask
+
+  // the last window column of each stripe in row HOLD_ROW of frame 1
+  task automatic watch_hold_input;
+    int width;
+    int column;
+    int last;
+    width = frame_width[schedule[1]];
+    column = drive_pixel % width;
+    if (drive_pixel / width == HOLD_ROW) begin
+      for (int s = 0; s < 8; s++) begin
+        last = (s + 1) * (width / 8) + 7;
+        if (column == (last < width ? last : width - 1)) begin
+          entry_ready_cycle[s] = pix_cycle + ENTRY_CYCLES;
+        end
+      end
+    end
+  endtask
+
+  task automatic judge_hold;
+    int held [8];
+    for (int s = 0; s < 8; s++) begin
+      held[s] = 0;
+      if (s != SLOW_STRIPE && entry_ready_cycle[s] >= 0) begin
+        held[s] = pix_cycle - (entry_ready_cycle[s] > stripe_done_cycle[s] ? entry_ready_cycle[s] : stripe_done_cycle[s]);
+        held[s] = held[s] > 0 ? held[s] : 0;
+      end
+    end
+    $display("cycles that the merge entries held frame 1 before frame 0 completed, stripes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+             held[0], held[1], held[2], held[3], held[4], held[5], held[6], held[7]);
+    if (held[0] < HOLD_MIN || held[1] < HOLD_MIN) begin
+      fail($sformatf("frame 1 of stripes 0 and 1 waited fewer than %0d cycles at the merge entries, so the run did not reach the hold",
+                     HOLD_MIN));
     end
   endtask
 
@@ -727,6 +791,9 @@ module dof_engine_tb;
   task automatic bring_up(input bit check_registers, input bit hold_input = 0);
     logic [31:0] data;
 
+    // the design's assertions wait until the resets have reached every register, since the
+    // registers start at random in the gate-level runs
+    $assertoff;
     rst_pix_n = 1'b0;
     rst_fab_n = 1'b0;
     ahb_idle();
@@ -740,6 +807,7 @@ module dof_engine_tb;
     scan_in = 12'd0;
 
     repeat (6) @(negedge clk_fab);
+    $asserton;
     rst_fab_n = 1'b1;
     checks_live = 1;
     last_activity = pix_cycle;
@@ -868,9 +936,9 @@ module dof_engine_tb;
     end
   endtask
 
-  // output stall in the middle of frame pos, then the stripes of the next outputs
-  task automatic check_merge_shares(input int pos);
-    wait_outputs_left(pos, 8 * stripe_pixels(schedule[pos]) / 2);
+  // output stall once frame pos has sent the given number of pixels, then the stripes of the next outputs
+  task automatic check_merge_shares(input int pos, input int pixels);
+    wait_outputs_left(pos, 8 * stripe_pixels(schedule[pos]) - pixels);
     @(negedge clk_pix);
     hold_output = 1;
     pix_step(SHARE_STALL);
@@ -902,9 +970,6 @@ module dof_engine_tb;
     bring_up(test_name == "small");
     fab_wait(200);
     expect_register(REG_STATUS, 32'd1, "engine busy within a frame");
-    if (test_name == "edges") begin
-      check_merge_shares(0);
-    end
     run_schedule();
     final_checks();
     expect_irq(1, "after the last frame");
@@ -912,12 +977,14 @@ module dof_engine_tb;
     expect_irq(0, "after IRQ_STATUS was cleared");
   endtask
 
-  // newest commit wins, and staged writes after it stay staged
-  task automatic scenario_sizes;
+  // register checks, then commits during the first frame: the newest commit wins, and staged writes
+  // after it stay staged
+  task automatic scenario_scenes;
     logic [31:0] data;
-    bring_up(0);
+    bring_up(1);
 
     wait_input(0, frame_pixels(schedule[0]) / 8);
+    expect_register(REG_STATUS, 32'd1, "engine busy within a frame");
     ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_COMMIT}, '{32'd512, 32'd32, 32'd1, 32'd1});
     fab_wait(int'(CROSSING_NS / fab_period_ns));
     expect_register(REG_COMMIT, 32'd0, "first copy received while the frame runs");
@@ -928,7 +995,11 @@ module dof_engine_tb;
                          32'(frame_height[schedule[1]]), 32'd1});
     ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_CTRL}, '{32'd1024, 32'd64, 32'd3, 32'd0});
 
+    // The resized frame is sharp and would leave at the port's rate, so it runs without stalls. It runs
+    // in test mode with scan_en low, where every reset synchronizer passes rst_pix_n straight on.
     wait_frames(1);
+    output_stalls = 0;
+    test_mode = 1'b1;
     expect_frames(1, "after the first frame");
     wait_frames(2);
     final_checks();
@@ -937,74 +1008,20 @@ module dof_engine_tb;
       fail($sformatf("staged WIDTH reads %0d, expected 1024", data));
     end
     expect_register(REG_CTRL, 32'd0, "staged CTRL");
+    expect_irq(1, "after the last frame");
+    clear_irq();
+    expect_irq(0, "after IRQ_STATUS was cleared");
   endtask
 
-  // pixel resets: mid-frame with a resend, and idle with a commit in reset
-  task automatic scenario_pixel_reset;
+  // a fabric reset in mid-frame, then pixel resets: idle with no commit since, idle with a commit in
+  // reset, and one clk_pix cycle long in mid-traffic with a resend
+  task automatic scenario_resets;
     logic [31:0] data;
     bit seen_in_reset;
     bring_up(0);
-
-    // frame 0 with ring limit 0, frame 1 committed during it
-    wait_input(0, frame_pixels(schedule[0]) / 4);
-    configure_and_commit(schedule[1]);
-    wait_frames(1);
-    expect_frames(1, "after frame 0");
-    expect_irq(1, "after frame 0");
-    clear_irq();
-    expect_irq(0, "after IRQ_STATUS was cleared");
-
-    // with frame 1 streaming in and out, stage a ring limit without a commit and reset the pixel side
-    wait_outputs_left(1, 8 * stripe_pixels(schedule[1]) - 100);
-    if (drive_pos != 1) begin
-      $display("note: frame 1 was all in when the pixel reset came");
-    end
-    // the reset is shorter than a clk_fab cycle, and STATUS[1] must still show it
-    ahb_write(REG_RINGS, 32'd0);
-    pixel_reset_assert();
-    drive_hold_pos = 2;
-    pixel_reset_release(1);
-    seen_in_reset = 0;
-    for (int i = 0; i < 6 && !seen_in_reset; i++) begin
-      ahb_read(REG_STATUS, data);
-      seen_in_reset = data[1];
-    end
-    if (!seen_in_reset) begin
-      fail("STATUS[1] never showed a pixel reset of one clk_pix cycle");
-    end
-
-    // the restarted frame must use the committed ring limit
-    fab_wait(int'(CROSSING_NS / fab_period_ns));
-    expect_register(REG_STATUS, 32'd1, "after the pixel reset ended");
-    expect_register(REG_RINGS, 32'd0, "staged RINGS kept over a pixel reset");
-    expect_register(REG_FRAMES, 32'd1, "FRAMES kept over a pixel reset");
-    expect_register(REG_IRQ_ENABLE, 32'd1, "IRQ_ENABLE kept over a pixel reset");
-    expect_irq(0, "dropped frame");
-    wait_frames(2);
-    expect_frames(2, "after the restarted frame 1");
-    expect_irq(1, "after the restarted frame 1");
-    clear_irq();
-
-    // a commit made in reset reaches the pixel side when it leaves reset
-    pixel_reset_assert();
-    fab_wait(4);
-    configure_and_commit(schedule[2]);
-    fab_wait(int'(CROSSING_NS / fab_period_ns));
-    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
-    expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
-    drive_hold_pos = -1;
-    pixel_reset_release(2);
-    wait_frames(3);
-    final_checks();
-    expect_irq(1, "after frame 2");
-  endtask
-
-  // fabric reset mid-frame, then a pixel reset with no commit since
-  task automatic scenario_fabric_reset;
-    bring_up(0);
     drive_hold_pos = 1;
 
-    // a copy in transfer during the reset must arrive whole or not at all
+    // a copy in transfer during the fabric reset must arrive whole or not at all
     wait_input(0, frame_pixels(schedule[0]) / 3);
     configure_and_commit(schedule[0]);
     fabric_reset(3);
@@ -1031,6 +1048,7 @@ module dof_engine_tb;
     expect_frames(1, "frame completed after the fabric reset");
     expect_irq(1, "after the fabric reset");
     clear_irq();
+    expect_irq(0, "after IRQ_STATUS was cleared");
 
     // nothing is committed since the fabric reset, so the engine stays disabled
     pixel_reset_assert();
@@ -1042,10 +1060,44 @@ module dof_engine_tb;
       fail("pixel taken after a pixel reset with no commit since the fabric reset");
     end
     expect_register(REG_STATUS, 32'd0, "disabled engine");
+
+    // a commit made in reset reaches the pixel side when it leaves reset
+    pixel_reset_assert();
+    fab_wait(4);
     configure_and_commit(schedule[1]);
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_STATUS, 32'd2, "pixel side in reset");
+    expect_register(REG_COMMIT, 32'd1, "commit while the pixel side is in reset");
+    pixel_reset_release(1);
+
+    // with frame 1 streaming in and out, stage a ring limit without a commit and reset the pixel side
+    wait_outputs_left(1, 8 * stripe_pixels(schedule[1]) - 100);
+    if (drive_pos != 1) begin
+      $display("note: frame 1 was all in when the pixel reset came");
+    end
+    // the reset is shorter than a clk_fab cycle, and STATUS[1] must still show it
+    ahb_write(REG_RINGS, 32'd0);
+    pixel_reset_assert();
+    pixel_reset_release(1);
+    seen_in_reset = 0;
+    for (int i = 0; i < 6 && !seen_in_reset; i++) begin
+      ahb_read(REG_STATUS, data);
+      seen_in_reset = data[1];
+    end
+    if (!seen_in_reset) begin
+      fail("STATUS[1] never showed a pixel reset of one clk_pix cycle");
+    end
+
+    // the restarted frame must use the committed ring limit
+    fab_wait(int'(CROSSING_NS / fab_period_ns));
+    expect_register(REG_STATUS, 32'd1, "after the pixel reset ended");
+    expect_register(REG_RINGS, 32'd0, "staged RINGS kept over a pixel reset");
+    expect_register(REG_FRAMES, 32'd1, "FRAMES kept over a pixel reset");
+    expect_register(REG_IRQ_ENABLE, 32'd1, "IRQ_ENABLE kept over a pixel reset");
+    expect_irq(0, "dropped frame");
     wait_frames(2);
     final_checks();
-    expect_irq(1, "after the last frame");
+    expect_irq(1, "after the restarted frame 1");
   endtask
 
   // uneven stripes, and a write-1-to-clear that meets the frame completion
@@ -1090,6 +1142,7 @@ module dof_engine_tb;
     real cycles_per_pixel;
     int pixels;
     bring_up(0);
+    check_merge_shares(0, frame_width[schedule[0]] * SHARE_ROWS);
     while (stripes_past_steady < 8) begin
       @(posedge clk_fab);
     end
@@ -1146,6 +1199,11 @@ module dof_engine_tb;
     end
     share_counting = 0;
     share_seen = 0;
+    hold_watch = 0;
+    for (int s = 0; s < 8; s++) begin
+      entry_ready_cycle[s] = -1;
+      stripe_done_cycle[s] = -1;
+    end
     irq_enable_shadow = 0;
     irq_enable_ns = 0.0;
     irq_clear_ns = 0.0;
@@ -1158,15 +1216,16 @@ module dof_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ seed;
     bursty_input = test_name == "stalls" || test_name == "uneven";
-    hold_checks = test_name != "sizes" && test_name != "pixreset" && test_name != "fabreset" && test_name != "stalls";
-    output_stalls = bursty_input;
+    hold_watch = test_name == "uneven";
+    hold_checks = test_name != "resets" && test_name != "stalls";
+    output_stalls = test_name == "stalls" || test_name == "scenes";
     case_dir = "tests/cases";
     void'($value$plusargs("case_dir=%s", case_dir));
 
     case (test_name)
-      "sizes":    case_name = "resize";
-      "pixreset": case_name = "rings";
-      "fabreset": case_name = "rings";
+      "scenes":   case_name = "engine_scenes";
+      "resets":   case_name = "rings";
+      "uneven":   case_name = "engine_uneven";
       "stalls":   case_name = "resize";
       default:    case_name = test_name;
     endcase
@@ -1179,18 +1238,14 @@ module dof_engine_tb;
     if (test_name == "edges") begin
       schedule = '{0};
     end
-    if (test_name == "pixreset") begin
-      schedule = '{0, 1, 0};
-    end
-    if (test_name == "fabreset") begin
-      schedule = '{0, 0};
+    if (test_name == "resets") begin
+      schedule = '{0, 1};
     end
     $display("run %s: case %s, %0d frame(s), clk_pix %0.4f ns, seed %0d", test_name, case_name, schedule.size(), pix_period_ns, seed);
 
     case (test_name)
-      "sizes":    scenario_sizes();
-      "pixreset": scenario_pixel_reset();
-      "fabreset": scenario_fabric_reset();
+      "scenes":   scenario_scenes();
+      "resets":   scenario_resets();
       "uneven":   scenario_uneven();
       "workload": scenario_workload();
       default:    scenario_plain();

@@ -40,6 +40,8 @@ the row says otherwise.
 | skew | 60 ps in a partition, 120 ps overall | not measured | open |
 | static IR drop | 3% (2% top, 1% partition) | not measured | open |
 | mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 85% top | CI function checks |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage |
+| engine bench, all runs | under 40 s | 34 s in four runs | sign-off bench |
 | equivalence, placed netlist to RTL | proved | proved at both levels | CI |
 
 ## Building and testing
@@ -69,15 +71,13 @@ and open misses in `signoff/pending`.
   the insertion limit. The own double-width trunk is not built.
 - Clock trees, hold repair, routing, GDS, the partition's routed abstract,
   flat timing of the assembled engine, IR drop and the full sign-off run are
-  not made. Coverage has not been measured.
-- The engine bench's `uneven` run now lets its two frames follow without a
-  drain, but it has not been shown (with the hold forced open) that the run
-  reaches the case where a partition's next-frame pixels wait at their merge
-  entry; the hold was shown in a unit bench and is asserted in the merge stage.
+  not made.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
-- The engine bench runs take about 53 s against the sign-off's guideline of
-  40 s, which makes its mutant run long (about 19 minutes).
 - The assertions in `row_banks` fire from a random start state before the
   reset has acted, since they are gated only by the synchronized reset.
+- Four mutants of the engine survive its bench, all inside partitions: a
+  write-data bit of the row-bank writer, the tile-register load, a ring-count
+  load enable of the tile scan and the sequencer's ring count while it stalls
+  at the last group of a pixel.
