@@ -1,0 +1,29 @@
+# flat timing and clock tree of the assembled engine, by laypnr on the sign-off's netlists and parasitics
+
+FLAT_INPUTS ?= $(BUILD)/signoff
+FLAT_DIR = $(BUILD)/flat
+FLAT_THREADS = 4
+
+# a corner's libraries, named after the slow ones
+flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS)) $(MEMORY_LIBS)
+
+# the engine at corner $(1) with the constraints of mode $(2), one corner a session
+# SIGNOFF_MODE sends the constraints down their sign-off branch, which holds scan_en at 0.
+flat_env = LIB_FILES="$(call flat_libs,$(1))" DESIGN=dof_engine PARTITION=dof_stripe \
+	TOP_NETLIST=$(FLAT_INPUTS)/dof_engine/layout/final.v PARTITION_NETLIST=$(FLAT_INPUTS)/dof_stripe/layout/final.v \
+	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef PARTITION_SPEF=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
+	SDC_FILE=constraints/dof_engine_$(2).sdc CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2)
+
+# flat timing at corner $(1) in mode $(2)
+define flat_timing
+	mkdir -p $(FLAT_DIR)
+	$(call flat_env,$(1),$(2)) REPORT_FILE=$(FLAT_DIR)/$(2)_$(1).rpt CSV_FILE=$(FLAT_DIR)/$(2)_$(1).csv \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(2)_$(1).log
+endef
+
+# insertion delay and skew of clk_pix at SS
+define clock_tree_report
+	mkdir -p $(FLAT_DIR)
+	$(call flat_env,SS,func) LATENCY_FILE=$(FLAT_DIR)/clock_latency_SS.csv \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/clock_tree_report.tcl 2>&1 | tee $(FLAT_DIR)/clock_tree_SS.rpt
+endef
