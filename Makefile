@@ -13,6 +13,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 include tools/tools.mk
 include tools/check.mk
 include tools/scan.mk
+include tools/flat.mk
 
 # A stamp holds the hashes of its inputs and is rewritten only when their content changes,
 # so a stage is redone for a changed input and not for a touched one.
@@ -173,6 +174,29 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
 	python3 scripts/scan_shift.py $* $(BUILD)/$*/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
 		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
 	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
+
+# layout pictures of the final databases for the run records, scaled down
+.PHONY: figures
+figures: $(BUILD)/dof_stripe/final.png $(BUILD)/dof_engine/final.png
+	convert $(BUILD)/dof_stripe/final.png -resize 900x -colors 64 runs/figures/dof_stripe_final.png
+	convert $(BUILD)/dof_engine/final.png -resize 1600x -colors 64 runs/figures/dof_engine_final.png
+
+# flat timing of the assembled engine from both levels' sign-off netlists and parasitics, each
+# partition copy by its path: worst slack per copy and across each boundary, at SS and FF in
+# both modes, one corner a session. It reports and does not judge.
+.PHONY: flat-dof_engine clock-tree-dof_engine
+flat-dof_engine:
+	$(call flat_timing,SS,func)
+	$(call flat_timing,FF,func)
+	$(call flat_timing,SS,shift)
+	$(call flat_timing,FF,shift)
+	cat $(addprefix $(FLAT_DIR)/,func_SS.rpt func_FF.rpt shift_SS.rpt shift_FF.rpt) > $(FLAT_DIR)/flat_timing.rpt
+	(head -n 1 $(FLAT_DIR)/func_SS.csv; tail -q -n +2 $(addprefix $(FLAT_DIR)/,func_SS.csv func_FF.csv shift_SS.csv shift_FF.csv)) \
+		> $(FLAT_DIR)/flat_timing.csv
+
+# insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
+clock-tree-dof_engine:
+	$(call clock_tree_report)
 
 # what CI runs
 .PHONY: test ci cases

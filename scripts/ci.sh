@@ -10,13 +10,30 @@ passed=0
 failed=0
 failed_steps=()
 
+# steps known to fail, a row each in tests/known_misses: "step  reason". A listed step that
+# fails is counted as a listed miss; one that passes fails the run until its row is removed.
+listed=0
+listed_reason() {
+  awk -v step="$1" '$1 == step { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' tests/known_misses
+}
+
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local reason
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    if reason=$(listed_reason "$name"); then
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+      echo "FAIL $name ($((SECONDS - start)) s): passes but is listed as a miss in tests/known_misses"
+    else
+      passed=$((passed + 1))
+      echo "PASS $name ($((SECONDS - start)) s)"
+    fi
+  elif reason=$(listed_reason "$name"); then
+    listed=$((listed + 1))
+    echo "MISS $name ($((SECONDS - start)) s), listed: $reason; log in $logs/$name.log"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
@@ -47,10 +64,13 @@ for level in dof_stripe dof_engine; do
 done
 step signoff_dof_stripe signoff_run dof_stripe
 step signoff_dof_engine signoff_run dof_engine
+# flat timing of the assembled engine and its clock tree, from the sign-off's netlists and parasitics
+step flat_dof_engine make BUILD=$build flat-dof_engine
+step clock_tree_dof_engine make BUILD=$build clock-tree-dof_engine
 
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failed_steps[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed listed misses, $failed failed"
 [ "$failed" -eq 0 ]
