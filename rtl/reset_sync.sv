@@ -19,13 +19,15 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the port. The bypass stays a cell of its own, so that
-  // with test_mode held at 0 no path runs from rst_n through it into the logic behind. It is
-  // written as gates: a choice would also pass rst_n where both arms agree, and synthesis keeps
-  // that term, which the case analysis on test_mode can't disable.
+  // scan drives the reset straight from the port. Both stages are cleared while rst_n is low, so
+  // "stage1 or (test_mode and rst_n)" equals rst_n in test mode and stage1 otherwise. Written as
+  // that sum it has no term in rst_n without test_mode (a choice between the two can be mapped with
+  // the consensus term rst_n & stage1, which the case analysis on test_mode can't disable), and
+  // with test_mode held at 0 no path runs from rst_n through it into the logic behind. The bypass
+  // stays a cell of its own.
   (* keep *) logic bypass;
 
-  assign bypass = (test_mode & rst_n) | (!test_mode & stage1);
+  assign bypass = stage1 | (test_mode & rst_n);
   assign rst_n_sync = bypass;
 
 endmodule
