@@ -34,10 +34,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # scan_en is constant in each mode and changes only with the clocks stopped, so its fan-out
     # is not timed at the pixel rate.
     set_false_path -from [get_ports scan_en]
-    # with scan_en free the chain inputs reach the far partitions at the pixel rate.
-    # they carry data only in shift mode, where the whole shift period is theirs.
-    set_max_delay $shift_period -from [get_ports scan_in*]
 }
+# the chain inputs carry data only in shift mode, where the whole shift period is theirs; they
+# reach the far partitions in more than a pixel period. With scan_en at 0 nothing reads them: the
+# equivalence check proves the final netlist, with scan_en held at 0, equal to the RTL, which has
+# no path from scan_in. Their hold check stays.
+set_max_delay $shift_period -from [get_ports scan_in*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -97,12 +99,6 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]
-# with test_mode at 0 each synchronizer's bypass equals its second stage, so rst_pix_n has no path
-# through it. Synthesis builds the bypass with a term that also takes rst_pix_n and the second
-# stage together, which the case analysis on test_mode can't disable. The equivalence check proves
-# the netlist equal to the RTL, whose bypass is (test_mode & rst_n) | (!test_mode & stage1).
-set_false_path -from [get_ports rst_pix_n] \
-    -through [get_pins -of_objects [get_nets {u_reset_pix.bypass u_reset_out.bypass}] -filter "direction == output"]
 
 # clock domain crossings
 # every crossing goes through a synchronizer or a held handshake register, so it is bounded
