@@ -97,6 +97,14 @@ from = ["rst_pix_n"]
 modes = ["func"]
 reason = "rst_pix_n is asserted asynchronously and released through the reset synchronizers of the top and of each partition"
 
+# scan chain inputs into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_stripe*.scan_in*"]
+modes = ["func"]
+reason = "the chain inputs carry data only in shift mode and are bounded only by the shift period in this one; with scan_en at 0 no register takes them, which the equivalence check proves on the final netlist with scan_en held at 0"
+
 # code that no configuration of the engine reaches
 [[coverage.exclude]]
 module = "scheduler"
