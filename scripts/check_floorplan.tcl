@@ -220,26 +220,35 @@ if {$level eq "dof_stripe"} {
 
 # routing layers
 set max_layer [[[ord::get_db_tech] findLayer [dict get $targets $level MAX_ROUTING_LAYER]] getRoutingLevel]
+# the routed layers of each signal net, read from the DEF's NETS section (ROUTED and NEW segments)
 set high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $max_layer} { incr high; break }
+set def_file [open $::env(DEF_FILE)]
+set in_nets 0
+set net_high 0
+while {[gets $def_file line] >= 0} {
+    if {!$in_nets} {
+        if {[regexp {^NETS \d+} $line]} { set in_nets 1 }
+        continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*-\s} $line]} { set net_high 0 }
+    foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {$tech_layer eq "NULL"} { fail "unknown layer $layer in the NETS section"; continue }
+        if {!$net_high && [$tech_layer getRoutingLevel] > $max_layer} { incr high; set net_high 1 }
     }
 }
+close $def_file
 if {$high} { fail "$high signal nets are routed above [dict get $targets $level MAX_ROUTING_LAYER]" }
 
-# scan chains: from scan_in[k] through SI and QN, past buffers and inverters, to scan_out[k]
+# scan chains: from scan_in[k] through SI and QN, past buffers and inverters (clock inverters too, which repair also uses), to scan_out[k]
 proc next_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[next_loads [$out getNet]] }
             }
@@ -254,7 +263,7 @@ proc reaches_port {net port} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
             }
