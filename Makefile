@@ -4,6 +4,8 @@ SHELL = /bin/bash
 
 BUILD ?= build
 LEVELS = dof_stripe dof_engine
+# levels whose routed database gets a timing ECO before the final stage
+ECO_LEVELS = dof_engine
 
 include flow/asap7.mk
 
@@ -53,12 +55,12 @@ endef
 # the hooks of each stage
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl scan_swap.tcl \
 	stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl tapcell.tcl write_netlist.tcl)
-PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl vt_cap.tcl)
-PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl
+PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
+PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
-CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_trunk.tcl)
+CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_trunk.tcl) tools/net_layers.tcl
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
-ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl
+ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
 define level_rules
@@ -156,7 +158,19 @@ $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_final,$(BUILD)/$(level)/route.def constraints/$(level)_func.sdc $(FINAL_SCRIPTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_final,$(BUILD)/$(level)/$(if $(filter $(level),$(ECO_LEVELS)),eco,route).def constraints/$(level)_func.sdc $(FINAL_SCRIPTS_$(level)))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call stamp_rule,$(level)_eco,$(BUILD)/$(level)/route.def constraints/$(level)_func.sdc tools/eco.tcl flow/$(level)/route.mk)))
+
+# timing ECO on the routed database with extracted parasitics, ahead of the final stage. It reads
+# the routed database before fill and writes the filled one that the final stage takes.
+
+.PHONY: $(addprefix eco-,$(ECO_LEVELS))
+$(foreach level,$(ECO_LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/eco.def))
+$(addprefix $(BUILD)/,$(addsuffix /eco.def,$(ECO_LEVELS))): $(BUILD)/%/eco.def: $(BUILD)/stamps/%_eco.sha
+	rm -f $(call ORFS_RESULTS,$*)/5_route.odb
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	test -f $(call ORFS_RESULTS,$*)/5_route.odb
+	$(call odb_to_def,$(call ORFS_RESULTS,$*)/5_route.odb,$@)
 
 # equivalence of the final netlist with the RTL, and the four-state check
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
@@ -174,6 +188,17 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
 	python3 scripts/scan_shift.py $* $(BUILD)/$*/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
 		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
 	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
+
+# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, DEF, SPEF and SDC
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/views/$(level).lef))
+$(addprefix handoff-,$(LEVELS)): handoff-%:
+	mkdir -p $(BUILD)/handoff/$*
+	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib \
+		$(BUILD)/$*/views/$*_typical.lib $(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(BUILD)/$*/final.def $(BUILD)/handoff/$*/
+	cp $(call ORFS_RESULTS,$*)/6_final.spef $(BUILD)/handoff/$*/$*.spef
+	cp $(call ORFS_RESULTS,$*)/6_final.sdc $(BUILD)/handoff/$*/$*.sdc
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures

@@ -22,3 +22,8 @@ export SKIP_REPORT_METRICS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
+
+# timing ECO on the routed database: margins over the sign-off, whose extraction reads the
+# clock trunk about 15 ps slower than the router's
+export ECO_SETUP_MARGIN = 25
+export ECO_HOLD_MARGIN = 10

@@ -18,5 +18,6 @@ while {[llength $pending]} {
         }
     }
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $reset_nets { $net getName }]]
+source [file join [file dirname [file dirname [file dirname [info script]]]] tools net_layers.tcl]
+keep_on_layers [lmap net $reset_nets { $net getName }] M6-M7
 puts "engine nets: [llength $reset_nets] rst_pix_n nets kept on M6 and M7"

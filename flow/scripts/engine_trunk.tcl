@@ -119,7 +119,8 @@ foreach iterm [$clock_net getITerms] {
 foreach net $::trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $::trunk_nets { $net getName }]]
+source [file join [file dirname [file dirname [file dirname [info script]]]] tools net_layers.tcl]
+keep_on_layers [lmap net $::trunk_nets { $net getName }] M6-M7
 foreach inst $::trunk_insts {
     set_dont_touch [get_cells [$inst getName]]
 }

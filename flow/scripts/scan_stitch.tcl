@@ -49,6 +49,17 @@ proc centre {inst} {
 
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
+# a place for a cell of master inside the core, as near to the pin of bterm as the core allows
+proc beside_pin {block bterm master} {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    list $x $y
+}
+
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock bit
@@ -88,10 +99,11 @@ dict for {clock bits} $chains {
                 [$inst findITerm QN] connect $previous
             }
         }
-        # the last flop's output also feeds logic, so the port gets a buffer of its own
+        # the last flop's output also feeds logic, so the port gets a buffer of its own. It stands
+        # at the pin, so that it drives only the wire outside; repair buffers the way to it.
         set tail [output_source_net [port_net $block scan_out\[$bit\]]]
         set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$bit]
-        $buffer setLocation {*}[centre [lindex $order end 0]]
+        $buffer setLocation {*}[beside_pin $block [$block findBTerm scan_out\[$bit\]] $port_buffer]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $previous
         set buffered [odb::dbNet_create $block scan_out_buffered_$bit]
@@ -106,3 +118,6 @@ dict for {clock bits} $chains {
     }
 }
 puts "scan stitch: $total flops in [llength $::env(SCAN_CHAINS)] chains"
+
+# every input port that switches meets a buffer first, placed at its pin
+source [file join [file dirname [info script]] port_buffers.tcl]

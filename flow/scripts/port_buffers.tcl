@@ -1,0 +1,35 @@
+# every input port that switches drives a single buffer, which stands at its pin.
+# The port buffering of global placement leaves out some inputs (the top's pix_out_ready went
+# straight into two gates), and sign-off wants a buffer at each switching port. Clock ports and
+# ports without loads are left as they are.
+set block [ord::get_db_block]
+set input_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+if {$input_buffer eq "NULL"} { error "port_buffers: no cell BUFx3_ASAP7_75t_SL" }
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+    set buffer [odb::dbInst_create $block $input_buffer port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]]
+    $buffer setLocation {*}[beside_pin $block $bterm $input_buffer]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block [$net getName]_buffered]
+    foreach iterm $loads { $iterm disconnect; $iterm connect $buffered }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    puts "port_buffers: $name had [llength $loads] loads and no buffer; one is placed at its pin"
+    incr added
+}
+puts "port_buffers: $added input ports buffered"
