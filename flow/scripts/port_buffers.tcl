@@ -22,10 +22,12 @@ foreach bterm [$block getBTerms] {
     if {![llength $loads]} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
 
-    set buffer [odb::dbInst_create $block $input_buffer port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]]
+    # plain names, since a bus index inside a net name is escaped differently in netlists and SPEF
+    set plain [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block $input_buffer port_buffer_$plain]
     $buffer setLocation {*}[beside_pin $block $bterm $input_buffer]
     $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block [$net getName]_buffered]
+    set buffered [odb::dbNet_create $block port_buffered_$plain]
     foreach iterm $loads { $iterm disconnect; $iterm connect $buffered }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
