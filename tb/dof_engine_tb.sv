@@ -56,6 +56,17 @@ module dof_engine_tb;
   localparam int ENTRY_CYCLES = 200;
   localparam int HOLD_MIN     = 200;
 
+  // the uneven run goes on with frame 0 of the sizes case, which has the configuration of its two
+  // frames. in stripe 4 a tile column of three rings meets one of four where rows clamp and banks
+  // collide, so the sequencer stalls on the last group of a pixel at a change of ring count.
+  localparam string MORE_CASE  = "sizes";
+  localparam int    MORE_FRAME = 0;
+
+  // in test mode the reset synchronizers pass rst_pix_n straight on and every other flip-flop has a
+  // synchronous reset or none, so a low pulse between two rising edges of clk_pix resets nothing.
+  // the scenes run gives one while stripe 7 is in the middle of the resized frame.
+  localparam int PULSE_OUTPUTS = 200;
+
   logic        clk_pix;
   logic        rst_pix_n;
   logic        clk_fab;
@@ -134,6 +145,10 @@ module dof_engine_tb;
   int frame_rings [MAX_FRAMES];
   int frame_in_base [MAX_FRAMES];
   int frame_out_base [MAX_FRAMES][8];
+  int in_total;
+  int out_total [8];
+  logic [63:0] more_in [0:IN_WORDS-1];
+  logic [71:0] more_out [0:OUT_WORDS-1];
 
   // frames in the order they are sent, as case frame numbers
   int schedule [$];
@@ -250,8 +265,6 @@ module dof_engine_tb;
   // case files
   task automatic load_case;
     string path;
-    int in_total;
-    int out_total [8];
 
     for (int i = 0; i < 32; i++) begin
       case_words[i] = 32'd0;
@@ -303,6 +316,72 @@ module dof_engine_tb;
         fail($sformatf("%s does not hold %0d pixels", path, out_total[s]));
       end
     end
+  endtask
+
+  // one frame of another case, appended to the frames of the case
+  task automatic append_frame(input string name, input int source);
+    string path;
+    logic [31:0] words [0:31];
+    int count;
+    int f;
+    int in_base;
+    int out_base;
+
+    for (int i = 0; i < 32; i++) begin
+      words[i] = 32'd0;
+    end
+    path = {case_dir, "/", name, "/case.hex"};
+    $readmemh(path, words);
+    count = int'(words[0]);
+    f = frame_count;
+    if (source >= count || f >= MAX_FRAMES) begin
+      fail($sformatf("%s has no frame %0d, or the bench has no room for it", path, source));
+      report_summary();
+    end
+    frame_width[f] = int'(words[1 + 3 * source]);
+    frame_height[f] = int'(words[2 + 3 * source]);
+    frame_rings[f] = int'(words[3 + 3 * source]);
+    in_base = 0;
+    out_base = 0;
+    for (int g = 0; g < source; g++) begin
+      in_base += int'(words[1 + 3 * g]) * int'(words[2 + 3 * g]);
+      out_base += int'(words[1 + 3 * g]) / 8 * int'(words[2 + 3 * g]);
+    end
+    if (in_total + frame_pixels(f) > IN_WORDS || out_total[0] + stripe_pixels(f) > OUT_WORDS) begin
+      fail($sformatf("frame %0d of case %s does not fit the bench's memories", source, name));
+      report_summary();
+    end
+
+    for (int i = 0; i < IN_WORDS; i++) begin
+      more_in[i] = IN_FILL;
+    end
+    path = {case_dir, "/", name, "/engine_in.hex"};
+    $readmemh(path, more_in);
+    if (more_in[in_base + frame_pixels(f) - 1] === IN_FILL) begin
+      fail($sformatf("%s does not hold frame %0d", path, source));
+    end
+    frame_in_base[f] = in_total;
+    for (int i = 0; i < frame_pixels(f); i++) begin
+      in_words[in_total + i] = more_in[in_base + i];
+    end
+    in_total += frame_pixels(f);
+
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < OUT_WORDS; i++) begin
+        more_out[i] = OUT_FILL;
+      end
+      path = $sformatf("%s/%s/engine_out_s%0d.hex", case_dir, name, s);
+      $readmemh(path, more_out);
+      if (more_out[out_base + stripe_pixels(f) - 1] === OUT_FILL) begin
+        fail($sformatf("%s does not hold frame %0d", path, source));
+      end
+      frame_out_base[f][s] = out_total[s];
+      for (int i = 0; i < stripe_pixels(f); i++) begin
+        out_words[s * OUT_WORDS + out_total[s] + i] = more_out[out_base + i];
+      end
+      out_total[s] += stripe_pixels(f);
+    end
+    frame_count++;
   endtask
 
   // pixel side: sampling at the rising edge
@@ -964,6 +1043,21 @@ module dof_engine_tb;
     end
   endtask
 
+  // a low pulse on rst_pix_n in test mode that spans no rising edge of clk_pix, in frame 1
+  task automatic test_mode_pulse;
+    while (check_pos == 1 && stripe_count[7] < PULSE_OUTPUTS) begin
+      @(posedge clk_pix);
+    end
+    if (check_pos != 1) begin
+      fail("frame 1 was out before the reset pulse in test mode");
+    end
+    @(posedge clk_pix);
+    #(pix_period_ns * 0.3);
+    rst_pix_n = 1'b0;
+    #(pix_period_ns * 0.15);
+    rst_pix_n = 1'b1;
+  endtask
+
   // scenarios
 
   task automatic scenario_plain;
@@ -1001,6 +1095,7 @@ module dof_engine_tb;
     output_stalls = 0;
     test_mode = 1'b1;
     expect_frames(1, "after the first frame");
+    test_mode_pulse();
     wait_frames(2);
     final_checks();
     ahb_read(REG_WIDTH, data);
@@ -1132,9 +1227,9 @@ module dof_engine_tb;
     end
     expect_frames(1, "after frame 0");
 
-    wait_frames(2);
+    wait_frames(schedule.size());
     final_checks();
-    expect_irq(1, "after frame 1");
+    expect_irq(1, "after the last frame");
   endtask
 
   // the run ends once every stripe has passed the steady-state rows
@@ -1232,6 +1327,13 @@ module dof_engine_tb;
     void'($value$plusargs("case=%s", case_name));
 
     load_case();
+    if (test_name == "uneven") begin
+      append_frame(MORE_CASE, MORE_FRAME);
+      if (frame_width[frame_count - 1] != frame_width[0] || frame_height[frame_count - 1] != frame_height[0] ||
+          frame_rings[frame_count - 1] != frame_rings[0]) begin
+        fail($sformatf("frame %0d of case %s has another configuration than case %s", MORE_FRAME, MORE_CASE, case_name));
+      end
+    end
     for (int f = 0; f < frame_count; f++) begin
       schedule.push_back(f);
     end
