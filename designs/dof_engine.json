@@ -44,7 +44,8 @@
       "+test=scenes",
       "+test=resets",
       "+test=uneven +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=engine_tile_columns"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 import random
 
-from cases import Case, coverage_scene, large_coc_scene, paint, smooth_colour, smooth_field, smooth_scene
-from dof_model import Frame
+from cases import Case, constant_field, coverage_scene, large_coc_scene, paint, smooth_colour, smooth_field, smooth_scene
+from dof_model import HALO, STRIPES, TILE_WIDTH, Frame, stripe_width
 
 
 def splice(width, height, rings, parts):
@@ -61,9 +61,28 @@ def uneven_frames():
     return frames
 
 
+def tile_columns_frame():
+    # 1664 is the narrowest width with 14 tile columns in each stripe window. objects in rows 4 to 11
+    # of tile columns 1, 4, 7, 9 and 11 give tile columns 0 to 12 the ring counts
+    # 2, 2, 2, 1, 1, 1, 2, 2, 2, 1, 3, 3, 3 and the last none, each beside background pixels, so a
+    # count left from the last tile column changes the output. four rings would double the run.
+    width, height, rings = 1664, 16, 4
+    rng = random.Random(35)
+    red, green, blue = smooth_colour(rng, width, height)
+    coc = constant_field(width, height, 0)
+    objects = ((1, -56), (4, -24), (7, -56), (9, -24), (11, -88))
+    for stripe in range(STRIPES):
+        for tile, blur in objects:
+            left = stripe * stripe_width(width) - HALO + tile * TILE_WIDTH
+            for plane, value in zip((red, green, blue, coc), (65535, 0, 20000, blur)):
+                paint(plane, left, 4, left + TILE_WIDTH, height - 4, value)
+    return Frame(width, height, rings, red, green, blue, coc)
+
+
 def build_engine_cases():
     return [
         # the second frame is the second frame of the resize case
         Case("engine_scenes", [scenes_frame(), smooth_scene(14, 384, 20, 0)], None, True),
         Case("engine_uneven", uneven_frames(), None, True),
+        Case("engine_tile_columns", [tile_columns_frame()], None, True),
     ]

@@ -8,6 +8,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dof_model
+import engine_cases
 import gen_cases
 import gen_issue_table
 import gen_ring_offsets
@@ -187,6 +188,23 @@ class TileTest(unittest.TestCase):
         self.assertGreater(rows[0], 32 * 27)
         self.assertGreater(rows[15], 32 * 27)
         self.assertGreaterEqual(min(rows), 32 * 27)
+
+    def test_tile_columns_case(self):
+        frame = engine_cases.tile_columns_frame()
+        for stripe in range(dof_model.STRIPES):
+            window = dof_model.StripeWindow(frame, stripe)
+            self.assertEqual(window.tile_rings, [[2, 2, 2, 1, 1, 1, 2, 2, 2, 1, 3, 3, 3, 0]] * 4, stripe)
+
+        # each tile column left with the count of the last one loses samples that reach a pixel
+        window = dof_model.StripeWindow(frame, 1)
+        counts = window.tile_rings
+        tile = dof_model.TILE_WIDTH
+        for column in range(len(counts[0]) - 1):
+            window.tile_rings = [row[:column] + row[-1:] + row[column + 1:] for row in counts]
+            pixels = [(u - dof_model.HALO, y) for y in range(frame.height)
+                      for u in range(max(column * tile, dof_model.HALO), (column + 1) * tile)]
+            sums = (window.pixel_sums(OFFSETS, x, y) for x, y in pixels)
+            self.assertTrue(any(dof_model.blend(tiled) != dof_model.blend(full) for tiled, full in sums), column)
 
 
 class CoverageTest(unittest.TestCase):
