@@ -79,23 +79,30 @@ First review
      - high
      - A double-width trunk on M6 and M7, shared as at most 0.40 ns to the
        partition pin and 0.22 ns inside the partition.
-     - Run T2: the trial trunk reaches the partition pins at 474 to 507 ps,
-       over the 0.40 ns share, so the split is not yet met. The insertion
-       delay script on the routed engine has not been run.
+     - ``make clock-tree-dof_engine`` on the routed engine of runs P11 and
+       T7: the trunk reaches the partition pins at 448 to 488 ps and the
+       latest register at 712.5 ps, so the limit is missed and listed open.
+       The partition's own tree takes 194 to 225 ps.
    * - 7
      - At 1.6 W/mm2 with one source point a bump, the top drops 2.7% against
        its 2% share.
      - medium
      - Each bump feeds the M9 straps under its 16 um pad at several points.
-     - Run: static IR drop at both levels with the bump sources, summed
-       against 3% (not made yet).
+     - The sign-off's IR drop check at both levels with the bump sources:
+       the partition drops 0.76% (run P11); the top, with the partitions'
+       power from their own run, 11.9% on VDD (the layout of run T7), so
+       the sum is far over 3% and listed open. The sign-off reads each
+       partition's supply at one node at its centre, and where the drop
+       forms is not analysed yet.
    * - 8
      - A pin latency range of 0.06 ns and 0.06 ns of skew inside a partition
        use the whole 0.12 ns skew limit, and an abstract's latency was seen
        40 ps off the routed block.
      - medium
      - The range at the partition clock pin is at most 0.04 ns.
-     - Run: skew script on the flat engine (not made yet).
+     - ``make clock-tree-dof_engine`` (runs P11 and T7): 39.3 ps range at
+       the partition pins, 30.8 ps inside each copy and 70.5 ps across the
+       engine.
    * - 9
      - ``G`` chosen from the synthesis count leaves out scan, the clock tree,
        repair and hold buffers.
@@ -130,8 +137,10 @@ First review
      - medium
      - Clock, reset, ``scan_en``, ``test_mode`` and the scan ports are not
        registered at the partition pins.
-     - Run: scan shift simulation through every chain of the engine netlist
-       (not made yet).
+     - ``make scan-dof_stripe scan-dof_engine``: a shift through all four
+       chains of the final partition netlist and all twelve of the final
+       engine netlist (the partitions' chains through their netlist) passes
+       in runs P11 and T7.
    * - 13
      - With 5% OCV and the kit's signal RC the read path leaves about 30 ps,
        not 107 ps.
@@ -198,9 +207,9 @@ Second review
      - The budgets count from the mean clock arrival at the port registers,
        and the integration notes require both neighbours to clock their
        registers there.
-     - The port budgets use the sign-off's mean-arrival reference, which
-       early sign-off accepts; port timing at both corners on the routed
-       engine has not been run.
+     - The port budgets use the sign-off's mean-arrival reference. On the
+       routed engine (run T7) the input ports miss setup at SS by up to
+       46 ps with 11 ps of hold at FF, listed open.
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.

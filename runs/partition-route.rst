@@ -92,3 +92,80 @@ meet the last flop of their chains with no buffer, because that flop's output
 also feeds logic. The functional constraints now give the scan ports the shift
 mode's hold minimum, and the stitcher puts a buffer of its own on every
 ``scan_out``.
+
+P9: first full sign-off
+=======================
+
+Run P9 is the CI flow at commit af96bd3, with the scan ports' hold minimum
+and a buffer on every ``scan_out``. Global route ended with 990 gcell edges
+over (none short, 31% of the routing used), detailed routing with no
+violation. The tree reached the registers at 223 to 244 ps (skew 21 ps) with
+placement parasitics; the repair inserted 3,425 hold buffers after the tree
+and 1,615 at global route.
+
+The full sign-off (``signoff run signoff/dof_stripe.toml``) passed 27 checks,
+DRC, LVS, IR drop, power, gate-level simulation and mutants included. It
+failed only ``record``, since ``runs/signoff.csv`` had no row yet::
+
+  PASS  slack        42 of 42 items passed, 509 s
+  PASS  ir           2 of 2 items passed, 731 s
+  PASS  drc          3 of 3 items passed, 1892 s
+  PASS  mutants      2 of 2 items passed, 1964 s
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL dof_stripe (not signed off): 27 passed; failed: record
+
+========================  ==========  =========
+figure                    P8          P9
+========================  ==========  =========
+setup, func SS (ps)       +28.4       +15.6
+hold, func FF (ps)        +7.6        +10.0
+hold, shift FF (ps)       -14.7       +10.0
+clock latency, SS (ns)    n/a         0.596
+clock skew (ps)           n/a         27.7
+IR drop                   1.19%       0.85%
+power (mW)                n/a         154.2
+DRC markers               n/a         0
+========================  ==========  =========
+
+The clock latency includes the constraint set's 380 ps source latency, so the
+partition's own tree takes 216 ps at SS, within the plan's 0.22 ns. The IR
+drop fell under the 1% share after the M5 straps went to a 2.7 um pitch.
+
+At the top, the partition's ``scan_out[3]`` then reached 0.321 ns of slew
+against the 0.32 ns limit in all eight copies: its buffer stood beside the
+chain's last flop, 175 um from the pin. The buffer now stands at the pin, and
+every switching input port gets a buffer at its pin where placement's port
+buffering left one out (``scan_in[0]`` to ``[3]`` and ``test_mode`` here).
+That is run P10.
+
+P11: sign-off passed
+====================
+
+Run P11 is the CI flow at commit 6e228f6: P9 with a buffer at every switching
+input port (``scan_in[0]`` to ``[3]`` and ``test_mode``), each placed at its
+pin with a net of a plain name, and the ``scan_out`` buffers at their pins.
+Global route ended with 990 gcell edges over, none short, and detailed
+routing with no violation. Its full sign-off passed every check::
+
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS dof_stripe: 27 passed; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults, record
+
+==========================  ========  ========
+figure                      P9        P11
+==========================  ========  ========
+setup, func SS (ps)         +15.6     +18.3
+hold, FF (ps)               +10.0     +10.8
+clock latency, SS (ns)      0.596     0.596
+clock skew (ps)             27.7      29.9
+IR drop                     0.85%     0.76%
+power (mW)                  154.2     154.1
+cells, taps and fill out    n/a       46,848
+==========================  ========  ========
+
+The run wrote the partition's figures to ``signoff.csv`` (``--record``). The
+die is 261.080 x 223.933 um (58,464 um2).

@@ -1,0 +1,97 @@
+==============================
+Top clock trunk and routing
+==============================
+
+T4: the own trunk
+=================
+
+The top's ``clk_pix`` trunk (``flow/scripts/engine_trunk.tcl``) is built before
+the tree builder runs. From a root buffer beside the pin at the lower-left
+corner it climbs the left margin, runs along the spine to its middle and then
+splits in two balanced levels to one node per column of partitions, with a
+BUFx16f (SLVT) at most every 150 um, 15 buffers in all. Its 11 nets carry a
+non-default rule of 0.160 um width and 0.080 um spacing on M6 and M7. A column
+node drives its two partition clock pins and the spine registers nearest to
+it; the tree builder grows only the four column nets, ``clk_fab`` and the net
+behind the register file's clock gate, so the trunk stays as built.
+
+The tree builder balanced each column's spine registers against the
+partitions' insertion delay from their timing views: the partition pins hang
+straight on the column nodes, and the registers' leaves come after them. The
+placement estimate prices the wide wires as minimum-width ones, so the repairs
+before routing see the trunk late; the launch and capture registers share it,
+so the error cancels on register paths. Extracted by the sign-off (run T6),
+the trunk reaches the column nodes 489 ps after the port at SS, late, about
+12 ps a stage slower than the router's own extraction reads it (425 ps).
+
+The ``rst_pix_n`` nets, through the buffers on them, are kept on M6 and M7 from
+the resize stage on. Their bounds now pass with 0.14 ns to spare at the far
+partitions in the sign-off of run T5, against -224 ps in run T3.
+
+The first routed top left 254 markers, all spacing between the VDD and VSS
+straps on M8 and M9: 1.6 um wide straps stood 0.4 um apart, and the layers
+want 1.0 um beside wires over 1.0 um wide. The straps now stand 1.0 um apart.
+The final report also stopped at the drop analysis (PSM-0021), since the
+platform gives M8 and M9 no resistance; it now gets the extraction rules'
+values before the report.
+
+T5: first full sign-off
+=======================
+
+Run T5 is the CI flow at commit af96bd3. Global route ended with one gcell
+edge over, detailed routing with no violation. Its sign-off ran every check
+but the last DRC windows (stopped after 384 of 1,078, since the layout had
+already changed) and failed three:
+
+- ``crossings``: ``scan_in[0]`` to ``[7]`` count as asynchronous inputs into
+  the partitions once the functional constraints bound them by the shift
+  period. They are listed now, with the equivalence proof that nothing reads
+  them while ``scan_en`` is 0. The reset scheme, which had failed on the
+  bypass's consensus term, passed.
+- ``electrical``: ``pix_out_ready`` met two gates with no buffer, and each
+  partition's ``scan_out[3]`` had 0.321 ns of slew (run P10 has the fixes).
+- ``slack``: setup at SS missed by 61 ps on 84 input-port paths into
+  ``u_split``.
+
+T6: port buffers and the routed ECO
+===================================
+
+Run T6 is T5 with the partition of run P10, a buffer at every switching input
+(six at the top, ``pix_out_ready`` no longer among them but ``pix_in_valid``
+was), and a timing ECO on the routed database before fill. The ECO repairs on
+the router's extraction, routes the changed nets and extracts again::
+
+  [INFO RCX-0910] Routed: setup slack 3.111, total 0.000, hold slack -20.175
+  [INFO RCX-0911] Round 1 kept: setup slack 1.280, total 0.000, hold slack -5.765
+  [INFO RCX-0911] Round 2 kept: setup slack 0.732, total 0.000, hold slack 2.479
+  [INFO RCX-0992] At some ends more of -hold_margin would cost the setup margin.
+  [INFO RCX-0970] The rounds end short of the target (setup, hold)
+
+The sign-off's extraction reads the clock trunk slower, so its slack stays
+negative on the same ports::
+
+  OPEN  slack        41 of 42 items passed
+        fail setup/func/SS: -0.046301 ns (at least 0), pix_in_data[54] to
+        u_split.pixel[54]$_DFFE_PP_/D; 171 of 7880 endpoints miss, by 2.949 ns in all
+  PASS  electrical   13 of 13 items passed
+  PASS  crossings    7 of 7 items passed
+
+=============================  ========  ========
+figure                         T5        T6
+=============================  ========  ========
+setup, func SS (ps)            -61.0     -46.3
+failing setup endpoints        84        171
+hold, func FF (ps)             +1.9      +10.7
+electrical                     3 misses  passed
+crossings                      1 miss    passed
+=============================  ========  ========
+
+Every miss is at an input port. On the worst ``pix_out_ready`` path the
+port's reference register is clocked at 742 ps (late) and the capturing
+register at 627 ps (early): 68 ps of that is the 5% derates on a tree that
+gets no common-path credit against a port, and 47 ps is the capturing
+register sitting before the mean. The same paths have only 11 ps of hold at
+FF, so neither moving the capture clock nor removing the hold buffers closes
+them. Closing them needs a shorter tree or the port registers at the mean
+arrival with more hold margin, and is listed open.
+
