@@ -16,6 +16,16 @@ P2     dof_stripe  placement   3         +14.7        0         +24.6     n/a   
 P3     dof_stripe  placement   4         0 (met)      0         +23.7     n/a       n/a    41,247  trial for the choice of G
 P4     dof_stripe  placement   4         +18.1        0         +25.5     n/a       n/a    40,400  CI flow at commit d208d57, G = 4
                                                                                                    and flop-driven handshakes
+P5     dof_stripe  global      4         -194         n/a       n/a       stopped   n/a    n/a     LVT tree; congestion in two pin
+                   route                                                                           channels (GRT-0116)
+P6     dof_stripe  routed      4         -132         n/a       n/a       122       0      n/a     soft blockages in the pin channels;
+                                                                                                   miss on the rst_pix_n bound
+P8     dof_stripe  sign-off    4         +28.4        0         -14.7     387       0      n/a     SLVT tree; scan input hold and
+                                                                                                   scan_out buffers missed
+P9     dof_stripe  sign-off    4         +15.6        0         +10.0     990       0      46,831  commit af96bd3; 27 checks passed,
+                                                                                                   record missing
+P11    dof_stripe  sign-off    4         +18.3        0         +10.8     990       0      46,848  commit 6e228f6; buffers at the
+                                                                                                   ports and scan_out pins
 T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  unregistered paths through the merge
                                                                                                    chain and the input ready
 T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a       n/a    n/a     trunk to the partition pins, mean
@@ -23,8 +33,23 @@ T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a   
 T3     dof_engine  placement   4         -43.2        -2.05     +0.6      n/a       n/a    15,121  CI flow at commit d208d57, spine
                                                                                                    registered; -643.8 ps on the
                                                                                                    rst_pix_n bounds
+T4     dof_engine  routed      4         n/a          n/a       n/a       n/a       0      n/a     own trunk; 254 DRC markers between
+                                                                                                   the M8 and M9 straps
+T5     dof_engine  sign-off    4         -61.0        -2.03     +1.9      1         0      n/a     commit af96bd3; own trunk; misses
+                                                                                                   at the input ports
+T6     dof_engine  sign-off    4         -46.3        -2.95     +10.7     n/a       0      n/a     commit 29860ad; port buffers and
+                                                                                                   routed ECO; slack, electrical and
+                                                                                                   crossings only
+T7     dof_engine  sign-off    4         -46.3        -2.95     +10.7     2         0      17,046  commit 6e228f6; full sign-off;
+                                                                                                   DRC, slack and IR open
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  ====================================
 
 Records: ``partition-placement.rst`` (P1 to P4 and the choice of ``G``),
-``top-placement.rst`` (T1 to T3). In T3 the setup column gives the
-``clk_pix`` group; the TNS includes the path-delay bounds.
+``partition-route.rst`` (P5 to P11), ``top-placement.rst`` (T1 to T3),
+``top-route.rst`` (T4 to T7) and ``flat-timing.rst`` (the engine timed flat,
+and its clock tree). In T3 the setup column gives the ``clk_pix`` group; the
+TNS includes the path-delay bounds. From P8 and T5 on, setup is the
+sign-off's worst at SS and hold its worst at FF, overflow is the gcell edges
+over capacity at the end of global route, and DRC the router's violations;
+the sign-off's own DRC is in the records. P7 (tree trials) and P10 (stopped
+before its sign-off ended) have no row.

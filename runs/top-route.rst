@@ -95,3 +95,51 @@ FF, so neither moving the capture clock nor removing the hold buffers closes
 them. Closing them needs a shorter tree or the port registers at the mean
 arrival with more hold margin, and is listed open.
 
+
+T7: full sign-off
+=================
+
+Run T7 is the CI flow at commit 6e228f6: T6 with the partition of run P11.
+Global route ended with 2 gcell edges over and detailed routing with no
+violation. Its full sign-off passed 26 checks and ended::
+
+  OPEN  slack        41 of 42 items passed
+        fail setup/func/SS: -0.046301 ns (at least 0), pix_in_data[54] to
+        u_split.pixel[54]$_DFFE_PP_/D; 171 of 7880 endpoints miss, by 2.949 ns in all
+  FAIL  drc          3 of 8 items passed, 6363 s
+        fail rule/V6.S.1-2-3: 153747 of 'Min. spacing between V6 : 45nm'
+        fail rule/M7.W.2: 3105 of 'Max. horizontal width of M7 : 640nm'
+        fail rule/M6.W.2: 843 of 'Max. vertical width of M6 : 640nm'
+        fail rule/M6.W.3: 91 of 'M6 vertical width may not be an even integer multiple ...'
+        fail rule/M4.S.2: 188 of 'Min. horizontal spacing between M4 : 40nm'
+        note: the deck ran on 1078 of the die's 5390 windows
+  FAIL  levels       0 of 1 items passed
+  SIGNOFF FAIL dof_engine (not signed off): 26 passed; failed: drc, levels; open: slack
+
+The DRC markers come from the top's grid. Its M5 straps join the 1.6 um M8
+straps, and the partitions' M6 pins the 1.6 um M9 straps, through via stacks
+whose V6 arrays stand 34 nm apart (45 nm wanted) and whose M6 and M7 pads take
+the width of the strap above (640 nm allowed). The grid needs M7 straps of at
+most 0.544 um between M5 or M6 and M8, with a cut pitch on each connection.
+The M4 spacing markers lie over ``u_stripe7`` and are not traced yet.
+
+``levels`` failed because the partition's run of P11 went on beside this one
+and had emptied its folder when the top's run started; the same check run
+alone afterwards passes. The IR check passed (0.91%) for the same reason: it
+took the partitions' power from that empty folder, so they counted 0 W. Run
+T8 repeated the power, IR, bench, coverage, mutants and levels checks on the
+same layout once the partition's run had ended:
+
+=============================  ==============  ==============
+figure                         T7              T8
+=============================  ==============  ==============
+power (mW)                     12.3            1,244.7
+IR drop, VDD                   0.91%           11.9%
+IR drop, VSS                   0.64%           8.8%
+mutants, control               85%             95%
+levels                         failed          passed
+=============================  ==============  ==============
+
+With the partitions' power the drop is far over the top's 2% share. The
+sign-off reads each partition's supply at one node at its centre, at 0.617 to
+0.642 V of 0.70 V; where the drop forms is not analysed yet.
