@@ -90,7 +90,7 @@ First review
      - Each bump feeds the M9 straps under its 16 um pad at several points.
      - The sign-off's IR drop check at both levels with the bump sources:
        the partition drops 0.76% (run P11); the top, with the partitions'
-       power from their own run, 11.9% on VDD (the layout of run T7), so
+       power from their own run, 11.9% on VDD (run T8, on the layout of T7), so
        the sum is far over 3% and listed open. The sign-off reads each
        partition's supply at one node at its centre, and where the drop
        forms is not analysed yet.

@@ -8,7 +8,7 @@ dof_engine,exceptions,18
 dof_engine,hold_slack_ns,0.01074
 dof_engine,max_delays_ns,10.6667
 dof_engine,period_ns,0.6667
-dof_engine,power_mw,12.28
+dof_engine,power_mw,1244.71
 dof_engine,setup_slack_ns,-0.046301
 dof_engine,synth_cells,12174
 dof_engine,timed_endpoints,16005

@@ -9,75 +9,126 @@ clock as two levels: the top `dof_engine` with the shared spine logic, and the
 partition `dof_stripe` (21 row-bank SRAMs, one tile SRAM and four gather
 lanes), hardened once and placed eight times.
 
-![placed partition](runs/figures/dof_stripe_place.png)
+![routed partition](runs/figures/dof_stripe_final.png)
 
-The specification is `doc/plan.rst` (algorithm, micro-architecture,
-floorplan, clocking and budgets) with `doc/interface.rst` (ports, registers,
-ordering and resets). `doc/integration.rst` states what chip integration must
-provide, and `doc/design_review.rst` lists the review findings with the test or
-run that covers each. The placed top is in `runs/figures/dof_engine_place.png`.
+The specification is in `doc/`: the plan (*Khondalite-DOF plan*: algorithm,
+micro-architecture, floorplan, clocking and budgets) and the interface
+document (*Khondalite-DOF interface*: ports, registers, ordering and resets).
+The integration notes state what chip integration must provide, and the design
+review lists the review findings with the test or run that covers each. The
+routed top is in `runs/figures/dof_engine_final.png`.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with `G = 4`; clock trees, routing, GDS and the full sign-off run have not
-been made. The figures below come from the CI flow at commit d208d57 (run P4
-and T3 in `runs/`), at SS with ideal clocks and placement parasitics, unless
-the row says otherwise.
+The design is not signed off. Both levels are synthesized, scanned, placed,
+clock-tree built, routed and written to GDS at full size, and both have had a
+full sign-off run (`signoff run`, every mode). The partition passes every
+check of its run (SIGNOFF PASS, run P11). The top's run (T7) is open on setup
+at its input ports, on DRC in its power grid and on its static IR drop, each
+listed in `signoff/pending`. The layout figures below come from the CI flow at
+commit 6e228f6 (runs P11 and T7 in `runs/`). Run T8 repeated the top's bench,
+coverage, mutants, power, IR and levels checks on that layout at commit
+da2f2a1, with the engine bench's fifth run and the partitions' power in place.
+The synthesis, layout and simulation tools behind the flow are listed in
+`tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, placed | 0.6667 ns | met, WNS +18.1 ps, hold +25.5 ps | run P4 |
-| row-bank read path, partition | 0.6667 ns | met, +38.9 ps | run P4 |
-| pixel clock, top, placed | 0.6667 ns | -43.2 ps (pix_in_ready port), -643.8 ps on the rst_pix_n bounds | run T3, open |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run |
-| engine cells as placed | about 345,000 | 338,497 (8 x 40,422 + 15,121) | runs P4, T3 |
-| partition outline | rectangle, aspect at most 1.5 | 261.08 x 223.46 um, aspect 1.17 | run P4 |
-| partition utilization at start | 62% | 62%, 64.4% placed | run P4 |
-| top outline, channels | rectangle, channels at most 12 um | 1098.32 x 486.92 um, 10 um channels | run T3 |
-| SLVT share | at most 28% per level | 20.4% partition, 9.9% top | runs P4, T3 |
-| insertion delay | at most 0.65 ns | not measured; trial trunk 474 to 507 ps to the partition pins | run T2, open |
-| skew | 60 ps in a partition, 120 ps overall | not measured | open |
-| static IR drop | 3% (2% top, 1% partition) | not measured | open |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 85% top | CI function checks |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage |
-| engine bench, all runs | under 40 s | 34 s in four runs | sign-off bench |
-| equivalence, placed netlist to RTL | proved | proved at both levels | CI |
+| pixel clock, partition, routed | 0.6667 ns | met: setup +18.3 ps at SS, hold +10.8 ps at FF; SIGNOFF PASS | run P11, sign-off |
+| pixel clock, top, routed | 0.6667 ns | setup -46.3 ps at SS on 171 input-port paths, hold +10.7 ps at FF | run T7, sign-off, open |
+| pixel clock, engine flat | 0.6667 ns | -30.8 ps at the top's input ports; -100 ps on the `rst_pix_n` bound into `u_stripe6` and `u_stripe7`; partitions +18.2 ps | runs P11 and T7, flat timing |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T8) |
+| partition outline | rectangle, aspect at most 1.5 | 261.080 x 223.933 um (58,464 um2), aspect 1.17 | run P11 |
+| top outline, channels | rectangle, channels at most 12 um | 1098.320 x 487.866 um (535,834 um2), 10 um channels | run T7 |
+| cells, as routed | about 345,000 | 391,830 (8 x 46,848 + 17,046), taps and fill left out | runs P11 and T7 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.216 ns (sign-off latency less the 0.38 ns source latency), skew 29.9 ps | run P11, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 712.5 ps | clock tree measure, open |
+| skew | 60 ps in a partition, 120 ps overall | 30.8 ps, 70.5 ps | clock tree measure |
+| partition clock pins | range at most 0.04 ns | 39.3 ps (448.2 to 487.5 ps) | clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.76%; top 11.9% (VDD) with the partitions' power, open | runs P11 and T8, sign-off |
+| routing | no overflow, no router violation | partition 990 gcell edges over at global route, top 2; no router violation at either level | runs P11 and T7 |
+| DRC and LVS | clean | partition clean (P11); top LVS clean, DRC 158,000 markers on a fifth of the die from its grid's via stacks, open | runs P11 and T7, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P11 and T8 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T8 |
+| engine bench, all runs | under 40 s | 30.3 s in five runs | sign-off bench, run T8 |
+| equivalence, final netlist to RTL | proved | proved at both levels | runs P11 and T7, own check |
+| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P11 and T7, own check |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off), the
 OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-Verilator and Python 3. The synthesis, layout, simulation and equivalence tools
-that the flow calls, with their versions and the step each runs, are listed in
-`tools/README.rst`.
+KLayout, Verilator and Python 3. The synthesis, layout, simulation and
+equivalence tools that the flow calls, with their versions and the step each
+runs, are listed in `tools/README.rst`.
 
-    make test        # what CI runs (scripts/ci.sh): model tests, sign-off function
-                     # checks with mutants, the flow to placement with its own
-                     # checks, early sign-off, equivalence and four-state checks
-    make place       # synthesis, floorplan and placement of both levels
+    make test        # what CI runs (scripts/ci.sh): model tests, the flow to GDS,
+                     # the own checks of both levels, the partition's full sign-off,
+                     # every check of the top's but DRC,
+                     # flat timing and the clock tree measure
+    make gds views-dof_stripe   # both levels to GDS, with the partition's views
+    make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF and SDC of each level
+    make flat-dof_engine clock-tree-dof_engine   # after the sign-off runs
     make cases       # regenerates tests/cases from the reference model
 
 `build/` holds every result and is not committed. Run records are in `runs/`,
-and open misses in `signoff/pending`.
+misses of the sign-off in `signoff/pending`, and CI steps that fail for a
+listed reason in `tests/known_misses`.
+
+## RTL freeze
+
+The RTL is frozen at commit 2b468a6 (the last change wrote the reset
+synchronizer's bypass as a sum, after the top's crossing check failed on the
+consensus term of the former choice). Line and branch coverage runs in CI
+within the sign-off's coverage check, against the 90% bars. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The top misses setup at placement on the asynchronous bounds from
-  `rst_pix_n`: to `pix_out_valid` and `pix_in_ready`, whose reset gating is
-  asynchronous and crosses the die, and to the far partitions' reset pins.
-  `pix_in_ready` also misses its 0.27 ns output budget by 43 ps.
-- The trial clock trunk reaches the partition pins above the 0.40 ns share of
-  the insertion limit. The own double-width trunk is not built.
-- Clock trees, hold repair, routing, GDS, the partition's routed abstract,
-  flat timing of the assembled engine, IR drop and the full sign-off run are
-  not made.
+- Setup at the top's input ports (`pix_in_data`, `pix_in_valid` into
+  `u_split`, `pix_out_ready` into `u_merge3.u_output` and `u_order`) misses at
+  SS by up to 46 ps in the sign-off, with 11 ps of hold at FF on the same
+  paths. The 5% derates on 0.69 ns of clock insertion take about 70 ps of each
+  port path, and the capturing registers are clocked about 50 ps before the
+  mean. The top's routing record in `runs/` has the analysis.
+- The top's grid breaks the DRC deck: its M5-to-M8 and partition-to-M9 via
+  stacks have V6 arrays 34 nm apart and M6 and M7 pads as wide as the 1.6 um
+  strap above (about 158,000 markers on the fifth of the die that the deck
+  reads, run T7). The grid needs M7 straps of at most 0.544 um between them,
+  with a cut pitch on each connection. 188 M4 spacing markers over
+  `u_stripe7` are not traced yet.
+- The top's static IR drop is 11.9% on VDD against its 2% share once the
+  partitions' power (8 x 154 mW) is counted (run T8). The sign-off reads each
+  partition's supply at one node at its centre (0.617 to 0.642 V of 0.70 V),
+  and whether the drop forms in the feed from the M9 straps into the
+  partitions' M6 pins or in how the partition current is applied is not
+  analysed yet. Run T7's own IR check passed only because the partition's
+  run, whose power it takes, had not ended.
+- Clock insertion is 712.5 ps against 650 ps, and the partition clock pins
+  see 448 to 488 ps where the partition's constraints assume 360 to 400 ps.
+  The 1.2 mm trunk from the corner pin takes 0.45 to 0.49 ns by itself. The
+  partition budgets have to be revised on the flat timing record in
+  `runs/`; the clock tree step is listed in
+  `tests/known_misses`.
+- Flat timing reads `rst_pix_n` into the far partitions' synchronizers 100 ps
+  past its one-period bound; the hierarchical sign-off does not see it, since
+  a partition's timing view folds its own clock insertion into the check.
+- The partition's global route ends with 990 gcell edges over capacity
+  (0.7% of the die asks for more than detailed routing can fill, 108% at
+  most); detailed routing still ends with no violation.
+- The router's extraction reads the top's clock trunk about 12 ps a stage
+  faster than the sign-off's, so the flow's repairs and the routed ECO aim at
+  a slack that the sign-off does not confirm.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
 - The assertions in `row_banks` fire from a random start state before the
-  reset has acted, since they are gated only by the synchronized reset.
-- Four mutants of the engine survive its bench, all inside partitions: a
-  write-data bit of the row-bank writer, the tile-register load, a ring-count
-  load enable of the tile scan and the sequencer's ring count while it stalls
-  at the last group of a pixel.
+  reset has acted, since they are gated only by the synchronized reset; the
+  benches turn them off until reset.
+- Surviving mutants: in the partition, an inverted clock at one tile's clock
+  gate, a reciprocal digit stuck at 0 and a tile load without the segment end;
+  at the top, a write-data bit inverted on both halves of a word pair and the
+  same tile load. Each was shown by reasoning to change no output in the
+  functional mode, and none has a test that tells it apart.
+- The engine bench switches `test_mode` with the clock running, which the
+  integration notes forbid in a system; the test-mode reset pulse relies on it.
