@@ -42,9 +42,9 @@ The synthesis, layout and simulation tools behind the flow are listed in
 | top outline, channels | rectangle, channels at most 12 um | 1098.320 x 487.866 um (535,834 um2), 10 um channels | run T7 |
 | cells, as routed | about 345,000 | 391,830 (8 x 46,848 + 17,046), taps and fill left out | runs P11 and T7 |
 | partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.216 ns (sign-off latency less the 0.38 ns source latency), skew 29.9 ps | run P11, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 712.5 ps | clock tree measure, open |
-| skew | 60 ps in a partition, 120 ps overall | 30.8 ps, 70.5 ps | clock tree measure |
-| partition clock pins | range at most 0.04 ns | 39.3 ps (448.2 to 487.5 ps) | clock tree measure |
+| insertion delay, both levels | at most 0.65 ns | 712.5 ps | runs P11 and T7, clock tree measure, open |
+| skew | 60 ps in a partition, 120 ps overall | 30.8 ps, 70.5 ps | runs P11 and T7, clock tree measure |
+| partition clock pins | range at most 0.04 ns | 39.3 ps (448.2 to 487.5 ps) | runs P11 and T7, clock tree measure |
 | static IR drop | 3% (2% top, 1% partition) | partition 0.76%; top 11.9% (VDD) with the partitions' power, open | runs P11 and T8, sign-off |
 | routing | no overflow, no router violation | partition 990 gcell edges over at global route, top 2; no router violation at either level | runs P11 and T7 |
 | DRC and LVS | clean | partition clean (P11); top LVS clean, DRC 158,000 markers on a fifth of the die from its grid's via stacks, open | runs P11 and T7, sign-off |
