@@ -121,7 +121,9 @@ straps, and the partitions' M6 pins the 1.6 um M9 straps, through via stacks
 whose V6 arrays stand 34 nm apart (45 nm wanted) and whose M6 and M7 pads take
 the width of the strap above (640 nm allowed). The grid needs M7 straps of at
 most 0.544 um between M5 or M6 and M8, with a cut pitch on each connection.
-The M4 spacing markers lie over ``u_stripe7`` and are not traced yet.
+The M4 spacing markers lie over ``u_stripe7`` and are not traced yet; the
+partition's own deck passed on a second draw of 125 of its 621 windows
+(``--seed 2``) as on the first.
 
 ``levels`` failed because the partition's run of P11 went on beside this one
 and had emptied its folder when the top's run started; the same check run
