@@ -91,9 +91,8 @@ First review
      - The sign-off's IR drop check at both levels with the bump sources:
        the partition drops 0.76% (run P11); the top, with the partitions'
        power from their own run, 11.9% on VDD (run T8, on the layout of T7), so
-       the sum is far over 3% and listed open. The sign-off reads each
-       partition's supply at one node at its centre, and where the drop
-       forms is not analysed yet.
+       the sum is far over 3% and listed open. The drop forms at each
+       partition's own feed, not in the top's mesh.
    * - 8
      - A pin latency range of 0.06 ns and 0.06 ns of skew inside a partition
        use the whole 0.12 ns skew limit, and an abstract's latency was seen

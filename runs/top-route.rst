@@ -144,4 +144,14 @@ levels                         failed          passed
 
 With the partitions' power the drop is far over the top's 2% share. The
 sign-off reads each partition's supply at one node at its centre, at 0.617 to
-0.642 V of 0.70 V; where the drop forms is not analysed yet.
+0.642 V of 0.70 V. Its IR step, repeated by hand on the same database with
+only ``u_stripe6`` drawing power, reads the same drop there (0.6169 V) and
+0.6997 V or more at the other seven::
+
+  u_stripe5,VDD,M1,684.6780,372.8890,0.699984
+  u_stripe6,VDD,M1,955.7820,114.9770,0.616883
+  u_stripe7,VDD,M1,955.7820,372.8890,0.699735
+
+So the drop forms at each partition's own feed, in the via stacks from the M9
+straps into its M6 pins or in the way the solver applies a block's current,
+and not in the top's mesh.

@@ -100,9 +100,10 @@ needs a reason from a report, a review or a failing test.
 - The top's static IR drop is 11.9% on VDD against its 2% share once the
   partitions' power (8 x 154 mW) is counted (run T8). The sign-off reads each
   partition's supply at one node at its centre (0.617 to 0.642 V of 0.70 V),
-  and whether the drop forms in the feed from the M9 straps into the
-  partitions' M6 pins or in how the partition current is applied is not
-  analysed yet. Run T7's own IR check passed only because the partition's
+  and the same step with only `u_stripe6` drawing power reads the same 83 mV
+  there and under 0.3 mV at the other seven. The drop forms at each
+  partition's own feed (the via stacks from the M9 straps into its M6 pins,
+  or the way the solver applies a block's current), not in the top's mesh. Run T7's own IR check passed only because the partition's
   run, whose power it takes, had not ended.
 - Clock insertion is 712.5 ps against 650 ps, and the partition clock pins
   see 448 to 488 ps where the partition's constraints assume 360 to 400 ps.
