@@ -103,8 +103,9 @@ needs a reason from a report, a review or a failing test.
   and the same step with only `u_stripe6` drawing power reads the same 83 mV
   there and under 0.3 mV at the other seven. The drop forms at each
   partition's own feed (the via stacks from the M9 straps into its M6 pins,
-  or the way the solver applies a block's current), not in the top's mesh. Run T7's own IR check passed only because the partition's
-  run, whose power it takes, had not ended.
+  or the way the solver applies a block's current), not in the top's mesh.
+  Run T7's own IR check passed only because the partition's run, whose power
+  it takes, had not ended.
 - Clock insertion is 712.5 ps against 650 ps, and the partition clock pins
   see 448 to 488 ps where the partition's constraints assume 360 to 400 ps.
   The 1.2 mm trunk from the corner pin takes 0.45 to 0.49 ns by itself. The
