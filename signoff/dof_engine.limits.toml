@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 6.0
+
+# outline of eight partitions, the spine and channels of at most 12 um (RTL freeze, G = 4): 1098.32 x 487.87 um
+[[goal]]
+figure = "die_area_um2"
+max = 539000

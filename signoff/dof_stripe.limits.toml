@@ -30,3 +30,15 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_256x32 = 0.8
+
+# outline at 62% starting utilization (RTL freeze, G = 4): 261.08 x 223.93 um
+[[goal]]
+figure = "die_area_um2"
+max = 58800
+
+# rectangle with an aspect ratio of at most 1.5
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.6667
+max = 1.5
