@@ -53,8 +53,9 @@ define floorplan_check
 endef
 
 # the hooks of each stage
-FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl scan_swap.tcl \
-	stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl tapcell.tcl write_netlist.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,scan_swap.tcl tapcell.tcl write_netlist.tcl)
+FLOORPLAN_SCRIPTS_dof_stripe = $(addprefix flow/scripts/,stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl)
+FLOORPLAN_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
 PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
@@ -154,7 +155,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_synth,$(call DESIGN_FILES,$(level)) constraints/$(level)_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) constraints/$(level)_func.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS_$(level)) constraints/$(level)_func.sdc)))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
