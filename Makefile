@@ -18,14 +18,14 @@ include tools/scan.mk
 include tools/flat.mk
 
 # A stamp holds the hashes of its inputs and is rewritten only when their content changes,
-# so a stage is redone for a changed input and not for a touched one.
+# so a stage is redone for a changed input and not for a touched one. Each make writes its own
+# temporary file, since CI runs several makes on the same stamps at once.
 .PHONY: FORCE
 FORCE:
 define stamp_rule
 $(BUILD)/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # the top takes the routed partition as a hardened block
