@@ -29,6 +29,7 @@ endef
 # the stock flow, run by the router in place of OpenROAD
 # the netlist and its SDC are taken as made once copied, or make would copy them again at every stage.
 ORFS_RESULTS = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/base
+ORFS_LOGS = $(abspath $(BUILD))/$(1)/orfs/logs/asap7/$(1)/base
 define orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
@@ -40,6 +41,14 @@ define orfs
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		$(if $(filter synth,$(2)),,-o $(call ORFS_RESULTS,$(1))/1_2_yosys.v -o $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc) \
 		$(2)
+endef
+
+# slack of the final database of level $(1) at both corners; $(2) and $(3) add slow and fast libraries
+define route_timing
+	SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(2)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(3)" \
+	ODB_FILE=$(call ORFS_RESULTS,$(1))/6_final.odb SDC_FILE=$(call ORFS_RESULTS,$(1))/6_final.sdc \
+	SPEF_FILE=$(call ORFS_RESULTS,$(1))/6_final.spef \
+	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) scripts/route_timing.tcl
 endef
 
 # a DEF beside each saved database, since OpenROAD can't read the router's own .odb
