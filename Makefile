@@ -34,6 +34,8 @@ PARTITION_ABSTRACT = $(BUILD)/dof_stripe/views
 SYNTH_EXTRA_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
 SYNTH_EXTRA_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
 PICTURE_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
+ROUTE_TIMING_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
+ROUTE_TIMING_FAST_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_fast.lib
 
 .PHONY: all synth floorplan place check cts route gds views
 all: place
@@ -65,7 +67,7 @@ ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
 define level_rules
-.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1)
+.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1) route-check-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/$(1)_synth.sha
@@ -136,6 +138,16 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/stamps/$(1)_final.sha
 	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$@
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.gds flow/scripts/picture.tcl
 	$$(call picture,$(BUILD)/$(1)/final.def,$$@,$(PICTURE_LEFS_$(1)))
+
+# setup and hold of the final database on the flow's own extraction, at the slow and fast corners
+$(BUILD)/$(1)/route_timing.rpt: $(BUILD)/$(1)/final.gds scripts/route_timing.tcl
+	$$(call route_timing,$(1),$(ROUTE_TIMING_LIBS_$(1)),$(ROUTE_TIMING_FAST_LIBS_$(1))) 2>&1 | tee $$@
+
+# the router's violations, the supply connections and that slack, against signoff/pending
+route-check-$(1): $(BUILD)/$(1)/route_timing.rpt
+	python3 scripts/check_slack.py $(1) --route $$(call ORFS_LOGS,$(1))/5_2_route.json \
+		$(if $(filter $(1),$(ECO_LEVELS)),--eco $$(call ORFS_LOGS,$(1))/5_4_eco.log) \
+		--final $$(call ORFS_LOGS,$(1))/6_report.log --timing $$< 2>&1 | tee $(BUILD)/$(1)/route_check.log
 
 # a hardened block's abstract and timing views, each corner in a session of its own
 views-$(1): $(BUILD)/$(1)/views/$(1).lef

@@ -1,0 +1,16 @@
+# slack of a routed database on the flow's own extraction, worst over the slow and fast corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SPEF_FILE)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
