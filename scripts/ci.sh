@@ -10,11 +10,12 @@ passed=0
 failed=0
 failed_steps=()
 
-# steps known to fail, a row each in tests/known_misses: "step  reason". A listed step that
-# fails is counted as a listed miss; one that passes fails the run until its row is removed.
+# steps known to fail, a row each in signoff/pending under the step's name (a key without a
+# colon). A listed step that fails is counted as a listed miss; one that passes fails the run
+# until its row is removed.
 listed=0
 listed_reason() {
-  awk -v step="$1" '$1 == step { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' tests/known_misses
+  awk -v step="$1" '$1 == step { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
 step() {
@@ -26,7 +27,7 @@ step() {
     if reason=$(listed_reason "$name"); then
       failed=$((failed + 1))
       failed_steps+=("$name")
-      echo "FAIL $name ($((SECONDS - start)) s): passes but is listed as a miss in tests/known_misses"
+      echo "FAIL $name ($((SECONDS - start)) s): passes but is listed as a miss in signoff/pending"
     else
       passed=$((passed + 1))
       echo "PASS $name ($((SECONDS - start)) s)"
