@@ -67,7 +67,7 @@ ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
 define level_rules
-.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) check-$(1) route-check-$(1)
+.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) check-$(1) route-check-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/$(1)_synth.sha
@@ -128,6 +128,7 @@ $(BUILD)/$(1)/route.def: $(BUILD)/stamps/$(1)_route.sha
 	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/5_route.odb,$$@)
 
 # the final database, its netlist and the GDS with the memories (and at the top the partitions) merged
+final-$(1): $(BUILD)/$(1)/final.gds
 gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(BUILD)/$(1)/final.gds: $(BUILD)/stamps/$(1)_final.sha
 	rm -f $$(call ORFS_RESULTS,$(1))/6_*

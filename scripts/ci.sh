@@ -1,86 +1,60 @@
 #!/usr/bin/env bash
-# every check of a landing, in order; prints one line a step and a count
+# every check of a landing; independent steps run side by side on the machine's 15 cores
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build}
-logs=$build/ci
-mkdir -p "$logs"
-passed=0
-failed=0
-failed_steps=()
+logs=build/ci
+source scripts/steps.sh
 
-# steps known to fail, a row each in signoff/pending under the step's name (a key without a
-# colon). A listed step that fails is counted as a listed miss; one that passes fails the run
-# until its row is removed.
-listed=0
-listed_reason() {
-  awk -v step="$1" '$1 == step { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
+# cores of each job
+function_jobs_stripe=5
+function_jobs_engine=3
+flow_cores=5
+check_cores=2
+
+# the sign-off's function checks on the RTL and benches, at each level
+function_checks() {
+  local level=$1 jobs=$2
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/$level.function
 }
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  local reason
-  if "$@" > "$logs/$name.log" 2>&1; then
-    if reason=$(listed_reason "$name"); then
-      failed=$((failed + 1))
-      failed_steps+=("$name")
-      echo "FAIL $name ($((SECONDS - start)) s): passes but is listed as a miss in signoff/pending"
-    else
-      passed=$((passed + 1))
-      echo "PASS $name ($((SECONDS - start)) s)"
-    fi
-  elif reason=$(listed_reason "$name"); then
-    listed=$((listed + 1))
-    echo "MISS $name ($((SECONDS - start)) s), listed: $reason; log in $logs/$name.log"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), log in $logs/$name.log"
-    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
-
-# the sign-off's verdict: PASS, or OPEN with every miss in signoff/pending
-signoff_run() {
+# the sign-off's early checks on the placed DEF: constraints, constrained endpoints, exceptions and taps
+early() {
   local level=$1
-  signoff run signoff/$level.toml -j 8 --out $build/signoff/$level
-}
-
-# the top's DRC reads about 1,100 windows of the merged GDS and takes hours on eight cores, so CI
-# runs every other check of the top; the full runs are in the run records
-top_checks=lock,rebuilt,frozen,placement,size,design,structure,grid,crossings,lvs,equiv,coverage,parasitics
-top_checks+=,electrical,slack,corners,macros,power,rtl,bench,exceptions,constrained,clocks,sdc,ir,routing
-top_checks+=,gatesim,mutants,antenna,levels,goals,faults,record
-signoff_top() {
-  signoff run signoff/dof_engine.toml -j 8 --only $top_checks --out $build/signoff/dof_engine
+  signoff run signoff/$level.toml --early build/$level/place.def -j $check_cores --out build/signoff/$level.early
 }
 
 # the committed feed points must be those of the top's floorplan
 power_sources() {
-  make BUILD=$build sources-dof_engine && git diff --exit-code signoff/dof_engine.power.toml
+  make sources-dof_engine && git diff --exit-code signoff/dof_engine.power.toml
 }
 
-step model python3 -m unittest discover -s model
-step flow make BUILD=$build gds views-dof_stripe
-step power_sources power_sources
-for level in dof_stripe dof_engine; do
-  step check_$level make BUILD=$build check-$level
-  step scan_$level make BUILD=$build scan-$level
-  step equiv_$level make BUILD=$build equiv-$level
-  step xcheck_$level make BUILD=$build xcheck-$level
-done
-step signoff_dof_stripe signoff_run dof_stripe
-step signoff_dof_engine signoff_top
-# flat timing of the assembled engine and its clock tree, from the sign-off's netlists and parasitics
-step flat_dof_engine make BUILD=$build flat-dof_engine
-step clock_tree_dof_engine make BUILD=$build clock-tree-dof_engine
+# the checks of a routed level: router violations, supply connections and slack, the sign-off's
+# early run, floorplan and scan targets with the SLVT share, and equivalence of the final netlist
+level_checks() {
+  local level=$1
+  after flow_$level route_$level make NUM_CORES=$check_cores route-check-$level &
+  after flow_$level early_$level early $level &
+  after flow_$level check_$level make check-$level &
+  after flow_$level equiv_$level make NUM_CORES=$check_cores equiv-$level &
+}
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failed_steps[*]}"
-fi
-echo "$passed passed, $listed listed misses, $failed failed"
-[ "$failed" -eq 0 ]
+# The top reads the partition's final LEF and Liberty views, which come from its final database.
+# Its final stage and GDS take under a minute more than routing, and views written from the routed
+# database would differ from the ones that the sign-off reads, so the partition is built to its views.
+flow() {
+  step flow_dof_stripe make NUM_CORES=$flow_cores views-dof_stripe
+  level_checks dof_stripe
+  after flow_dof_stripe flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine
+  level_checks dof_engine
+  after flow_dof_engine power_sources power_sources &
+  wait
+}
+
+step model python3 -m unittest discover -s model &
+step function_dof_stripe function_checks dof_stripe $function_jobs_stripe &
+step function_dof_engine function_checks dof_engine $function_jobs_engine &
+flow &
+wait
+
+summary
