@@ -237,10 +237,19 @@ flat-dof_engine:
 clock-tree-dof_engine:
 	$(call clock_tree_report)
 
-# what CI runs
-.PHONY: test ci cases
+# the top's static drop added to the partitions' own, from both levels' sign-off folders
+IR_SUM = python3 scripts/ir_sum.py
+SIGNOFF_DIR = $(BUILD)/signoff
+.PHONY: ir-sum-dof_engine
+ir-sum-dof_engine:
+	$(IR_SUM) $(SIGNOFF_DIR)/dof_stripe $(SIGNOFF_DIR)/dof_engine
+
+# what CI runs, and the sign-off: both levels rebuilt to GDS, the sign-off of each, then the own checks
+.PHONY: test ci signoff cases
 test ci:
 	scripts/ci.sh
+signoff:
+	scripts/signoff.sh
 cases:
 	python3 model/gen_cases.py
 

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# the sign-off of the design from a clean checkout; every step runs, whatever failed before it
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff/steps
+source scripts/steps.sh
+
+cores=14
+
+# a run stands for a commit, so the checkout must hold no change
+clean_checkout() {
+  git status --porcelain
+  [ -z "$(git status --porcelain)" ]
+}
+
+# the full sign-off of a level, with its figures written to runs/signoff.csv
+full_signoff() {
+  signoff run signoff/$1.toml -j $cores --record --out build/signoff/$1
+}
+
+step checkout clean_checkout
+
+# both levels to GDS, the partition's views before the top, and the top's routed ECO
+step flow_dof_stripe make NUM_CORES=$cores gds-dof_stripe views-dof_stripe
+step flow_dof_engine make NUM_CORES=$cores gds-dof_engine
+
+# one level at a time, since the top's run reads the partition's report
+step signoff_dof_stripe full_signoff dof_stripe
+step signoff_dof_engine full_signoff dof_engine
+
+# own checks
+for level in dof_stripe dof_engine; do
+  step scan_$level make scan-$level
+done
+for level in dof_stripe dof_engine; do
+  step xcheck_$level make xcheck-$level
+done
+step flat_dof_engine make flat-dof_engine
+step clock_tree_dof_engine make clock-tree-dof_engine
+step ir_sum_dof_engine make ir-sum-dof_engine
+for level in dof_stripe dof_engine; do
+  step check_$level make check-$level
+done
+for level in dof_stripe dof_engine; do
+  step equiv_$level make NUM_CORES=$cores equiv-$level
+done
+
+summary
+result=$?
+if [ "$result" -eq 0 ] && [ "$listed_misses" -eq 0 ] &&
+  grep -q '^SIGNOFF PASS' "$logs/signoff_dof_stripe.log" && grep -q '^SIGNOFF PASS' "$logs/signoff_dof_engine.log"; then
+  echo "the design is signed off"
+else
+  echo "the design is not signed off"
+fi
+exit "$result"
