@@ -6,43 +6,43 @@ One row a run that reached a stage. Setup and hold are at SS with ideal clocks
 and placement parasitics until the clock tree is built. Cell counts leave out
 taps and macros. Commits are those of the RTL and flow that the run used.
 
-=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  ====================================
-run    level       stage       G         WNS (ps)     TNS (ns)  hold      overflow  DRC    cells   note
-=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  ====================================
-P1     dof_stripe  placement   3         -85.7        -3.36     +14.1     n/a       n/a    47,011  first placement, full-parallel
-                                                                                                   normalizer
-P2     dof_stripe  placement   3         +14.7        0         +24.6     n/a       n/a    36,372  colour-serial normalizer, placement
-                                                                                                   repair with an SLVT cap
-P3     dof_stripe  placement   4         0 (met)      0         +23.7     n/a       n/a    41,247  trial for the choice of G
-P4     dof_stripe  placement   4         +18.1        0         +25.5     n/a       n/a    40,400  CI flow at commit d208d57, G = 4
-                                                                                                   and flop-driven handshakes
-P5     dof_stripe  global      4         -194         n/a       n/a       stopped   n/a    n/a     LVT tree; congestion in two pin
-                   route                                                                           channels (GRT-0116)
-P6     dof_stripe  routed      4         -132         n/a       n/a       122       0      n/a     soft blockages in the pin channels;
-                                                                                                   miss on the rst_pix_n bound
-P8     dof_stripe  sign-off    4         +28.4        0         -14.7     387       0      n/a     SLVT tree; scan input hold and
-                                                                                                   scan_out buffers missed
-P9     dof_stripe  sign-off    4         +15.6        0         +10.0     990       0      46,831  commit af96bd3; 27 checks passed,
-                                                                                                   record missing
-P11    dof_stripe  sign-off    4         +18.3        0         +10.8     990       0      46,848  commit 6e228f6; buffers at the
-                                                                                                   ports and scan_out pins
-T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  unregistered paths through the merge
-                                                                                                   chain and the input ready
-T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a       n/a    n/a     trunk to the partition pins, mean
-                                                                                                   arrival 474 to 507 ps
-T3     dof_engine  placement   4         -43.2        -2.05     +0.6      n/a       n/a    15,121  CI flow at commit d208d57, spine
-                                                                                                   registered; -643.8 ps on the
-                                                                                                   rst_pix_n bounds
-T4     dof_engine  routed      4         n/a          n/a       n/a       n/a       0      n/a     own trunk; 254 DRC markers between
-                                                                                                   the M8 and M9 straps
-T5     dof_engine  sign-off    4         -61.0        -2.03     +1.9      1         0      n/a     commit af96bd3; own trunk; misses
-                                                                                                   at the input ports
-T6     dof_engine  sign-off    4         -46.3        -2.95     +10.7     n/a       0      n/a     commit 29860ad; port buffers and
-                                                                                                   routed ECO; slack, electrical and
-                                                                                                   crossings only
-T7     dof_engine  sign-off    4         -46.3        -2.95     +10.7     2         0      17,046  commit 6e228f6; full sign-off;
-                                                                                                   DRC, slack and IR open
-=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  ====================================
+=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
+run    level       stage       G         WNS (ps)     TNS (ns)  hold      overflow  DRC    cells   area           note
+=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
+P1     dof_stripe  placement   3         -85.7        -3.36     +14.1     n/a       n/a    47,011  not recorded   first placement, full-parallel
+                                                                                                   62% / 64.5%    normalizer
+P2     dof_stripe  placement   3         +14.7        0         +24.6     n/a       n/a    36,372  not recorded   colour-serial normalizer, placement
+                                                                                                   62.1% / 64.4%  repair with an SLVT cap
+P3     dof_stripe  placement   4         0 (met)      0         +23.7     n/a       n/a    41,247  not recorded   trial for the choice of G
+P4     dof_stripe  placement   4         +18.1        0         +25.5     n/a       n/a    40,400  58,341 um2     CI flow at commit d208d57, G = 4
+                                                                                                   62% / 64.4%    and flop-driven handshakes
+P5     dof_stripe  global      4         -194         n/a       n/a       stopped   n/a    n/a     not recorded   LVT tree; congestion in two pin
+                   route                                                                                          channels (GRT-0116)
+P6     dof_stripe  routed      4         -132         n/a       n/a       122       0      n/a     not recorded   soft blockages in the pin channels;
+                                                                                                                  miss on the rst_pix_n bound
+P8     dof_stripe  sign-off    4         +28.4        0         -14.7     387       0      n/a     not recorded   SLVT tree; scan input hold and
+                                                                                                                  scan_out buffers missed
+P9     dof_stripe  sign-off    4         +15.6        0         +10.0     990       0      46,831  not recorded   commit af96bd3; 27 checks passed,
+                                                                                                                  record missing
+P11    dof_stripe  sign-off    4         +18.3        0         +10.8     990       0      46,848  58,464 um2     commit 6e228f6; buffers at the
+                                                                                                                  ports and scan_out pins
+T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  526,007 um2    unregistered paths through the merge
+                                                                                                                  chain and the input ready
+T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a       n/a    n/a     not recorded   trunk to the partition pins, mean
+                                                                                                                  arrival 474 to 507 ps
+T3     dof_engine  placement   4         -43.2        -2.05     +0.6      n/a       n/a    15,121  534,794 um2    CI flow at commit d208d57, spine
+                                                                                                                  registered; -643.8 ps on the
+                                                                                                                  rst_pix_n bounds
+T4     dof_engine  routed      4         n/a          n/a       n/a       n/a       0      n/a     not recorded   own trunk; 254 DRC markers between
+                                                                                                                  the M8 and M9 straps
+T5     dof_engine  sign-off    4         -61.0        -2.03     +1.9      1         0      n/a     not recorded   commit af96bd3; own trunk; misses
+                                                                                                                  at the input ports
+T6     dof_engine  sign-off    4         -46.3        -2.95     +10.7     n/a       0      n/a     not recorded   commit 29860ad; port buffers and
+                                                                                                                  routed ECO; slack, electrical and
+                                                                                                                  crossings only
+T7     dof_engine  sign-off    4         -46.3        -2.95     +10.7     2         0      17,046  535,833 um2    commit 6e228f6; full sign-off;
+                                                                                                                  DRC, slack and IR open
+=====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
 Records: ``partition-placement.rst`` (P1 to P4 and the choice of ``G``),
 ``partition-route.rst`` (P5 to P11), ``top-placement.rst`` (T1 to T3),
@@ -51,5 +51,8 @@ and its clock tree). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the
 sign-off's worst at SS and hold its worst at FF, overflow is the gcell edges
 over capacity at the end of global route, and DRC the router's violations;
-the sign-off's own DRC is in the records. P7 (tree trials) and P10 (stopped
-before its sign-off ended) have no row.
+the sign-off's own DRC is in the records. Area is the die area, with the
+core utilization at the start and after placement below it where the record
+gives it. P4, T1 and T3 take their outlines from the placement records, P11
+and T7 from the sign-off figures in ``signoff.csv``. P7 (tree trials) and P10
+(stopped before its sign-off ended) have no row.
