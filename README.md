@@ -62,18 +62,61 @@ KLayout, Verilator and Python 3. The synthesis, layout, simulation and
 equivalence tools that the flow calls, with their versions and the step each
 runs, are listed in `tools/README.rst`.
 
-    make test        # what CI runs (scripts/ci.sh): model tests, the flow to GDS,
-                     # the own checks of both levels, the partition's full sign-off,
-                     # every check of the top's but DRC,
-                     # flat timing and the clock tree measure
+    make test        # CI (scripts/ci.sh)
+    make signoff     # the sign-off run (scripts/signoff.sh), outside CI
     make gds views-dof_stripe   # both levels to GDS, with the partition's views
     make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF and SDC of each level
     make flat-dof_engine clock-tree-dof_engine   # after the sign-off runs
     make cases       # regenerates tests/cases from the reference model
 
-`build/` holds every result and is not committed. Run records are in `runs/`,
-misses of the sign-off in `signoff/pending`, and CI steps that fail for a
-listed reason in `tests/known_misses`.
+CI runs on every landing and aims at 30 minutes. Its steps run side by side
+with fixed core counts, and each leaves a log in `build/ci`.
+
+| step | check |
+|---|---|
+| `model` | unit tests of the reference model |
+| `function_<level>` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `flow_dof_stripe` | the partition at full size through routing to its final database, GDS and views |
+| `flow_dof_engine` | the top at full size on those views, through routing, the routed ECO and its final stage |
+| `route_<level>` | router violations after detailed routing and the ECO, supply connections, and setup and hold of the final database on the flow's own extraction at SS and FF |
+| `early_<level>` | `signoff run --early` on the placed DEF |
+| `check_<level>` | floorplan and scan targets of the floorplan, placed and final DEFs, and the SLVT share |
+| `equiv_<level>` | the final netlist proved equal to the RTL |
+| `power_sources` | the top's committed supply feed points against its floorplan |
+
+The flow stops on a net that routing leaves open. The route step fails on any
+router violation and on negative slack, unless `signoff/pending` has a slack
+row of the sign-off for that level. The top's flow needs the partition's final
+views, so the partition is built through its final stage, which takes under a
+minute more than routing.
+
+`make signoff` rebuilds both levels to GDS, the partition's views before the
+top and the top's routed ECO included. It then runs the full sign-off of the
+partition and after it that of the top, which reads the partition's report,
+each with `--record` so that `runs/signoff.csv` gets its figures. The own
+checks follow:
+
+| step | check |
+|---|---|
+| `scan_<level>` | scan shift through every chain of the final netlist |
+| `xcheck_<level>` | no control output unknown after reset |
+| `flat_dof_engine` | flat timing of the assembled engine |
+| `clock_tree_dof_engine` | insertion delay and skew of `clk_pix` over both levels |
+| `ir_sum_dof_engine` | static drop of the top added to the partitions' own (`scripts/ir_sum.py`) |
+| `check_<level>` | floorplan and scan targets, and the SLVT share |
+| `equiv_<level>` | the final netlist proved equal to the RTL |
+
+Every step runs even after an earlier one has failed, and the run ends with a
+summary of the steps, whose logs are in `build/signoff/steps`. Its first step
+fails if the checkout holds uncommitted changes. The run fails if a step
+fails that `signoff/pending` does not list. The design is signed off when one
+such run gives SIGNOFF PASS at both levels and every own check passes.
+
+`build/` holds every result and is not committed. Run records are in `runs/`.
+A miss of the sign-off stands in `signoff/pending` under the sign-off's key
+(`dof_engine:slack`), and a miss of an own check under its step name, a key
+without a colon (`clock_tree_dof_engine`). A listed step that passes fails CI
+and the sign-off run until its row is removed.
 
 ## RTL freeze
 
