@@ -7,7 +7,7 @@ logs=build/ci
 source scripts/steps.sh
 
 # cores of each job
-function_jobs_stripe=5
+function_jobs_stripe=6
 function_jobs_engine=3
 flow_cores=5
 check_cores=2
