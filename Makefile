@@ -264,10 +264,12 @@ $(BUILD)/dof_engine/trunk_trial.rpt: $(BUILD)/dof_engine/place.def
 	$(call trunk_trial,$(call ORFS_RESULTS,dof_engine)/3_place.odb,constraints/dof_engine_func.sdc,$(SYNTH_EXTRA_LIBS_dof_engine)) 2>&1 | tee $@
 
 # feed points of the top's supply for sign-off, from its power grid. The result is committed
-# as signoff/dof_engine.power.toml, which the top's sign-off configuration includes.
+# as signoff/dof_engine.power.toml, which the top's sign-off configuration includes. CI writes
+# its copy elsewhere, since sign-off runs beside it read the committed file.
+POWER_SOURCES = signoff/dof_engine.power.toml
 .PHONY: sources-dof_engine
 sources-dof_engine: $(BUILD)/dof_engine/floorplan.def scripts/bump_sources.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PICTURE_LEFS_dof_engine)" DEF_FILE=$< \
-	SOURCES_FILE=signoff/dof_engine.power.toml \
+	SOURCES_FILE=$(POWER_SOURCES) \
 	openroad -exit -no_init -no_splash scripts/bump_sources.tcl > $(BUILD)/dof_engine/power_sources.log 2>&1
-	test $$(grep -c '^sources\.' signoff/dof_engine.power.toml) -eq 2
+	test $$(grep -c '^sources\.' $(POWER_SOURCES)) -eq 2

@@ -26,7 +26,8 @@ early() {
 
 # the committed feed points must be those of the top's floorplan
 power_sources() {
-  make sources-dof_engine && git diff --exit-code signoff/dof_engine.power.toml
+  make sources-dof_engine POWER_SOURCES=$logs/dof_engine.power.toml &&
+    cmp signoff/dof_engine.power.toml $logs/dof_engine.power.toml
 }
 
 # the checks of a routed level: router violations, supply connections and slack, the sign-off's
