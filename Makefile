@@ -59,11 +59,11 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,scan_swap.tcl tapcell.tcl write_ne
 FLOORPLAN_SCRIPTS_dof_stripe = $(addprefix flow/scripts/,stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl)
 FLOORPLAN_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
-PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
+PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
-CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_trunk.tcl) tools/net_layers.tcl
+CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_reset.tcl engine_trunk.tcl) tools/net_layers.tcl
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
-ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl tools/net_layers.tcl
+ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
 define level_rules

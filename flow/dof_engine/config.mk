@@ -49,6 +49,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/engine_pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+# rst_pix_n repeaters along the spine, built ahead of the first repair
+export RESET_BUFFER = BUFx16f_ASAP7_75t_SL
+export RESET_STEP = 150
 export SCAN_CHAINS = clk_pix:8 clk_pix:9 clk_pix:10 clk_fab:11
 
 # routing layers

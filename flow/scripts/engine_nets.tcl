@@ -3,6 +3,10 @@
 # 1 mm, within one clk_pix period. Its nets, through the buffers on them, are kept on M6 and M7,
 # so that estimates and repairs see the upper layers that it will be routed on.
 set block [ord::get_db_block]
+if {[$block findInst rst_pix_repeater_0] eq "NULL"} {
+    source [file join [file dirname [info script]] engine_reset.tcl]
+}
+
 set pending [list [[$block findBTerm rst_pix_n] getNet]]
 set reset_nets {}
 while {[llength $pending]} {
