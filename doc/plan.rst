@@ -396,6 +396,16 @@ the first cycle after it. Every other flip-flop has a synchronous reset or
 none, because ASAP7's scan flip-flops have no asynchronous reset. In test mode
 each ``reset_sync`` output follows its reset port, so scan controls the resets.
 
+``rst_pix_n`` itself runs from its pin on the left edge to the synchronizers of
+the top and of all eight partitions, up to 1.1 mm away, and must release every
+one of them within one ``clk_pix`` period of the pin. It is therefore built as
+a chain of repeaters (BUFx16f, 150 um apart on M6 and M7) along the spine, with
+a tap at each column of partitions that drives the column's two partition pins
+and the top's synchronizers nearest to it. The chain is placed before the first
+repair and kept out of the resizer's reach, which had left the net as about 30
+small buffers and 0.65 ns to the far column. The partition's share of the
+period, from its pin to its synchronizer, is part of its constraint set.
+
 A pixel reset alone drops the frame in flight. The pixel side leaves reset
 disabled, and the engine takes the next pixel as the first of a new frame once
 the fabric has sent its copy again. A fabric reset alone returns the registers
