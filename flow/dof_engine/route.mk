@@ -3,8 +3,9 @@ export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/engine_nets.tcl
 
 # clock trunk and tree
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/engine_cts_pre.tcl
-export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export TRUNK_STEP = 150
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TRUNK_STEP = 200
+export TRUNK_SPACING = 0.160
 export TRUNK_MARGIN_OFFSET = 5
 export CTS_ARGS = -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
