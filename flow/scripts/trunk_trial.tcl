@@ -7,6 +7,7 @@ foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_wire_rc -clock -layer M7
 
 set block [ord::get_db_block]
