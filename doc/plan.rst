@@ -475,24 +475,70 @@ M6 pins through stacked vias.
 Clocks and budgets
 ==================
 
-Insertion delay is at most 0.65 ns to any flop or macro at SS. The top's trunk
-runs on wide M6 and M7 from the corner to the centre of each partition's spine
-edge, and the spine slices take taps near their own column. The layers allow
-no width between 0.032 um and 0.160 um, so the trunk's wires are 0.160 um wide
-with 0.080 um spacing in place of double width. The trunk is a balanced tree
-of placed buffers: up the left margin, along the spine to its middle, and then
-in two halves to one node for each column of partitions. A column node drives
-its two partition clock pins directly and the spine registers nearest to it
-through a tree that the tree builder balances against the partitions' own
-insertion delay (their timing views carry it).
-The far partition pin is about 1.2 mm of route from the corner, so the budget
-is shared as at most 0.40 ns from the port to a partition clock pin and at most
-0.22 ns inside the partition, with 0.03 ns in reserve. All eight partition
-pins must lie in one latency range of at most 0.04 ns, which with 0.06 ns of
-skew inside a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in
-reserve (design review finding 8). The spine slices are clocked at the
-partition registers' mean arrival, so that paths between the levels see little
-skew.
+Insertion delay is at most 0.65 ns to any flop or macro at SS. The far
+partition pin is about 1.2 mm of route from the corner, so the budget is shared
+as at most 0.40 ns from the port to a partition clock pin and at most 0.22 ns
+inside the partition, with 0.03 ns in reserve. All eight partition pins must
+lie in one latency range of at most 0.04 ns, which with 0.06 ns of skew inside
+a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in reserve
+(design review finding 8). The spine slices are clocked at the partition
+registers' mean arrival, so that paths between the levels see little skew.
+
+Clock trunk
+-----------
+
+The top's trunk is a balanced tree of placed buffers from the ``clk_pix`` pin
+at the lower-left corner: up the left margin on M7, along the spine to its
+middle on M6, and then in two halves to one node for each column of
+partitions. The spine run lies midway between two M8 straps, clear of the
+grid's via stacks, whose M6 pads would make it jog every 5.4 um. Each branch
+starts with a buffer of its own at the fork, so that no buffer drives two
+branches. A column node drives its two partition clock pins directly and the
+spine registers nearest to it through a tree that the tree builder balances
+against the partitions' own insertion delay (their timing views carry it).
+
+The sign-off's extraction rules hold one width for each layer and read a wider
+wire at the resistance of that width, 11.88 ohm/um on M6 and 12.51 ohm/um on
+M7. A wide trunk therefore gains nothing at sign-off, and the trunk is of
+minimum width (0.032 um). Its speed comes from spacing instead. At 0.160 um a
+neighbour couples about a fifth as much as at the minimum spacing, and the
+trunk reads 0.113 fF/um on average in the sign-off (run T9), against about
+0.14 fF/um for a wire among neighbours. From a spacing of 0.240 um on, global
+routing no longer puts the trunk on M6 and M7.
+
+A stage is a distributed line between two repeaters, with a via stack of about
+80 ohm (V1 to V6) at each end, so its delay grows with the square of its
+length. The stage model of the clock trunk run record gives at SS, with
+12.2 ohm/um and 0.107 fF/um:
+
+==================  ======  ======  ======  ======  =============
+repeater            150 um  200 um  250 um  300 um  best
+==================  ======  ======  ======  ======  =============
+BUFx12f SLVT        39.1    51.8    66.3    83.2    259 ps/mm
+BUFx16f SLVT        41.5    54.5    69.2    86.3    272 ps/mm
+BUFx24 SLVT         46.3    60.0    75.2    93.1    300 ps/mm
+BUFx10 SLVT         44.5    58.0    73.0    90.8    290 ps/mm
+INVx13 SLVT         41.0    57.3    76.4    98.0    273 ps/mm
+CKINVDCx20 SLVT     46.8    64.6    84.5    107.2   312 ps/mm
+BUFx12f LVT         45.5    59.6    75.8    94.5    298 ps/mm
+BUFx12f RVT         57.3    74.5    94.2    116.6   373 ps/mm
+==================  ======  ======  ======  ======  =============
+
+Stage delays are in ps. BUFx12f, BUFx16f and BUFx24 have the same input
+capacitance (2.34 fF), so a larger one adds intrinsic delay without a gain on
+a wire that BUFx12f already drives near its optimum length. Among neighbours
+at minimum spacing (0.14 fF/um) the best is 300 ps/mm, at 150 um. The flow's
+own extraction read the former 0.160 um wide trunk at a fifth of the sign-off's
+resistance and 0.18 fF/um, which gave a BUFx16f stage of 150 um 33 ps against
+41 ps at sign-off, or 47 ps among neighbours.
+
+The trunk therefore takes SLVT BUFx12f repeaters about 200 um apart: four
+stages of 196 um from the pin to the middle, and on each branch two stages of
+about 135 um to a half and one of 135 um to a column node, 1.19 mm and eight
+repeaters to every node. In run T9 the partition clock pins are reached at
+357 to 362 ps at SS in the sign-off, and the latest register at 592 ps. The
+flow estimates M6 and M7 at the sign-off's resistance and at the trunk's mean
+capacitance.
 
 Partition constraint set, version 1
 -----------------------------------
