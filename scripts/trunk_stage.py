@@ -2,11 +2,12 @@
 """Stage delay of the clock trunk's repeaters at SS, by repeater, stage length and wire values."""
 import argparse
 import itertools
+import os
 import pathlib
 import subprocess
 import sys
 
-KIT = pathlib.Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 LIBRARIES = {vt: KIT / f"asap7sc7p5t_INVBUF_{vt}VT_SS_nldm_220122.lib.gz" for vt in ("L", "SL", "R")}
 STAGES = 8
 SEGMENTS = 20
