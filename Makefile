@@ -61,9 +61,9 @@ FLOORPLAN_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_partitions.tcl e
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
 PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
-CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_reset.tcl engine_trunk.tcl) tools/net_layers.tcl
+CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_reset.tcl engine_trunk.tcl layer_rc.tcl) tools/net_layers.tcl
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
-ROUTE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
+ROUTE_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_route_pre.tcl engine_nets.tcl engine_reset.tcl layer_rc.tcl) tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
 define level_rules
@@ -173,7 +173,7 @@ $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(lev
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_final,$(BUILD)/$(level)/$(if $(filter $(level),$(ECO_LEVELS)),eco,route).def constraints/$(level)_func.sdc $(FINAL_SCRIPTS_$(level)))))
-$(foreach level,$(ECO_LEVELS),$(eval $(call stamp_rule,$(level)_eco,$(BUILD)/$(level)/route.def constraints/$(level)_func.sdc tools/eco.tcl flow/$(level)/route.mk)))
+$(foreach level,$(ECO_LEVELS),$(eval $(call stamp_rule,$(level)_eco,$(BUILD)/$(level)/route.def constraints/$(level)_func.sdc tools/eco.tcl flow/$(level)/route.mk $(ROUTE_SCRIPTS_$(level)))))
 
 # timing ECO on the routed database with extracted parasitics, ahead of the final stage. It reads
 # the routed database before fill and writes the filled one that the final stage takes.
