@@ -89,9 +89,15 @@ module row_banks #(
     rd_data <= lane_word;
   end
 
+`ifndef SYNTHESIS
   // access rules
+  // A random start can show the synchronized reset released before it has acted, so the rules
+  // wait for the first reset. The flag's start value is declared, which a random start leaves alone.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_seen <= reset_seen | rst;
+    if (!rst && reset_seen) begin
       assert ((write_hit & read_hit) == '0);
       for (int lane = 0; lane < G; lane++) begin
         assert (!rd_valid[lane] || rd_bank[lane] < 5'(BANKS));
@@ -102,5 +108,6 @@ module row_banks #(
       assert (!wr_en || wr_bank < 5'(BANKS));
     end
   end
+`endif
 
 endmodule
