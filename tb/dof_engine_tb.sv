@@ -133,6 +133,7 @@ module dof_engine_tb;
   bit    output_stalls;
   real   pix_period_ns;
   real   fab_period_ns;
+  bit    clocks_stopped;
   real   timeout_us;
 
   // case data
@@ -242,13 +243,17 @@ module dof_engine_tb;
     end
   endtask
 
-  // clocks
+  // clocks, both held low while stopped
   initial begin
     clk_pix = 1'b0;
+    clocks_stopped = 0;
     pix_period_ns = 0.6667;
     void'($value$plusargs("period_ns=%f", pix_period_ns));
     forever begin
-      #(pix_period_ns / 2.0) clk_pix = ~clk_pix;
+      #(pix_period_ns / 2.0);
+      if (clk_pix || !clocks_stopped) begin
+        clk_pix = ~clk_pix;
+      end
     end
   end
 
@@ -258,7 +263,17 @@ module dof_engine_tb;
     fab_period_ns = 2.5;
     #0.37;
     forever begin
-      #(fab_period_ns / 2.0) clk_fab = ~clk_fab;
+      #(fab_period_ns / 2.0);
+      if (clk_fab || !clocks_stopped) begin
+        clk_fab = ~clk_fab;
+      end
+    end
+  end
+
+  // test mode changes only with the clocks stopped
+  always @(test_mode or scan_en) begin
+    if (checks_live && !(clocks_stopped && !clk_pix && !clk_fab)) begin
+      fail("test_mode or scan_en changed with a clock running");
     end
   end
 
@@ -1043,6 +1058,15 @@ module dof_engine_tb;
     end
   endtask
 
+  // both clocks stop low, test_mode changes, and they start again
+  task automatic set_test_mode(input logic value);
+    clocks_stopped = 1;
+    #(2.0 * fab_period_ns);
+    test_mode = value;
+    #(2.0 * fab_period_ns);
+    clocks_stopped = 0;
+  endtask
+
   // a low pulse on rst_pix_n in test mode that spans no rising edge of clk_pix, in frame 1
   task automatic test_mode_pulse;
     while (check_pos == 1 && stripe_count[7] < PULSE_OUTPUTS) begin
@@ -1089,13 +1113,16 @@ module dof_engine_tb;
                          32'(frame_height[schedule[1]]), 32'd1});
     ahb_write_sequence('{REG_WIDTH, REG_HEIGHT, REG_RINGS, REG_CTRL}, '{32'd1024, 32'd64, 32'd3, 32'd0});
 
-    // The resized frame is sharp and would leave at the port's rate, so it runs without stalls. It runs
-    // in test mode with scan_en low, where every reset synchronizer passes rst_pix_n straight on.
+    // The resized frame is sharp and would leave at the port's rate, so it runs without stalls. It
+    // enters test mode with scan_en low, where every reset synchronizer passes rst_pix_n straight on,
+    // and leaves it after the pulse.
     wait_frames(1);
     output_stalls = 0;
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     expect_frames(1, "after the first frame");
     test_mode_pulse();
+    pix_step(8);
+    set_test_mode(1'b0);
     wait_frames(2);
     final_checks();
     ahb_read(REG_WIDTH, data);
