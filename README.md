@@ -124,13 +124,22 @@ needs a reason from a report, a review or a failing test.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
-- The assertions in `row_banks` fire from a random start state before the
-  reset has acted, since they are gated only by the synchronized reset; the
-  benches turn them off until reset.
+- The assertions in `row_banks` also wait for a flag that the first reset
+  sets, outside synthesis, and hold from a random start. The engine bench's
+  five runs, each from four random two-state starts with these assertions on
+  from time zero, pass, where each failed at the first clock edge before, and
+  the partition's netlist is unchanged (run record *Engine bench: test mode and resets*). The
+  assertions of `gather_array` and `normalizer` still fire from a random start
+  before the reset has acted, so the benches turn every assertion off until
+  reset.
 - Surviving mutants: in the partition, an inverted clock at one tile's clock
   gate, a reciprocal digit stuck at 0 and a tile load without the segment end;
   at the top, a write-data bit inverted on both halves of a word pair and the
   same tile load. Each was shown by reasoning to change no output in the
   functional mode, and none has a test that tells it apart.
-- The engine bench switches `test_mode` with the clock running, which the
-  integration notes forbid in a system; the test-mode reset pulse relies on it.
+- The engine bench changes `test_mode` only with both clocks stopped, and
+  fails a run in which it changes with a clock running. The test-mode reset
+  pulse still catches the reset synchronizer's bypass reduced to its register
+  in stripe 7, and the sign-off's mutants check on that bench gives 96.7% /
+  95% with the draw and verdicts of run T8 (run record *Engine bench: test
+  mode and resets*).
