@@ -92,21 +92,23 @@ sign-off bench, five runs                             pass, simulation 36.8 s   
                                                       (``bench_before``)         (``bench_after``)
 partition sign-off bench, twelve runs                 n/a                        pass (``stripe_bench_after``)
 partition synthesis, netlist and register record      reference                  byte-identical
+engine coverage, lines and branches                   100% / 100% (run T8)       100% / 100% (``tb_coverage``)
 ====================================================  =========================  ================================
 
 The partition was synthesized before and after the change by the project's
 synthesis step. The sign-off's mutants check reads the RTL with ``SYNTHESIS``
 defined as well, and the same reading gives the same cell statistics for the
 partition before and after. The sign-off's design check accepts the
-``ifndef`` around the assertions.
+``ifndef`` around the assertions. Coverage counts two more lines (1,194, all
+reached) and the same 494 branches.
 
 Open
 ====
 
 The assertions of ``gather_array`` and ``normalizer`` fail at the same first
 edge from a random start (seen in the resets run from starts 1 to 3 with
-every assertion left on), and those of ``out_fifo``, ``cfg_receiver`` and ``merge_stage`` have the
-same gate. They are unchanged under the freeze, so both benches still turn
-every assertion off until the resets have been applied. Coverage and the
-gate-level runs were not repeated after the change. The partition bench was
-not changed.
+every assertion left on), and those of ``out_fifo``, ``cfg_receiver`` and
+``merge_stage`` have the same gate. They are unchanged under the freeze, so
+both benches still turn every assertion off until the resets have been
+applied. The gate-level runs were not repeated after the change, and the
+partition bench was not changed.
