@@ -13,8 +13,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 
 # repair margins
+# the flow reads hold at FF on the port paths about 12 ps worse than the sign-off (run T9: -5.4 ps
+# routed against +7.0 ps), so a hold margin on top of that only adds buffers that cost the same
+# paths their setup at SS (u_split.rows_left, -8.7 ps in run T9 with +27 ps of hold left).
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
 
 # global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/engine_route_pre.tcl
@@ -25,6 +28,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
 
 # timing ECO on the routed database: margins over the sign-off, whose extraction reads the
-# clock trunk about 15 ps slower than the router's
+# clock trunk a few ps a stage slower than the router's and port hold paths faster
 export ECO_SETUP_MARGIN = 25
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 0
