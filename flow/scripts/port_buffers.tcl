@@ -35,3 +35,17 @@ foreach bterm [$block getBTerms] {
     incr added
 }
 puts "port_buffers: $added input ports buffered"
+
+# the port buffers are kept out of later repairs, which took pix_in_valid's out to gain setup on
+# the logic behind it and so left the port with no buffer (run T10, sign-off's electrical check).
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+}
+puts "port_buffers: $kept port buffers kept as placed"
