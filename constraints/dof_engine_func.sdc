@@ -93,10 +93,15 @@ set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
 
 # pixel reset
 set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
-# rst_pix_n is asserted asynchronously and released through the reset synchronizers.
-# it is bounded to one pixel period from the pin, with no clock latency counted, so its input
-# delay counts from the clock edge and not from the registers' mean arrival.
-set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
+# rst_pix_n is asserted asynchronously and released through the reset synchronizers. Its release
+# must reach every synchronizer flop within one pixel period of the pin, with no clock latency
+# counted, so its input delay counts from the clock edge and not from the registers' mean arrival.
+set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n] -to [all_registers -async_pins]
+# a partition takes rst_partition of the period from its pin to its synchronizer, which its own
+# constraints bound. Its timing view carries no arc for the pin, so the rest is bounded here.
+set rst_partition 200
+set_max_delay -ignore_clock_latency [expr {$pix_period - $rst_partition}] -from [get_ports rst_pix_n] \
+    -to [get_pins u_stripe*/rst_pix_n]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]
 

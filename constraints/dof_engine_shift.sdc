@@ -70,6 +70,8 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 # with test_mode at 1 the reset synchronizers pass rst_pix_n straight to the registers.
 # it is bounded to one shift period from the pin, with no clock latency counted.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_pix_n]
+# the partitions' timing views carry no arc for their reset pin, so the pin is bounded here too.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_pix_n] -to [get_pins u_stripe*/rst_pix_n]
 # the tester changes rst_pix_n only with the clocks stopped, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports rst_pix_n]
 
