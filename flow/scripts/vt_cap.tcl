@@ -15,6 +15,7 @@ set excess [expr {[llength $fast] - $allowed}]
 if {$excess > 0} {
     set ranked {}
     foreach cell $fast {
+        if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} continue
         set slack 1e30
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set slack [expr {min($slack, [get_property $pin slack_max])}]
