@@ -15,7 +15,8 @@ proc ::reset_center {iterm} {
 }
 set ::reset_dbu $dbu
 
-# the buffers that placement put on the net are taken out, and their loads join the port net
+# the buffers that placement put on the net, the port's own too, are taken out, and their loads join
+# the port net. The first repeater stands at the pin in place of the port buffer.
 set net [[$block findBTerm rst_pix_n] getNet]
 set pending [list $net]
 set sinks {}
@@ -28,6 +29,7 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
+            $inst setDoNotTouch 0
             odb::dbInst_destroy $inst
             if {$out ne "NULL"} { lappend pending $out }
             incr removed
