@@ -41,15 +41,12 @@ proc stripe_plan {} {
     set gap [expr {($core_ux - $core_lx - $used) / ([llength $far_groups] - 1)}]
     if {$gap < 2.0} { error "stripe_plan: the far row needs [format %.1f [expr {$used + 2.0 * ([llength $far_groups] - 1)}]] um, the core is [format %.1f [expr {$core_ux - $core_lx}]] um wide" }
 
-    set slots {}
+    set far_places {}
     set x $core_lx
-    set index 0
     foreach group $far_groups {
-        lappend slots [list [lindex $rows $index] $x $core_ly MY]
-        incr index
+        lappend far_places [list $x $core_ly MY]
         if {$group eq "pair"} {
-            lappend slots [list [lindex $rows $index] [expr {$x + $width + $channel}] $core_ly R0]
-            incr index
+            lappend far_places [list [expr {$x + $width + $channel}] $core_ly R0]
             set x [expr {$x + 2 * $width + $channel + $gap}]
         }
     }
@@ -59,25 +56,33 @@ proc stripe_plan {} {
     set pairs_per_side [expr {$near_count / 4}]
     set singles [expr {$near_count - 4 * $pairs_per_side}]
     if {$singles != 2} { error "stripe_plan: $near_count near row macros do not split into pairs and two singles" }
+    set near_places {}
     set x $core_lx
     for {set p 0} {$p < $pairs_per_side} {incr p} {
-        lappend slots [list [lindex $rows $index] $x $near_y MY]
-        lappend slots [list [lindex $rows [expr {$index + 1}]] [expr {$x + $width + $channel}] $near_y R0]
-        incr index 2
+        lappend near_places [list $x $near_y MY]
+        lappend near_places [list [expr {$x + $width + $channel}] $near_y R0]
         set x [expr {$x + 2 * $width + $channel + $gap}]
     }
-    lappend slots [list [lindex $rows $index] $x $near_y MY]
-    incr index
+    lappend near_places [list $x $near_y MY]
     set gap_lx [expr {$x + $width}]
     set x [expr {$core_ux - $width}]
     for {set p 0} {$p < $pairs_per_side} {incr p} {
-        lappend slots [list [lindex $rows $index] $x $near_y R0]
-        lappend slots [list [lindex $rows [expr {$index + 1}]] [expr {$x - $width - $channel}] $near_y MY]
-        incr index 2
+        lappend near_places [list $x $near_y R0]
+        lappend near_places [list [expr {$x - $width - $channel}] $near_y MY]
         set x [expr {$x - 2 * $width - $channel - $gap}]
     }
-    lappend slots [list [lindex $rows $index] $x $near_y R0]
+    lappend near_places [list $x $near_y R0]
     set gap_ux $x
+
+    # banks in a serpentine: 0 to 10 from left to right along the far row, then on from the right
+    # end of the near row to its left end. Synthesis builds each lane's row select from AND-OR
+    # cells over three neighbouring bank numbers, so banks that are neighbours in number must be
+    # neighbours on the die, or their read data crosses the band to meet.
+    set places [concat [lsort -real -index 0 $far_places] [lsort -real -decreasing -index 0 $near_places]]
+    set slots {}
+    foreach inst $rows place $places {
+        lappend slots [list $inst {*}$place]
+    }
 
     # the tile macro faces the left single across a shared channel, below the in_* pins
     set tile_x [expr {$gap_lx + $channel}]
