@@ -27,6 +27,27 @@ foreach slot [dict get $plan slots] {
     set key [list {*}$edge [$box yMin] [$box yMax]]
     if {[lsearch -exact $channels $key] < 0} { lappend channels $key }
 }
+
+# gaps between the backs of neighbouring groups
+# no pin faces them, and logic placed there (row select cells and their buffers) can only reach
+# the band through the gap's own tracks, which overflowed at its mouth.
+set rows [dict create]
+foreach slot [dict get $plan slots] {
+    set box [[lindex $slot 0] getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set gaps 0
+dict for {y boxes} $rows {
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        set space [expr {[lindex $right 0] - [lindex $left 1]}]
+        if {$space > 0 && $space < $channel} {
+            lappend channels [list [lindex $left 1] [lindex $right 0] $y [expr {min([lindex $left 2], [lindex $right 2])}]]
+            incr gaps
+        }
+    }
+}
+
 set core [$block getCoreArea]
 foreach key $channels {
     lassign $key lx ux ly uy
@@ -34,4 +55,4 @@ foreach key $channels {
     set ux [expr {min($ux, [$core xMax])}]
     if {$ux > $lx} { [odb::dbBlockage_create $block $lx $ly $ux $uy] setSoft }
 }
-puts "stripe macros: [llength $channels] pin channels kept free of cells"
+puts "stripe macros: [expr {[llength $channels] - $gaps}] pin channels and $gaps gaps kept free of cells"
