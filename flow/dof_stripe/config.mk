@@ -40,6 +40,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
+# the placer swells cells wherever its own route estimate passes 80% of the tracks, not 100%.
+# At 100% the band above the middle of the far row ended global routing up to 250 gcell edges over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 export SCAN_CHAINS = clk_pix:0 clk_pix:1 clk_pix:2 clk_pix:3
