@@ -12,9 +12,20 @@ set fast [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"]
 set allowed [expr {int($cells * $::env(SLVT_CAP) / 100.0)}]
 set excess [expr {[llength $fast] - $allowed}]
 
+# clock cells have no data slack on their outputs, so they rank first; where VT_CAP_KEEP_CLOCK is
+# set they stay SLVT, since a tree balanced with them is left uneven by LVT twins.
+set keep_clock [expr {[info exists ::env(VT_CAP_KEEP_CLOCK)] && $::env(VT_CAP_KEEP_CLOCK)}]
+
 if {$excess > 0} {
     set ranked {}
     foreach cell $fast {
+        if {$keep_clock} {
+            set clock_cell 0
+            foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+            }
+            if {$clock_cell} continue
+        }
         set slack 1e30
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set slack [expr {min($slack, [get_property $pin slack_max])}]
