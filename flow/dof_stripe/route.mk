@@ -4,6 +4,8 @@
 # 60 ps slew aim take the insertion delay from 320 ps (LVT, 38 ps) to about 240 ps at SS.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_DROP = 4.8
 export VT_CAP_KEEP_CLOCK = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 40 -max_slew 60 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
