@@ -16,10 +16,10 @@ if {[info exists ::env(CLOCK_GATE_CELL)]} {
 }
 
 # clock root in the logic band
-# where CLOCK_ROOT_CELL is set, the clock pin drives one wide M5 wire straight down to a root cell
-# in the band, below the pin and CLOCK_ROOT_DROP um under the band's top edge, and the tree is built
-# below that cell. The tree builder would otherwise put its root at the pin and drive the 85 um down
-# to the band from there, which cost a stage and about 15 ps at SS.
+# where CLOCK_ROOT_CELL is set, a root cell of that type stands below the clock pin, CLOCK_ROOT_DROP
+# um under the band's top edge, and the tree is built below it. The tree builder still buffers the
+# pin at the edge and drives the wire down the pin gap to the root. Left to itself it fanned out
+# from a weaker cell at the band's edge and needed a level more (16 ps of mean arrival at SS).
 if {[info exists ::env(CLOCK_ROOT_CELL)]} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +39,7 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
     set root [odb::dbInst_create $block $root_master clk_pix_root]
     $root setLocation $x $y
     $root setPlacementStatus PLACED
-    set root_net [odb::dbNet_create $block clk_pix_root]
+    set root_net [odb::dbNet_create $block clk_pix_root_out]
     $root_net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
@@ -48,8 +48,6 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
     [$root findITerm A] connect $port_net
     [$root findITerm Y] connect $root_net
 
-    create_ndr -name clock_root -width {M5 0.12} -spacing {M5 0.072}
-    assign_ndr -ndr clock_root -net [$port_net getName]
     set_dont_touch [get_cells clk_pix_root]
     detailed_placement
     puts [format "cts_pre: clock root %s at (%.2f, %.2f) um" $::env(CLOCK_ROOT_CELL) [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
