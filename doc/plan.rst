@@ -448,6 +448,13 @@ pins (on M5, ``in_*`` on the left of the gap, ``clk_pix`` at its centre and
 band next to the channels, and the writer, the tile macro and the scheduler sit
 near the ``in_*`` pins.
 
+Synthesis builds each lane's row select from AND-OR cells over three
+neighbouring bank numbers, so the banks are numbered in a serpentine: 0 to 10
+from left to right along the far row, then 11 to 20 from right to left along the
+near row. Neighbours in number are then neighbours on the die, and the read data
+of a bank never crosses the band to meet its partner. The pin channels and the
+3 um gaps between the backs of neighbouring groups are kept free of logic.
+
 The core is as wide as the far row needs: 11 macros, five pairs and one single
 macro with its own channel, and 3 um between groups, which is
 ``11 * 16.72 + 6 * 10 + 5 * 3 = 258.9`` um. Its height gives 62% utilization of
@@ -493,6 +500,34 @@ skew inside a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in
 reserve (design review finding 8). The spine slices are clocked at the
 partition registers' mean arrival, so that paths between the levels see little
 skew.
+
+Partition clock tree
+--------------------
+
+The partition's tree has its root cell (BUFx24) in the logic band, a few rows
+below the band's top edge under the clock pin. The pin is buffered at the edge
+and drives one wire down the pin gap to the root, and the tree builder grows the
+levels below it from SLVT buffers (BUFx12f to BUFx24). The clock gates of the
+RTL are placed as SLVT ICGx1 cells (25 ps at SS into one buffer, against 43 ps
+for the RVT cell), and the trunks are routed on M5 and M6. Its floor is set by
+three things:
+
+- Stages: the farthest registers (the normalizer's, at the right end of the
+  band) are six cells from the pin: the pin buffer, the root, two buffer
+  levels, their clock gate and the buffer behind it, at 25 to 60 ps each with
+  its wire at SS (the first level stands up to 80 um from the root).
+- Clock gates: 7,009 of the 8,723 sinks are behind the 76 gates, so most paths
+  carry a gate stage, and the widest gated groups need three buffer levels
+  behind their gate (the normalizer's pipe gate drives 1,166 registers over
+  148 um, the gather array's tail gate 788 and each lane's gate 427). The
+  builder drives the pipe gate straight from the root, and its registers are
+  still six cells from the pin.
+- SRAM clock pins: the near row's clock pins lie on the spine edge, 84 um
+  above the band and up to 113 um to either side of the pin, and take as long
+  as the band's registers (three levels below the root).
+
+The sign-off reads the tree at 183.9 to 214.2 ps at SS (mean 200.0 ps, skew
+30.3 ps) in run P12, against 194 to 225 ps (mean 216 ps) in run P11.
 
 Partition constraint set, version 1
 -----------------------------------

@@ -169,3 +169,140 @@ cells, taps and fill out    n/a       46,848
 
 The run wrote the partition's figures to ``signoff.csv`` (``--record``). The
 die is 261.080 x 223.933 um (58,464 um2).
+
+P12: row select, macro gaps and clock root
+==========================================
+
+Run P12 is the netlist of run P11 with the row banks numbered anew, the gaps
+between macro groups kept free of logic, a placement target for routes and the
+clock root in the logic band. Every figure below is at SS unless it says
+otherwise.
+
+Global route
+------------
+
+Run P11 ended its first global route with 920 gcell edges over by 990 tracks,
+and 729 edges over by 768 tracks after the repairs::
+
+  [INFO GRT-9010] 920 gcell edges exceed the adjusted capacity by 990 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (91.2, 82.1) (93.5, 84.4) um: 108% of what detailed routing can fill; 0.7% of the die is above 100%.
+
+A map of the congestion report in 10 um bins put all of it in the lower half of
+the band between x = 70 and 130 um, over the middle of the far row, and mostly
+on horizontal edges (M4 540, M2 166 and M6 109 of the 990). Of the 4,329 nets
+that the report names, about 3,600 belong to the row select: bank read data
+(1,009), the AND-OR cells and OR trees behind it (about 2,000), the select
+registers (370) and ``rd_data`` (176). Synthesis builds each lane's row select
+from AND-OR cells over three neighbouring bank numbers (0 to 2, 3 to 5 and so
+on), while the floorplan numbered the banks 0 to 10 along the far row and 11 to
+20 along the near row from both ends inwards. Banks 9, 10 and 11 then stood at
+x = 213, 233 and 1 um, and banks 15, 16 and 17 at 94, 243 and 216 um, so the
+read data of bank 10 ran 218 um on average to its AND-OR cells and every
+group's cells were drawn to the middle of the band.
+
+The banks are now numbered in a serpentine: 0 to 10 from left to right along
+the far row, 11 to 20 from right to left along the near row. That left 195
+tracks over, at the top of the far row's middle. There the 3 um gaps between
+the backs of neighbouring groups held 1,610 logic cells (203 um2 of row select
+cells and buffers), whose wires can leave a gap only through its own tracks, so
+the gaps are now kept free of logic as the pin channels are. The vertical
+overflow fell from 89 to 32 tracks, and the rest (247 tracks, mostly M4) lay
+horizontally in the band above banks 3 to 7. The placer then swells cells
+wherever its own route estimate passes 80% of the tracks rather than 100%.
+
+=====================================  ================  ================
+step (same netlist)                    first route       after repairs
+                                       (edges, tracks)   (edges, tracks)
+=====================================  ================  ================
+run P11                                920 edges, 990    729 edges, 768
+banks in a serpentine                  183 edges, 195    202 edges, 206
+and the gaps kept free of logic        238 edges, 247    185 edges, 190
+and the placer's target at 80%         19 edges, 19      11 edges, 11
+and the clock root in the band (P12)   22 edges, 22      16 edges, 16
+=====================================  ================  ================
+
+Run P12's route::
+
+  [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (63.8, 134.5) (66.1, 136.8) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Global route still does not end without overflow. The last 16 edges are one
+track over each, 15 of them on M4 and M2 in the band above bank 3 (x = 71 to
+91 um, y = 108 to 118 um), among the gather lanes' registers, where the row
+select's hops from bank 3 to bank 4 and from bank 16 to bank 17 both cross the
+band. The cell density there is that of the band (47% against 46%). The worst
+of them (x = 82.1 and 90.1 um) lie in gcell columns with an M5 strap and its
+via stacks down to the rails, with 12 to 16 tracks against 17 to 23 beside
+them. A route target of 70% or a steeper swelling of cells left 16 and 22
+edges, so the placer has done what it can there. The next step is the grid:
+the M5 straps went from 5.4 to 2.7 um between runs P8 and P9 for the IR drop,
+and a wider pitch over the band needs the IR check run again.
+
+Clock tree
+----------
+
+In run P11 the tree builder put its root (a BUFx12f) at the pin and its first
+level at the band's top edge, and reached most clock gates only after three or
+four buffers, with one to three levels behind each gate. Three changes went
+in:
+
+- The RTL's clock gates (RVT ICGx1) are placed as their SLVT twins, which take
+  25 ps into one buffer and hand it a 34 ps edge, against 43 ps and 48 ps.
+- The SLVT cap leaves clock cells alone. At global route it sent 567 SLVT cells
+  back to LVT, first 37 clock gates and 132 tree buffers, whose outputs carry no
+  data slack, and so left the tree uneven after it had been balanced.
+- A BUFx24 root stands in the band 4.8 um below its top edge, under the pin.
+  The tree builder still buffers the pin at the edge and drives the 89 um down
+  to the root, and builds its levels below the root. The root drives eleven
+  branches, the pipe gate of the normalizer among them.
+
+The trunks are routed on M5 and M6 (``MIN_CLK_ROUTING_LAYER``), which keeps them
+off M4, the fullest layer of the band. The sign-off (``--only timing``) reads:
+
+============================  ==============  ==============  ==============
+figure                        P11             clock gates     P12
+                                              only
+============================  ==============  ==============  ==============
+clock arrival, mean (ps)      216             215.8           200.0
+clock arrival, range (ps)     194 to 225      200.2 to 226.7  183.9 to 214.2
+clock skew (ps)               29.9            27.2            30.3
+setup, func SS (ps)           +18.3           +25.6           +32.0
+hold, FF (ps)                 +10.8           +7.2            +9.9
+============================  ==============  ==============  ==============
+
+The middle column is the flow at commit 1f4eadd, with the SLVT gates, the
+trunk layers and the route fixes but the builder's own root. The arrival is the
+sign-off's, less the constraint set's 380 ps source latency. The farthest
+registers (the normalizer's ``back_digits`` at the right end of the band) are
+now six cells from the pin. With the top's trunk of run T7 (448 to 488 ps) the
+engine's insertion is about 702 ps against 650 ps, so the top's trunk still
+has to shed about 50 ps.
+
+Tree builder trials that did not help, as the builder reports them (SS,
+placement parasitics) on the placement of the serpentine step:
+
+==========================================================  ====================
+trial                                                       latency (ps)
+==========================================================  ====================
+builder's root, SLVT gates (reference)                      206 to 230
+own root and trunk, every net grown on its own              registers 189 ps
+                                                            apart, 8,506 hold
+                                                            buffers
+gated trees grown first, then the rest                      245 to 278
+a copy of each gate over 100 registers for every 40 um      226 to 250
+no BUFx24                                                   203 to 231
+leaves of up to 64 sinks within 40 um                       207 to 235
+==========================================================  ====================
+
+On the final placement a 70 ps slew aim gave 208 to 232 ps against 217 to
+238 ps, with the skew at the 40 ps bound, and was left out.
+
+Run P12 has 45,533 cells without taps and fill (P11 46,848), most of the
+difference in hold buffers, and 65.5% utilization at global route. The pins
+and the port order are those of run P11, and the scan chains are stitched by
+location as before. The clock pin still drives one BUFx12f at the edge, so its
+load is that of run P11. The final netlist of run P12 is proved equal to the
+RTL with the SLVT clock gates, and the scan shift passes on all four chains.
+The sign-off was run on P12 for its timing group only.
