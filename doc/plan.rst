@@ -523,8 +523,9 @@ three things:
   builder drives the pipe gate straight from the root, and its registers are
   still six cells from the pin.
 - SRAM clock pins: the near row's clock pins lie on the spine edge, 84 um
-  above the band and up to 113 um to either side of the pin, and take as long
-  as the band's registers (three levels below the root).
+  above the band and up to 113 um to either side of the pin. The tree climbs
+  back to them three levels below the root, and they are clocked within about
+  12 ps of the latest registers.
 
 The sign-off reads the tree at 183.9 to 214.2 ps at SS (mean 200.0 ps, skew
 30.3 ps) in run P12, against 194 to 225 ps (mean 216 ps) in run P11.

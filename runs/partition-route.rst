@@ -206,8 +206,8 @@ tracks over, at the top of the far row's middle. There the 3 um gaps between
 the backs of neighbouring groups held 1,610 logic cells (203 um2 of row select
 cells and buffers), whose wires can leave a gap only through its own tracks, so
 the gaps are now kept free of logic as the pin channels are. The vertical
-overflow fell from 89 to 32 tracks, and the rest (247 tracks, mostly M4) lay
-horizontally in the band above banks 3 to 7. The placer then swells cells
+overflow fell from 89 to 32 tracks, and 215 tracks, mostly on M4, were left on
+horizontal edges in the band above banks 3, 4, 6 and 7. The placer then swells cells
 wherever its own route estimate passes 80% of the tracks rather than 100%.
 
 =====================================  ================  ================
