@@ -305,4 +305,15 @@ and the port order are those of run P11, and the scan chains are stitched by
 location as before. The clock pin still drives one BUFx12f at the edge, so its
 load is that of run P11. The final netlist of run P12 is proved equal to the
 RTL with the SLVT clock gates, and the scan shift passes on all four chains.
-The sign-off was run on P12 for its timing group only.
+The sign-off ran on P12 in two parts, its timing group and its layout checks,
+and passed both::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  figures: ir_drop_pct 0.68, drc_violations 0 (125 of the die's 621 windows)
+
+Bench, coverage, mutants, gate-level simulation, power, RTL match, crossings
+and the record were not run on P12, so it is not signed off. Its figures are
+not in ``signoff.csv``.
