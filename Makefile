@@ -169,7 +169,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_synth,$(call DESIGN_FILES,$(level)) constraints/$(level)_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS_$(level)) constraints/$(level)_func.sdc)))
-$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def flow/$(level)/config.mk constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_final,$(BUILD)/$(level)/$(if $(filter $(level),$(ECO_LEVELS)),eco,route).def constraints/$(level)_func.sdc $(FINAL_SCRIPTS_$(level)))))
