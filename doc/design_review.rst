@@ -207,8 +207,9 @@ Second review
        and the integration notes require both neighbours to clock their
        registers there.
      - The port budgets use the sign-off's mean-arrival reference. On the
-       routed engine (run T7) the input ports miss setup at SS by up to
-       46 ps with 11 ps of hold at FF, listed open.
+       routed engine (run T7) the input ports missed setup at SS by up to
+       46 ps. With the new trunk and the flow's port margins, run T13 meets
+       setup by 10.5 ps at SS and hold by 2.7 ps at FF.
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.
@@ -218,3 +219,63 @@ Second review
        more flop than the status.
      - ``dof_engine_tb +test=resets`` (pixel resets after a completed frame
        and one shorter than a ``clk_fab`` cycle).
+
+Clock structure change
+======================
+
+The change to the clock trunk, the partition's own tree and the ``rst_pix_n``
+distribution was reviewed in the same way, by one reviewer given only the
+requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The plan gives the top's pixel port registers no clock arrival. Read
+       against the clock edge at the pin, ``pix_out_*`` leaves the last merge
+       stage at 0.56 ns plus clock-to-output and misses its 330 ps budget
+       by about 0.35 ns, and ``pix_in_ready`` misses by about 0.30 ns.
+     - high
+     - The plan now states what the interface document and the integration
+       notes already require: the top's pixel budgets count from the mean
+       clock arrival at the engine's own port registers, and both neighbours
+       clock their registers at that arrival.
+     - Sign-off timing of the top with the mean-arrival reference (run T13:
+       output setup +67 ps and output hold +49 ps).
+   * - 2
+     - The partition's share of the ``rst_pix_n`` bound is named in the
+       plan but missing from its constraint set, so the path inside the
+       partition has no bound of its own, and the chain's cell and delay
+       are not stated.
+     - medium
+     - Version 2 of the partition constraints bounds ``rst_pix_n`` from its
+       pin to the synchronizer's flops to 200 ps, and the top bounds each
+       partition pin to the period less that share. The chain is SLVT
+       BUFx16f, 0.40 ns to the far column at placement.
+     - Sign-off timing of both levels on their ``rst_pix_n`` bounds, and
+       flat timing of the engine (the revision's tables in ``runs/``).
+   * - 3
+     - The flow estimates all of M6 and M7 at the trunk's mean capacitance
+       (0.113 fF/um), but nets among neighbours read 0.14 fF/um in the
+       sign-off, so estimates of the reset chain and spine hops are about
+       19% light before routing.
+     - low
+     - None in the estimates, which serve the trunk. The routed ECO times
+       on the router's own extraction, which does not read these values,
+       and the sign-off judges the result.
+     - Sign-off timing of the routed top (run T13).
+   * - 4
+     - The new trunk reaches the partition clock pins at 357 to 362 ps,
+       below the 360 to 400 ps that version 1 of the partition constraints
+       assumes.
+     - low
+     - Version 2 of the partition constraints takes the latency range from
+       the measured trunk.
+     - Flat timing of the engine after the revision, and the clock tree
+       measure.

@@ -501,6 +501,16 @@ a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in reserve
 (design review finding 8). The spine slices are clocked at the partition
 registers' mean arrival, so that paths between the levels see little skew.
 
+The engine's pixel port budgets (270 ps at ``pix_in``, 330 ps at ``pix_out``)
+count from the mean clock arrival at the engine's own port registers, not from
+the clock pin, and both neighbours must clock their registers at that arrival
+(*Khondalite-DOF interface*). The 5% derates on the full insertion delay are
+not shared between a port register and the reference register, so at SS about
+0.06 ns of each port path goes to them, and at FF about 0.04 ns of hold. The
+layout works to port budgets 10 ps tighter on both sides than the sign-off
+judges, since its own extraction and its own pick of reference register have
+read port paths up to 10 ps apart from the sign-off's.
+
 Clock trunk
 -----------
 
