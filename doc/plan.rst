@@ -529,7 +529,56 @@ The drop limit of 3% of the supply is shared between the levels because their
 drops add: 2% for the top, from the bumps to the partition pins, and 1% inside
 a partition. The top is fed from a micro-bump array on M9, each rail on a 50 um
 grid with 16 um pads, and each bump feeds the M9 straps under its pad at
-several points (design review finding 7). The estimate is 43 mW a partition in
-its macros (21 x 2.0 mW and 0.8 mW) and about 60 mW in logic, so the engine
-draws about 0.85 W. These figures are estimates until the workload's power is
-computed on the routed netlist.
+several points (design review finding 7). The workload draws 154.1 mW in a
+partition (run P11), of which 135.9 mW is in its macros, and 1.245 W in the
+engine (run T8), against an estimate of 0.85 W made before routing. That is
+0.22 A on each rail of a partition.
+
+Top grid
+--------
+
+The top's grid is a mesh in which every via joins two adjacent layers where
+their straps cross, so that no via is stacked and no pad is wider than the
+strap it lies on. M6 and M7 allow at most 0.640 um of width across the
+layer's direction, and V6 cuts must stand 45 nm apart.
+
+=======  ==========  ===========  =========  ========================================
+layer    width (um)  pitch (um)   cut pitch  where
+=======  ==========  ===========  =========  ========================================
+M1, M2   0.018       0.54         0.036      cell rails of the spine and channels
+M5       0.120       5.4          0.058      spine and channels
+M6       0.288       10.8         0.058      spine and channels; the partitions' own
+                                             M6 straps are their supply pins
+M7       0.544       10.0         0.34 x     whole die, VDD and VSS 5 um apart
+                                  0.08
+M8       1.6         10.0         0.078      whole die, 1.0 um between the rails
+M9       1.6         10.0         0.114      whole die, 1.0 um between the rails
+=======  ==========  ===========  =========  ========================================
+
+The cut pitch is that of the vias from the layer below. A partition's 41 M6
+pins of a rail each cross 26 M7 straps of that rail, so each rail of a
+partition joins the top through 1,066 crossings of six V6 cuts.
+
+Judging the drop
+----------------
+
+The sign-off's solver draws a hardened block's current at the midpoint of
+each of its pin shapes, so a partition's 0.22 A enters the top's grid in one
+column at its centre. The partition's own grid takes it along the whole of
+every pin, through M5 straps 2.7 um apart. The top's share is therefore judged
+by an own check that splits each partition's power into 2.7 um pieces along
+its pins and feeds the same bump points (``scripts/partition_ir.py``), and the
+sum of both levels by ``scripts/ir_sum.py``, which adds the top's drop at each
+partition's pins to the partition's own worst drop. With the power put on the
+partitions' instances, as the sign-off applies it, the same check reads 6.0%
+on VDD and 4.7% on VSS on the grid of run T9, and 11.9% on VDD on that of
+run T7, as the sign-off did.
+
+=========================================  =========  =========  ============
+figure                                     VDD        VSS        run
+=========================================  =========  =========  ============
+partition, own drop, ideal pins            0.76%      0.71%      P11
+top, at the partitions' pins (own check)   0.94%      1.33%      T9
+top, worst anywhere (own check)            1.28%      1.33%      T9
+both levels at the worst partition         1.71%      2.04%      P11 and T9
+=========================================  =========  =========  ============
