@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of both levels added up at each partition, for each rail, against the limit.
-
-The top's part is its drop at each partition's supply pins (pins.csv of partition_ir.py). The
-partition's part is the worst drop in its own sign-off, read from its voltage files and held
-to the figure in its report. Fails on a miss and on any input that is missing or unreadable.
-"""
+"""Static drop of both levels added up at each partition, for each rail, against the limit."""
 import argparse
 import csv
 import json

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of the top's supply with each partition's current drawn along its own M6 pins.
-
-Writes NET.voltage.csv for each net and pins.csv (the worst voltage at each partition's
-supply pins) into --out, and fails where the top's drop passes its share of the limit.
-"""
+"""Static drop of the top's supply with each partition's current drawn along its own M6 pins."""
 import argparse
 import csv
 import json
