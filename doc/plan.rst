@@ -569,10 +569,9 @@ every pin, through M5 straps 2.7 um apart. The top's share is therefore judged
 by an own check that splits each partition's power into 2.7 um pieces along
 its pins and feeds the same bump points (``scripts/partition_ir.py``), and the
 sum of both levels by ``scripts/ir_sum.py``, which adds the top's drop at each
-partition's pins to the partition's own worst drop. With the power put on the
-partitions' instances, as the sign-off applies it, the same check reads 6.0%
-on VDD and 4.7% on VSS on the grid of run T9, and 11.9% on VDD on that of
-run T7, as the sign-off did.
+partition's pins to the partition's own worst drop. With the current drawn
+at the midpoints, the sign-off reads 6.0% on VDD and 4.7% on VSS on the grid
+of run T9, against 11.9% and 8.8% on that of run T8.
 
 =========================================  =========  =========  ============
 figure                                     VDD        VSS        run
