@@ -23,6 +23,7 @@
     "rtl/spine_slice.sv",
     "rtl/merge_stage.sv",
     "rtl/frame_order.sv",
+    "rtl/port_fifo.sv",
     "rtl/dof_engine.sv"
   ],
   "inc": [],

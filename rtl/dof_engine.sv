@@ -532,6 +532,13 @@ module dof_engine (
   logic [3:0][11:0] merge_row;
   logic [3:0][2:0]  merge_stripe;
   logic [3:0]       merge_eof;
+  logic             out_port_ready;
+  logic             out_port_valid;
+  logic [47:0]      out_port_data;
+  logic [11:0]      out_port_column;
+  logic [11:0]      out_port_row;
+  logic [2:0]       out_port_stripe;
+  logic             out_port_eof;
   logic [2:0]       merge_ready;
   logic [2:0][4:0]  merge_width;
   logic [3:0]       merge_parity;
@@ -685,7 +692,23 @@ module dof_engine (
     .out_row     (merge_row[3]),
     .out_stripe  (merge_stripe[3]),
     .out_eof     (merge_eof[3]),
-    .out_ready   (pix_out_ready)
+    .out_ready   (out_port_ready)
+  );
+
+  // output port
+  // the last merge stage hands its pixels to a two-entry buffer beside the port, so that
+  // pix_out_ready, which arrives late in the cycle, reaches three flops and no data enables
+  port_fifo #(
+    .WIDTH (76)
+  ) u_port_out (
+    .clk       (clk_pix),
+    .rst       (column_rst[3]),
+    .in_valid  (merge_valid[3]),
+    .in_data   ({merge_row[3], merge_column[3], merge_data[3], merge_stripe[3], merge_eof[3]}),
+    .in_ready  (out_port_ready),
+    .out_valid (out_port_valid),
+    .out_data  ({out_port_row, out_port_column, out_port_data, out_port_stripe, out_port_eof}),
+    .out_ready (pix_out_ready)
   );
 
   // output
@@ -695,8 +718,8 @@ module dof_engine (
     .rst          (column_rst[3]),
     .pixel_valid  (pix_out_valid),
     .pixel_ready  (pix_out_ready),
-    .pixel_stripe (merge_stripe[3]),
-    .pixel_eof    (merge_eof[3]),
+    .pixel_stripe (out_port_stripe),
+    .pixel_eof    (out_port_eof),
     .parity       (frame_parity)
   );
 
@@ -711,8 +734,8 @@ module dof_engine (
     .rst_n_sync (rst_out_sync_n)
   );
 
-  assign pix_out_valid = merge_valid[3] && rst_out_sync_n && !out_closed;
-  assign pix_out_data  = {merge_row[3], merge_column[3], merge_data[3]};
+  assign pix_out_valid = out_port_valid && rst_out_sync_n && !out_closed;
+  assign pix_out_data  = {out_port_row, out_port_column, out_port_data};
 
   /* verilator lint_on PINCONNECTEMPTY */
 
