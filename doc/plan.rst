@@ -673,13 +673,13 @@ its pins and feeds the same bump points (``scripts/partition_ir.py``), and the
 sum of both levels by ``scripts/ir_sum.py``, which adds the top's drop at each
 partition's pins to the partition's own worst drop. With the current drawn
 at the midpoints, the sign-off reads 6.0% on VDD and 4.7% on VSS on the grid
-of run T9, against 11.9% and 8.8% on that of run T8.
+of run T9b, against 11.9% and 8.8% on that of run T8.
 
 =========================================  =========  =========  ============
 figure                                     VDD        VSS        run
 =========================================  =========  =========  ============
 partition, own drop, ideal pins            0.76%      0.71%      P11
-top, at the partitions' pins (own check)   0.94%      1.33%      T9
-top, worst anywhere (own check)            1.28%      1.33%      T9
-both levels at the worst partition         1.71%      2.04%      P11 and T9
+top, at the partitions' pins (own check)   0.94%      1.33%      T9b
+top, worst anywhere (own check)            1.28%      1.33%      T9b
+both levels at the worst partition         1.71%      2.04%      P11 and T9b
 =========================================  =========  =========  ============

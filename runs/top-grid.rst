@@ -2,10 +2,10 @@
 Top power grid and static IR drop
 =================================
 
-T9: a mesh of single crossings
+T9b: a mesh of single crossings
 ==============================
 
-Run T9 is the top to GDS at commit a003e93 with the partition of run P11. The
+Run T9b is the top to GDS at commit a003e93 with the partition of run P11. The
 top's grid joined its M5 straps to the 1.6 um M8 straps, and the partitions'
 M6 pins to the 1.6 um M9 straps, by stacked vias. Each stack drew its M6 and
 M7 pads as wide as the strap above it, and pdngen's default V6 arrays stood
@@ -24,9 +24,9 @@ M7 straps of 0.544 um over the whole die, and each connection has a cut pitch
 their M6 pins to the M7 straps at every crossing, 1,066 a rail in each
 partition. The plan's power section gives the layers.
 
-A clip of nine 10 um windows of T9's floorplan (spine, partition, channel,
+A clip of nine 10 um windows of T9b's floorplan (spine, partition, channel,
 corners and margins), run through the flow's KLayout deck, showed markers only
-in rules that stock blocks break. The sign-off's DRC on T9 read 1,078 of the
+in rules that stock blocks break. The sign-off's DRC on T9b read 1,078 of the
 die's 5,390 windows in 3,446 s and found no V6, M6 or M7 marker; the M4
 spacing markers of the partitions remain::
 
@@ -96,16 +96,16 @@ every pin through M5 straps 2.7 um apart. The own check
 (``scripts/partition_ir.py``) loads the top's final DEF in OpenROAD with the
 sign-off's layer resistances and bump points. With the power on the partition
 instances it reads T7's drop as the sign-off did, 83.37 mV at ``u_stripe6``
-(11.909%), and T9's at 41.99 mV (6.00%) on VDD and 33.19 mV (4.74%) on VSS.
+(11.909%), and T9b's at 41.99 mV (6.00%) on VDD and 33.19 mV (4.74%) on VSS.
 With each partition's power in 2.7 um pieces along its pins it reads 33.99 mV
-(4.86%) on T7's grid and, with T9's own power report for the top's cells::
+(4.86%) on T7's grid and, with T9b's own power report for the top's cells::
 
   pass VDD: worst drop 8.95 mV (1.279% of 0.7 V, at most 2.0%) at clk_pix_trunk_column1_1
   pass VSS: worst drop 9.29 mV (1.328% of 0.7 V, at most 2.0%) at u_stripe0_load_3840
 
 Both causes were there. T7's grid missed its 2% share even with the load
 spread along the pins, and the solver's single column took the reading to
-11.9%. T9's grid meets the share with the load spread, but read the sign-off's
+11.9%. T9b's grid meets the share with the load spread, but read the sign-off's
 way it still drops 6.0%, because every partition's 0.22 A enters one column of
 the mesh.
 
@@ -113,7 +113,7 @@ The sign-off's IR step in the run ``--only drc,grid,ir`` passed at 0.92% on
 VDD and 1.17% on VSS, but on 12.7 mW: its script gave every partition
 ``"u_stripe0" "0.0"``, since the partition's run was not under this build's
 sign-off folder, the same trap as run T7. Run again with the partition's run
-of P11 in reach (``--only ir``), it reads T9 as the own check did with the
+of P11 in reach (``--only ir``), it reads T9b as the own check did with the
 power on the instances::
 
   OPEN  ir           0 of 2 items passed, 560 s
@@ -146,7 +146,7 @@ Results
 =======
 
 ============================================  ==============  ==============
-figure                                        T7 / T8         T9
+figure                                        T7 / T8         T9b
 ============================================  ==============  ==============
 DRC windows read                              1,078           1,078
 V6.S.1-2-3 markers                            153,747         0
@@ -163,7 +163,7 @@ both levels, worst partition                  n/a             2.04% (VSS)
 Not checked
 ===========
 
-Only the sign-off's drc, grid and ir checks ran on T9 (ir twice, as above). Its timing, routing,
+Only the sign-off's drc, grid and ir checks ran on T9b (ir twice, as above). Its timing, routing,
 antenna, LVS and levels checks did not, so the router's one violation is not
 judged by the sign-off either. The DRC read a fifth of the die. The own check
 was not run on T7's VSS. The M4 markers stay until the partition is rebuilt.
