@@ -3,7 +3,7 @@ Top power grid and static IR drop
 =================================
 
 T9b: a mesh of single crossings
-==============================
+===============================
 
 Run T9b is the top to GDS at commit a003e93 with the partition of run P11. The
 top's grid joined its M5 straps to the 1.6 um M8 straps, and the partitions'
