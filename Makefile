@@ -66,6 +66,11 @@ ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
 ROUTE_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_route_pre.tcl engine_nets.tcl engine_reset.tcl layer_rc.tcl) tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 
+# the partition's timing views carry no arc for rst_pix_n: the top bounds the reset to each partition
+# pin itself, with the partition's share of the period taken off, which a view's arc would fold the
+# partition's clock insertion into.
+VIEW_SDC_dof_stripe = set_false_path -from [get_ports rst_pix_n]
+
 define level_rules
 .PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) check-$(1) route-check-$(1)
 
@@ -101,7 +106,7 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.def
 	# the views come from an SDC without the port drivers, which name the slow library and
 	# would be counted into every arc. Each corner's view is written in a session of its own.
 	cp $$(call ORFS_RESULTS,$(1))/3_place.odb $$(call ORFS_RESULTS,$(1))/3_views.odb
-	grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/3_place.sdc > $$(call ORFS_RESULTS,$(1))/3_views.sdc
+	(grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/3_place.sdc; echo '$(VIEW_SDC_$(1))') > $$(call ORFS_RESULTS,$(1))/3_views.sdc
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=slow)
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=fast)
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typical)
@@ -155,7 +160,7 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.gds
 	mkdir -p $(BUILD)/$(1)/views
 	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(call ORFS_RESULTS,$(1))/6_views.odb
-	grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/6_final.sdc > $$(call ORFS_RESULTS,$(1))/6_views.sdc
+	(grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/6_final.sdc; echo '$(VIEW_SDC_$(1))') > $$(call ORFS_RESULTS,$(1))/6_views.sdc
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
 	cp $$(call ORFS_RESULTS,$(1))/$(1)_slow.lib $(BUILD)/$(1)/views/
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)

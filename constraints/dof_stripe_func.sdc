@@ -8,12 +8,13 @@ create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 set_clock_uncertainty -setup 20 [get_clocks clk_pix]
 set_clock_uncertainty -hold 10 [get_clocks clk_pix]
 
-# the top's trunk must deliver clk_pix to the clock pin of all eight placements between 360 and 400 ps.
-# a 40 ps window plus 60 ps of skew inside the partition leaves 20 ps of the 120 ps hierarchy skew in reserve.
-# every register of one placement shares one value of it, and the timer gives no reconvergence credit for
-# an early and late source latency, so the partition is timed at the middle of the range.
-set latency_early 360
-set latency_late 400
+# the top's trunk delivers clk_pix to the clock pins of the eight placements between 350 and 380 ps
+# (358.0 to 366.4 ps measured flat, with room for a rebuild either way). A 30 ps window plus 60 ps
+# of skew inside the partition leaves 30 ps of the 120 ps hierarchy skew in reserve. Every register
+# of one placement shares one value of it, and the timer gives no reconvergence credit for an early
+# and late source latency, so the partition is timed at the middle of the range.
+set latency_early 350
+set latency_late 380
 set_clock_latency -source [expr {($latency_early + $latency_late) / 2.0}] [get_clocks clk_pix]
 
 # derates
@@ -44,16 +45,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # stream and control ports
-# every one is registered next to its pin on both sides of the boundary, so each side gets 300 ps
-# of the 667 ps period for one register, about 150 um of wire and a repeater.
-# the 50 ps minimum is the fastest clock-to-output and wire at the fast corner.
-set stream_inputs [get_ports {in_valid in_data* in_sof in_eol in_eof out_ready cfg_max_rings*}]
-set stream_outputs [get_ports {in_ready out_valid out_data* out_x* out_y* out_eof status_busy}]
+# every one is registered next to its pin on both sides of the boundary. The budgets are what the
+# top takes of the period at its worst copy, measured flat, with up to 15 ps more at SS and 5 ps
+# less at FF. The plan's table of version 2 gives each figure and the path it comes from.
 set outside [at_mean_arrival clk_pix]
-set_input_delay {*}$outside -max 300 $stream_inputs
-set_input_delay {*}$outside -min 50 $stream_inputs
-set_output_delay {*}$outside -max 300 $stream_outputs
-set_output_delay {*}$outside -min 50 $stream_outputs
+set_input_delay {*}$outside -max 520 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -max 315 [get_ports cfg_max_rings*]
+set_input_delay {*}$outside -min 50 [get_ports cfg_max_rings*]
+set_input_delay {*}$outside -max 290 [get_ports out_ready]
+set_input_delay {*}$outside -min 30 [get_ports out_ready]
+set_output_delay {*}$outside -max 365 [get_ports in_ready]
+set_output_delay {*}$outside -min -10 [get_ports in_ready]
+set_output_delay {*}$outside -max 315 [get_ports {out_valid out_data* out_x* out_y* out_eof status_busy}]
+set_output_delay {*}$outside -min -10 [get_ports {out_valid out_data* out_x* out_y* out_eof status_busy}]
 
 # scan ports
 # they are not registered at the pins. The chains start and end next to the pins, so the same budget holds.
@@ -70,10 +75,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
 
 # pixel reset
-set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
-# rst_pix_n is asserted asynchronously and released through the reset synchronizer.
-# it is bounded to one period from the pin, with no clock latency counted, so its input delay
-# counts from the clock edge and not from the registers' mean arrival.
-set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n]
+# rst_pix_n is asserted asynchronously and released through the reset synchronizer. The engine
+# bounds its release to one pixel period from its own pin to every synchronizer flop, and the
+# partition takes rst_partition of that from this pin, with no clock latency counted. The input
+# delay holds the source latency, so that the bound starts at the pin. The timing views leave the
+# pin without an arc, so that the top bounds the rest of the period at the pin.
+set rst_partition 200
+set_input_delay -clock clk_pix -source_latency_included 0 [get_ports rst_pix_n]
+set_max_delay -ignore_clock_latency $rst_partition -from [get_ports rst_pix_n] -to [all_registers -async_pins]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]

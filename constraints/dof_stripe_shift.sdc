@@ -8,12 +8,13 @@ create_clock -name clk_pix -period $shift_period [get_ports clk_pix]
 set_clock_uncertainty -setup 20 [get_clocks clk_pix]
 set_clock_uncertainty -hold 10 [get_clocks clk_pix]
 
-# the top's trunk must deliver clk_pix to the clock pin of all eight placements between 360 and 400 ps.
-# a 40 ps window plus 60 ps of skew inside the partition leaves 20 ps of the 120 ps hierarchy skew in reserve.
-# every register of one placement shares one value of it, and the timer gives no reconvergence credit for
-# an early and late source latency, so the partition is timed at the middle of the range.
-set latency_early 360
-set latency_late 400
+# the top's trunk delivers clk_pix to the clock pins of the eight placements between 350 and 380 ps
+# (358.0 to 366.4 ps measured flat, with room for a rebuild either way). A 30 ps window plus 60 ps
+# of skew inside the partition leaves 30 ps of the 120 ps hierarchy skew in reserve. Every register
+# of one placement shares one value of it, and the timer gives no reconvergence credit for an early
+# and late source latency, so the partition is timed at the middle of the range.
+set latency_early 350
+set latency_late 380
 set_clock_latency -source [expr {($latency_early + $latency_late) / 2.0}] [get_clocks clk_pix]
 
 # derates
@@ -46,12 +47,16 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # stream and control ports
 # they keep their func mode budgets, which are easy at the shift rate.
-set stream_inputs [get_ports {in_valid in_data* in_sof in_eol in_eof out_ready cfg_max_rings*}]
-set stream_outputs [get_ports {in_ready out_valid out_data* out_x* out_y* out_eof status_busy}]
-set_input_delay {*}$outside -max 300 $stream_inputs
-set_input_delay {*}$outside -min 50 $stream_inputs
-set_output_delay {*}$outside -max 300 $stream_outputs
-set_output_delay {*}$outside -min 50 $stream_outputs
+set_input_delay {*}$outside -max 520 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -max 315 [get_ports cfg_max_rings*]
+set_input_delay {*}$outside -min 50 [get_ports cfg_max_rings*]
+set_input_delay {*}$outside -max 290 [get_ports out_ready]
+set_input_delay {*}$outside -min 30 [get_ports out_ready]
+set_output_delay {*}$outside -max 365 [get_ports in_ready]
+set_output_delay {*}$outside -min -10 [get_ports in_ready]
+set_output_delay {*}$outside -max 315 [get_ports {out_valid out_data* out_x* out_y* out_eof status_busy}]
+set_output_delay {*}$outside -min -10 [get_ports {out_valid out_data* out_x* out_y* out_eof status_busy}]
 
 # pixel reset
 set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]

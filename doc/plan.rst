@@ -624,6 +624,50 @@ every register of one placement shares one value of it. The flat timing of
 the assembled engine with extracted parasitics at both corners judges these
 numbers, and the set is revised once from that result.
 
+Version 1 stays in the repository beside version 2 (``constraints/v1``), as it
+was when the partition of run P11 was closed.
+
+Partition constraint set, version 2
+-----------------------------------
+
+Version 2 is the one revision of the set. It comes from the engine timed flat
+with version 1 (run P13 in the eight placements of run T14, the "before" table
+in ``runs/``), at SS for the maximum delays and FF for the minimum ones. Each
+port budget is what the top takes of the period at its worst copy: the
+version 1 budget plus the partition's own slack on the path, less the flat
+slack on the same path. The budget adds up to 15 ps at SS and takes up to
+5 ps off at FF.
+
+=======================  ==============  ==============  =====================================================
+item                     version 1       version 2       flat measure (version 1, runs P13 and T14)
+=======================  ==============  ==============  =====================================================
+clock latency at pin     0.36 to 0.40 ns 0.35 to 0.38 ns 358.0 to 366.4 ps at the eight pins
+``in_*`` input, max      0.30 ns         0.52 ns         505.6 ps, ``u_slice2.read_pixel_side`` to
+                                                         ``u_stripe4/in_data[12]`` (flat slack 31.4 ps)
+``in_*`` input, min      0.05 ns         0.03 ns         33.4 ps, ``u_slice0.entry[144]`` to
+                                                         ``u_stripe1/in_data[56]`` (flat hold 23.0 ps)
+``cfg_max_rings`` max    0.30 ns         0.315 ns        300.5 ps, ``u_slice1.rings[2]`` to ``u_stripe3``
+``cfg_max_rings`` min    0.05 ns         0.05 ns         59.9 ps, ``u_slice2.rings[2]`` to ``u_stripe5``
+``out_ready`` max        0.30 ns         0.29 ns         276.9 ps, ``u_merge2.u_lower_entry`` to ``u_stripe4``
+``out_ready`` min        0.05 ns         0.03 ns         at most 36.6 ps, ``u_merge1.u_upper_entry`` to
+                                                         ``u_stripe3``
+``in_ready`` output, max 0.30 ns         0.365 ns        350.9 ps, ``u_stripe4`` to ``u_slice2.in_ready``
+``out_*`` output, max    0.30 ns         0.315 ns        302.9 ps, ``u_stripe0`` to ``u_merge0.u_lower_entry``
+outputs, min             0.05 ns         -0.01 ns        -3.7 ps (the top needs 3.7 ps of hold after the
+                                                         pin), ``u_stripe7`` to ``u_merge3.u_upper_entry``
+``rst_pix_n``            one period,     0.20 ns from    117 ps from the pin to the synchronizer in the
+                         with the source the pin to the  partition; 0.40 ns for the top's repeater chain
+                         latency         synchronizer    at placement
+=======================  ==============  ==============  =====================================================
+
+The far columns' slices feed the partitions' inputs through a select register
+with 64 loads (``read_pixel_side``), which takes more than half the period in
+the top, so the partition's inputs get the rest: they are registered at the
+pin and need about 0.06 ns of it. The top bounds ``rst_pix_n`` to each
+partition pin to the period less 0.20 ns, and the partition's timing views
+carry no arc for that pin, which would fold the partition's clock insertion
+into the check. Scan ports keep their version 1 budgets.
+
 Static IR drop
 ==============
 

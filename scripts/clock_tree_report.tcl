@@ -14,7 +14,7 @@ set insertion_limit [limit INSERTION_LIMIT 650]
 set partition_skew_limit [limit PARTITION_SKEW_LIMIT 60]
 set engine_skew_limit [limit ENGINE_SKEW_LIMIT 120]
 set pin_window_limit [limit PIN_WINDOW_LIMIT 40]
-lassign [limit PIN_LATENCY_RANGE {360 400}] pin_earliest pin_latest
+lassign [limit PIN_LATENCY_RANGE {350 380}] pin_earliest pin_latest
 
 # arrivals are taken midway between early and late, as the sign-off takes latency, so the 5% derates are not counted as skew.
 proc arrival {pin} {
