@@ -242,12 +242,20 @@ flat-dof_engine:
 clock-tree-dof_engine:
 	$(call clock_tree_report)
 
-# the top's static drop added to the partitions' own, from both levels' sign-off folders
-IR_SUM = python3 scripts/ir_sum.py
+# the top's static drop with each partition's power drawn along its supply pins, from the sign-off's
+# layout, power and feed points, and then both levels' drops added, against the specification's shares
 SIGNOFF_DIR = $(BUILD)/signoff
-.PHONY: ir-sum-dof_engine
-ir-sum-dof_engine:
-	$(IR_SUM) $(SIGNOFF_DIR)/dof_stripe $(SIGNOFF_DIR)/dof_engine
+.PHONY: ir-dof_engine ir-sum-dof_engine
+ir-dof_engine:
+	mkdir -p $(BUILD)/ir
+	python3 scripts/partition_ir.py --def $(SIGNOFF_DIR)/dof_engine/layout/final.def \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PARTITION_ABSTRACT)/dof_stripe.lef \
+		--sources signoff/dof_engine.power.toml --cells $(SIGNOFF_DIR)/dof_engine/power/instances.tsv \
+		--partition-report $(SIGNOFF_DIR)/dof_stripe/report.json --out $(BUILD)/ir/dof_engine \
+		2>&1 | tee $(BUILD)/ir/dof_engine.log
+ir-sum-dof_engine: ir-dof_engine
+	python3 scripts/ir_sum.py --top-pins $(BUILD)/ir/dof_engine/pins.csv --partition $(SIGNOFF_DIR)/dof_stripe \
+		2>&1 | tee $(BUILD)/ir/dof_engine_sum.log
 
 # what CI runs, and the sign-off: both levels rebuilt to GDS, the sign-off of each, then the own checks
 .PHONY: test ci signoff cases
