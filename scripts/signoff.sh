@@ -8,6 +8,9 @@ source scripts/steps.sh
 
 cores=14
 
+# the layout repeats exactly only at a fixed thread count, that of the recorded runs
+flow_cores=8
+
 # a run stands for a commit, so the checkout must hold no change
 clean_checkout() {
   git status --porcelain
@@ -22,8 +25,8 @@ full_signoff() {
 step checkout clean_checkout
 
 # both levels to GDS, the partition's views before the top, and the top's routed ECO
-step flow_dof_stripe make NUM_CORES=$cores gds-dof_stripe views-dof_stripe
-step flow_dof_engine make NUM_CORES=$cores gds-dof_engine
+step flow_dof_stripe make NUM_CORES=$flow_cores gds-dof_stripe views-dof_stripe
+step flow_dof_engine make NUM_CORES=$flow_cores gds-dof_engine
 
 # one level at a time, since the top's run reads the partition's report
 step signoff_dof_stripe full_signoff dof_stripe
