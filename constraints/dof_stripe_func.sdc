@@ -49,7 +49,7 @@ set_load 5 [all_outputs]
 # top takes of the period at its worst copy, measured flat, with up to 15 ps more at SS and 5 ps
 # less at FF. The plan's table of version 2 gives each figure and the path it comes from.
 set outside [at_mean_arrival clk_pix]
-set_input_delay {*}$outside -max 520 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -max 480 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -max 315 [get_ports cfg_max_rings*]
 set_input_delay {*}$outside -min 50 [get_ports cfg_max_rings*]

@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # stream and control ports
 # they keep their func mode budgets, which are easy at the shift rate.
-set_input_delay {*}$outside -max 520 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
+set_input_delay {*}$outside -max 480 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -max 315 [get_ports cfg_max_rings*]
 set_input_delay {*}$outside -min 50 [get_ports cfg_max_rings*]

@@ -642,8 +642,9 @@ slack on the same path. The budget adds up to 15 ps at SS and takes up to
 item                     version 1       version 2       flat measure (version 1, runs P13 and T14)
 =======================  ==============  ==============  =====================================================
 clock latency at pin     0.36 to 0.40 ns 0.35 to 0.38 ns 358.0 to 366.4 ps at the eight pins
-``in_*`` input, max      0.30 ns         0.52 ns         505.6 ps, ``u_slice2.read_pixel_side`` to
-                                                         ``u_stripe4/in_data[12]`` (flat slack 31.4 ps)
+``in_*`` input, max      0.30 ns         0.48 ns         505.6 ps, ``u_slice2.read_pixel_side`` to
+                                                         ``u_stripe4/in_data[12]`` (flat slack 31.4 ps),
+                                                         split, see below
 ``in_*`` input, min      0.05 ns         0.03 ns         33.4 ps, ``u_slice0.entry[144]`` to
                                                          ``u_stripe1/in_data[56]`` (flat hold 23.0 ps)
 ``cfg_max_rings`` max    0.30 ns         0.315 ns        300.5 ps, ``u_slice1.rings[2]`` to ``u_stripe3``
@@ -662,8 +663,12 @@ outputs, min             0.05 ns         -0.01 ns        -3.7 ps (the top needs 
 
 The far columns' slices feed the partitions' inputs through a select register
 with 64 loads (``read_pixel_side``), which takes more than half the period in
-the top, so the partition's inputs get the rest: they are registered at the
-pin and need about 0.06 ns of it. The top bounds ``rst_pix_n`` to each
+the top. The boundary path of the worst copy had 31.4 ps to spare flat, with
+the top taking 505.6 ps and the partition 130 ps. At a budget of 520 ps the
+partition, registered at the pin, missed by 25 ps (run P15: its capturing
+registers are clocked 20 ps before the reference register, and the scan flop
+takes 37 ps of setup), so the spare is split and the budget is 480 ps. The
+flat table after the revision judges the split. The top bounds ``rst_pix_n`` to each
 partition pin to the period less 0.20 ns, and the partition's timing views
 carry no arc for that pin, which would fold the partition's clock insertion
 into the check. Scan ports keep their version 1 budgets.

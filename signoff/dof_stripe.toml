@@ -40,7 +40,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.03, 0.52]
+input_ns = [0.03, 0.48]
 output_ns = [-0.01, 0.365]
 
 [[timing.port]]
