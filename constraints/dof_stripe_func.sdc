@@ -52,7 +52,7 @@ set outside [at_mean_arrival clk_pix]
 set_input_delay {*}$outside -max 480 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data* in_sof in_eol in_eof}]
 set_input_delay {*}$outside -max 315 [get_ports cfg_max_rings*]
-set_input_delay {*}$outside -min 50 [get_ports cfg_max_rings*]
+set_input_delay {*}$outside -min 30 [get_ports cfg_max_rings*]
 set_input_delay {*}$outside -max 290 [get_ports out_ready]
 set_input_delay {*}$outside -min 30 [get_ports out_ready]
 set_output_delay {*}$outside -max 365 [get_ports in_ready]
@@ -77,11 +77,12 @@ set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
 # pixel reset
 # rst_pix_n is asserted asynchronously and released through the reset synchronizer. The engine
 # bounds its release to one pixel period from its own pin to every synchronizer flop, and the
-# partition takes rst_partition of that from this pin, with no clock latency counted. The input
-# delay holds the source latency, so that the bound starts at the pin. The timing views leave the
+# partition takes rst_partition of that from this pin, with no clock latency counted. The pin's
+# arrival still carries the clock's source latency, so the bound adds it. The timing views leave the
 # pin without an arc, so that the top bounds the rest of the period at the pin.
 set rst_partition 200
-set_input_delay -clock clk_pix -source_latency_included 0 [get_ports rst_pix_n]
-set_max_delay -ignore_clock_latency $rst_partition -from [get_ports rst_pix_n] -to [all_registers -async_pins]
+set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
+set_max_delay -ignore_clock_latency [expr {$rst_partition + ($latency_early + $latency_late) / 2.0}] \
+    -from [get_ports rst_pix_n] -to [all_registers -async_pins]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.
 set_false_path -hold -from [get_ports rst_pix_n]

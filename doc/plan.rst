@@ -648,7 +648,7 @@ clock latency at pin     0.36 to 0.40 ns 0.35 to 0.38 ns 358.0 to 366.4 ps at th
 ``in_*`` input, min      0.05 ns         0.03 ns         33.4 ps, ``u_slice0.entry[144]`` to
                                                          ``u_stripe1/in_data[56]`` (flat hold 23.0 ps)
 ``cfg_max_rings`` max    0.30 ns         0.315 ns        300.5 ps, ``u_slice1.rings[2]`` to ``u_stripe3``
-``cfg_max_rings`` min    0.05 ns         0.05 ns         59.9 ps, ``u_slice2.rings[2]`` to ``u_stripe5``
+``cfg_max_rings`` min    0.05 ns         0.03 ns         59.9 ps, ``u_slice2.rings[2]`` to ``u_stripe5``
 ``out_ready`` max        0.30 ns         0.29 ns         276.9 ps, ``u_merge2.u_lower_entry`` to ``u_stripe4``
 ``out_ready`` min        0.05 ns         0.03 ns         at most 36.6 ps, ``u_merge1.u_upper_entry`` to
                                                          ``u_stripe3``
