@@ -3,8 +3,13 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
+
+# the level's own constraints in their sign-off branch, so that the ports are timed against the
+# sign-off's budgets and not the layout's tighter ones; the port reference needs the built tree
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
