@@ -46,7 +46,7 @@ endef
 # slack of the final database of level $(1) at both corners; $(2) and $(3) add slow and fast libraries
 define route_timing
 	SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(2)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(3)" \
-	ODB_FILE=$(call ORFS_RESULTS,$(1))/6_final.odb SDC_FILE=$(call ORFS_RESULTS,$(1))/6_final.sdc \
+	ODB_FILE=$(call ORFS_RESULTS,$(1))/6_final.odb SDC_FILE=constraints/$(1)_func.sdc \
 	SPEF_FILE=$(call ORFS_RESULTS,$(1))/6_final.spef \
 	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) scripts/route_timing.tcl
 endef
