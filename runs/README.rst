@@ -27,13 +27,13 @@ P9     dof_stripe  sign-off    4         +15.6        0         +10.0     990   
 P11    dof_stripe  sign-off    4         +18.3        0         +10.8     990       0      46,848  58,464 um2     commit 6e228f6; buffers at the
                                                                                                                   ports and scan_out pins
 P12    dof_stripe  sign-off    4         +32.0        0         +9.9      16        0      45,533  58,464 um2     row banks in a serpentine, clock
-                   timing                                                                                 root in the band; 65.5% at GRT
+                   timing                                                                                         root in the band; 65.5% at GRT
 P13    dof_stripe  sign-off    4         +19.4        0         +7.6      n/a       0      n/a     58,464 um2     commit 74906fd, version 1; flat
-                   timing                                                                                 "before" table with T14
+                   timing                                                                                         "before" table with T14
 P15    dof_stripe  sign-off    4         -25.3        -0.03     n/a       n/a       0      n/a     58,464 um2     version 2 at 520 ps inputs; one
-                   timing                                                                                 miss at in_data[63]
+                   timing                                                                                         miss at in_data[63]
 P16    dof_stripe  sign-off    4         +6.6         0         +9.8      n/a       0      n/a     58,464 um2     version 2, 480 ps inputs; sdc
-                   timing                                                                                 check failed (source latency)
+                   timing                                                                                         check failed (source latency)
 P17    dof_stripe  sign-off    4         +6.6         0         +7.0      n/a       0      n/a     58,464 um2     commit 5b5ea2c, version 2
                    timing
 T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  526,007 um2    unregistered paths through the merge
@@ -53,17 +53,17 @@ T6     dof_engine  sign-off    4         -46.3        -2.95     +10.7     n/a   
 T7     dof_engine  sign-off    4         -46.3        -2.95     +10.7     2         0      17,046  535,833 um2    commit 6e228f6; full sign-off;
                                                                                                                   DRC, slack and IR open
 T9     dof_engine  sign-off    4         -8.7         n/a       +7.0      4         0      n/a     535,833 um2    spaced trunk of minimum width,
-                   timing                                                                                 pins at 357 to 362 ps
+                   timing                                                                                         pins at 357 to 362 ps
 T9b    dof_engine  sign-off    4         n/a          n/a       n/a       n/a       1      n/a     535,833 um2    grid of single crossings; drc,
-                   drc, ir                                                                                grid and ir only; V6, M6, M7 gone
+                   drc, ir                                                                                        grid and ir only; V6, M6, M7 gone
 T10    dof_engine  sign-off    4         +15.1        0         +4.9      n/a       0      n/a     535,833 um2    reset chain, no hold margins;
-                   timing                                                                                 port buffer lost
+                   timing                                                                                         port buffer lost
 T11    dof_engine  sign-off    4         +10.6        0         -5.6      n/a       0      n/a     535,833 um2    port buffers kept
                    timing
 T12    dof_engine  sign-off    4         +5.8         0         -2.6      n/a       0      n/a     535,833 um2    ECO hold margin 8 ps
                    timing
 T13    dof_engine  sign-off    4         +10.5        0         +2.7      n/a       0      n/a     535,833 um2    commit ddf3ed1; port margins in
-                   timing                                                                                 the flow
+                   timing                                                                                         the flow
 T14    dof_engine  sign-off    4         -32.9        -3.54     +7.3      n/a       0      n/a     535,833 um2    with P13; flat "before" table
                    timing
 T15    dof_engine  sign-off    4         +26.7        0         +6.5      n/a       0      n/a     535,833 um2    output port buffer and new grid
