@@ -11,28 +11,34 @@ module port_fifo #(
   input  logic             out_ready
 );
 
-  // two entries with registered slots and count: out_ready reaches only three flops, and the
-  // data leaves from a register through one multiplexer
+  // two entries, each with a valid flag, and registered slots: out_ready reaches three flops through
+  // one gate each, and the data leaves from a register through one multiplexer
   logic [1:0][WIDTH-1:0] entry;
+  logic [1:0]            full;
   logic                  write_slot;
   logic                  read_slot;
-  logic [1:0]            count;
   logic                  push;
   logic                  pop;
 
-  assign in_ready  = count != 2'd2;
-  assign out_valid = count != 2'd0;
+  assign in_ready  = !full[write_slot];
+  assign out_valid = full[read_slot];
   assign out_data  = entry[read_slot];
   assign push      = in_valid && in_ready;
   assign pop       = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count      <= 2'd0;
+      full       <= '0;
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (push && write_slot == 1'(slot)) begin
+          full[slot] <= 1'b1;
+        end else if (pop && read_slot == 1'(slot)) begin
+          full[slot] <= 1'b0;
+        end
+      end
       if (push) begin
         write_slot <= !write_slot;
       end
