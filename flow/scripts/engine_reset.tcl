@@ -100,11 +100,13 @@ foreach sink $placed {
     incr moved
 }
 
-# synchronizers beside their ports
-# the synchronizers that gate pix_in_ready and pix_out_valid drive those ports through one gate, so
-# they are moved next to the ports' pins ahead of legalization; placement had left u_reset_out
-# 150 um from pix_out_valid, under another column's clock (run T17, 10.9 ps short of the budget).
-foreach {prefix port} {u_reset_pix pix_in_ready u_reset_out pix_out_valid} {
+# output synchronizer beside its port
+# the synchronizer that gates pix_out_valid drives the port through one gate, so it is moved next
+# to the port's pin ahead of legalization; placement had left it 150 um from pix_out_valid, under
+# another column's clock (run T17, 10.9 ps short of the budget). u_reset_pix also drives the top's
+# reset spreading and stays where placement puts it (moved to pix_in_ready in run T18, its reset
+# pins' slew rose to 0.45 ns).
+foreach {prefix port} {u_reset_out pix_out_valid} {
     set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set core [$block getCoreArea]
     foreach inst [$block getInsts] {
