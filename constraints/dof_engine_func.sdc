@@ -47,8 +47,9 @@ set_load 5 [all_outputs]
 
 # pixel ports
 # the flow times them by its own extraction and its own choice of reference register, which has
-# read their hold up to 10 ps better and their setup up to 5 ps better than the sign-off (runs T11
-# and T12), so the layout works to budgets that are tighter by that much. Sign-off takes them as given.
+# read their hold up to 10 ps better and their setup up to 10 ps better than the sign-off (runs T11,
+# T12 and T17), so the layout works to budgets that are tighter by that much, the outputs' setup
+# too. Sign-off takes them as given.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set port_setup_margin 0
     set port_hold_margin 0
@@ -61,11 +62,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set pix_outside [at_mean_arrival clk_pix]
 set_input_delay {*}$pix_outside -max [expr {270 + $port_setup_margin}] [get_ports {pix_in_valid pix_in_data*}]
 set_input_delay {*}$pix_outside -min [expr {0 - $port_hold_margin}] [get_ports {pix_in_valid pix_in_data*}]
-set_output_delay {*}$pix_outside -max 270 [get_ports pix_in_ready]
+set_output_delay {*}$pix_outside -max [expr {270 + $port_setup_margin}] [get_ports pix_in_ready]
 set_output_delay {*}$pix_outside -min 0 [get_ports pix_in_ready]
 
 # pixel output to the write DMA
-set_output_delay {*}$pix_outside -max 330 [get_ports {pix_out_valid pix_out_data*}]
+set_output_delay {*}$pix_outside -max [expr {330 + $port_setup_margin}] [get_ports {pix_out_valid pix_out_data*}]
 set_output_delay {*}$pix_outside -min 0 [get_ports {pix_out_valid pix_out_data*}]
 set_input_delay {*}$pix_outside -max [expr {330 + $port_setup_margin}] [get_ports pix_out_ready]
 set_input_delay {*}$pix_outside -min [expr {0 - $port_hold_margin}] [get_ports pix_out_ready]

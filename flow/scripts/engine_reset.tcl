@@ -100,24 +100,6 @@ foreach sink $placed {
     incr moved
 }
 
-# output synchronizer beside its port
-# the synchronizer that gates pix_out_valid drives the port through one gate, so it is moved next
-# to the port's pin ahead of legalization; placement had left it 150 um from pix_out_valid, under
-# another column's clock (run T17, 10.9 ps short of the budget). u_reset_pix also drives the top's
-# reset spreading and stays where placement puts it (moved to pix_in_ready in run T18, its reset
-# pins' slew rose to 0.45 ns).
-foreach {prefix port} {u_reset_out pix_out_valid} {
-    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    foreach inst [$block getInsts] {
-        if {![string match "$prefix.stage*" [$inst getName]]} continue
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-}
-
 foreach inst $::reset_insts { set_dont_touch [get_cells [$inst getName]] }
 set_dont_touch [get_nets [list [$net getName] rst_pix_repeated_*]]
 puts [format "engine reset: %d buffers of placement removed, %d repeaters from (%.1f, %.1f) along the spine at %.2f um, %d sinks on 4 column taps" \
