@@ -20,10 +20,24 @@ at the SS corner) count from the mean clock arrival at the engine's own port
 registers, not from the ``clk_pix`` port. The depth unit that drives
 ``pix_in_*`` and the write DMA that takes ``pix_out_*`` must therefore clock
 their registers at that arrival, matched to the engine's spine, at every corner.
-The sign-off timing reports of the top give the arrival at each corner. A
-neighbour clocked earlier than this by more than its own hold margin meets a
-hold failure in silicon, which no slower clock cures. The AHB-Lite budget of
-1.1 ns counts the same way from the ``clk_fab`` arrival at the register block.
+The sign-off's timing of the top gives the arrival at each corner:
+
+=========  ==========  ==========  ==========
+clock      SS          TT          FF
+=========  ==========  ==========  ==========
+clk_pix    0.583 ns    0.474 ns    0.414 ns
+clk_fab    0.167 ns    0.120 ns    0.093 ns
+=========  ==========  ==========  ==========
+
+The figures are the mean arrival at the top's registers after the ``clk_pix``
+or ``clk_fab`` port, from run T20 (commit 608b95b), with the engine's port
+registers within 33 ps of the ``clk_pix`` mean. A neighbour clocked earlier
+than this by more than its own hold margin meets a hold failure in silicon,
+which no slower clock cures. The AHB-Lite budget of 1.1 ns counts the same way
+from the ``clk_fab`` arrival at the register block. A ``pix_out_*`` pixel
+leaves a two-entry buffer beside the port, so ``pix_out_ready`` is sampled by
+three flops and a stall takes effect at the next edge as the valid/ready
+handshake requires.
 
 Resets
 ======
@@ -50,14 +64,18 @@ Pins and power
 
 Pixel input, AHB-Lite, clocks, resets and the scan inputs are on the left edge,
 and pixel output and the scan outputs on the right edge. Top signals use M1 to
-M7. Power and ground are on M8 and M9 and are fed from a micro-bump array on
-M9, with each rail on a 50 um grid and 16 um pads.
+M7. The top's grid is a mesh of M5, M6 and M7 straps under M8 and M9, every
+via joining two neighbouring layers only. Power and ground are fed from a
+micro-bump array on M9, with each rail on a 50 um grid and 16 um pads. The
+static drop of the two levels together is at most 3% (2% in the top and 1% in
+a partition).
 
 Partition
 =========
 
 The partition has a single constraint set for all eight placements. Its clock
 pin must see ``clk_pix`` within the latency range of that set at every
-placement, and its port budgets count from the mean clock arrival at its own
-port registers, like the top's. All its pins are on the spine edge on M5, and
+placement (0.35 to 0.38 ns at SS in version 2 of the set), and its port
+budgets count from the mean clock arrival at its own port registers, like the
+top's. All its pins are on the spine edge on M5, and
 its supply pins are its M6 straps.

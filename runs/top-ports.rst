@@ -65,3 +65,45 @@ Endpoints that miss are in brackets. T13's thinnest hold is on
 ``pix_out_ready`` and on ``pix_in_data`` into ``u_split.pixel``. Only the
 timing group ran on T10 to T13; their DRC, IR and the rest of the sign-off
 were not run.
+
+Output port buffer
+==================
+
+With the partition rebuilt on its lower insertion (run T14), the balance of the
+top's registers moved, and ``pix_out_ready`` into the output skid buffer of
+``u_merge3`` missed setup at SS by 32.9 ps on 153 endpoints. The port's ready
+selected the data of that buffer's 150 flops through OR, AND and OA331 gates
+and a buffer tree with two hold buffers on its stem:
+
+.. code-block:: text
+
+     2    6.2193    0.0269    0.0224    0.9829 ^ port_buffer_pix_out_ready/Y (BUFx3_ASAP7_75t_SL)
+     1    5.9749    0.0188    0.0306    1.0135 ^ _14059_/Y (OR2x6_ASAP7_75t_SL)
+     4    6.3066    0.0114    0.0171    1.0751 ^ hold5712/Y (BUFx12f_ASAP7_75t_SL)
+    51   30.9010    0.0607    0.0361    1.1112 ^ rebuffer1970/Y (BUFx6f_ASAP7_75t_SL)
+     1    0.7637    0.0243    0.0457    1.1900 ^ _14245_/Y (OA331x1_ASAP7_75t_R)
+                                        -0.0329   slack (VIOLATED)
+
+A two-entry buffer beside the port (``port_fifo``) now takes the last merge
+stage's pixels, so that ``pix_out_ready`` reaches its read slot and the two
+entries' valid flags through one gate each, and the data leaves a register
+through one multiplexer. Its first form kept a count, which synthesis built
+from two full adders, and missed by 20.7 ps on the count (run T17); with a flag
+per entry it meets. Moving the output synchronizer ``u_reset_out`` beside the
+``pix_out_valid`` pin (runs T18 and T19) left the gates between them in the
+spine and cost up to 121 ps, so it stays where placement puts it, and the flow
+works to output budgets 10 ps tighter, as it does for the inputs.
+
+====  ====================  ====================  ==========================================
+run   setup at SS (ps)      hold at FF (ps)       change
+====  ====================  ====================  ==========================================
+T14   -32.9 (153)           +7.3                  partition of run P13
+T15   +26.7                 +6.5                  output port buffer with a count, new grid
+T17   -20.7 (16)            +4.9                  partition with version 2
+T18   -156.2 (2)            +7.0                  flags per entry, both synchronizers moved
+T19   -120.9 (1)            +6.8                  only the output synchronizer moved
+T20   +10.6                 +3.9                  no move, output margins in the flow
+====  ====================  ====================  ==========================================
+
+T17 to T19 also broke the slew limit at the moved synchronizers' reset pins or
+at their gates. Only the timing group ran on T14 to T20.

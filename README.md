@@ -120,11 +120,17 @@ and the sign-off run until its row is removed.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b468a6 (the last change wrote the reset
+The RTL was frozen at commit 2b468a6 (the last change wrote the reset
 synchronizer's bypass as a sum, after the top's crossing check failed on the
 consensus term of the former choice). Line and branch coverage runs in CI
 within the sign-off's coverage check, against the 90% bars. A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Two have been made
+since:
+
+| commit | change | reason |
+|---|---|---|
+| 72346f0 | the assertions in `row_banks` wait for the first reset, outside synthesis | every engine bench run from a random start failed at the first edge (`runs/bench-resets.rst`); the synthesized netlist is unchanged |
+| df134fe, f264414 | a two-entry buffer (`port_fifo`) between the last merge stage and the pixel output port | `pix_out_ready` into the output skid buffer missed setup at SS by 32.9 ps (run T14, `runs/top-ports.rst`); output latency grows by one cycle, throughput is unchanged |
 
 ## Open items
 
