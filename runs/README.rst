@@ -68,12 +68,20 @@ T14    dof_engine  sign-off    4         -32.9        -3.54     +7.3      n/a   
                    timing
 T15    dof_engine  sign-off    4         +26.7        0         +6.5      n/a       0      n/a     535,833 um2    output port buffer and new grid
                    timing
+T17    dof_engine  sign-off    4         -20.7        n/a       +4.9      n/a       n/a    n/a     535,833 um2    partition with version 2; port
+                   timing                                                                                         buffer with a count
+T18    dof_engine  sign-off    4         -156.2       n/a       +7.0      n/a       n/a    n/a     535,833 um2    flags per entry, both port
+                   timing                                                                                         synchronizers moved
+T19    dof_engine  sign-off    4         -120.9       n/a       +6.8      n/a       n/a    n/a     535,833 um2    only the output synchronizer moved
+                   timing
+T20    dof_engine  sign-off    4         +10.6        0         +3.9      n/a       n/a    n/a     535,833 um2    commit 608b95b; output margins in
+                   timing                                                                                         the flow
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
 Records: ``partition-placement.rst`` (P1 to P4 and the choice of ``G``),
 ``partition-route.rst`` (P5 to P12), ``top-placement.rst`` (T1 to T3),
 ``top-route.rst`` (T4 to T7), ``clock-trunk.rst`` (T9), ``top-grid.rst`` (T9b),
-``top-ports.rst`` (T10 to T13) and ``flat-timing.rst`` (the engine timed flat,
+``top-ports.rst`` (T10 to T20) and ``flat-timing.rst`` (the engine timed flat,
 and its clock tree, on P11 and T7) and ``flat-revision.rst`` (P13 with T14, and
 the runs after the revision). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the
@@ -82,5 +90,6 @@ over capacity at the end of global route, and DRC the router's violations;
 the sign-off's own DRC is in the records. Area is the die area, with the
 core utilization at the start and after placement below it where the record
 gives it. P4, T1 and T3 take their outlines from the placement records, P11
-and T7 from the sign-off figures in ``signoff.csv``. P7 (tree trials) and P10
-(stopped before its sign-off ended) have no row.
+and T7 from the sign-off figures in ``signoff.csv``. P7 (tree trials), P10
+(stopped before its sign-off ended), P14 and T16 have no row, and no record
+holds their figures.
