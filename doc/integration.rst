@@ -2,25 +2,54 @@
 Integration notes
 =================
 
-Khondalite-DOF is delivered as the top ``dof_engine`` with eight placements of
-the hardened partition ``dof_stripe``. This document states what chip
-integration must provide at the engine's edge and what the engine assumes of
-its neighbours. Ports and registers are specified in *Khondalite-DOF interface*.
+Khondalite-DOF is delivered as the hard block ``dof_engine``, a rectangle of
+1098.320 x 487.866 um (run T7) that holds eight placements of the hardened
+partition ``dof_stripe`` in two rows of four along a horizontal spine. Ports
+and registers are specified in *Khondalite-DOF interface*. Figures measured on
+the layout name their run, whose record gives the reports behind them.
+
+Pins
+====
+
+Every signal pin is an M4 rectangle of 0.384 x 0.024 um on the left or right
+edge. The pins of each edge are placed in name order from the bottom, one every
+fourth M4 track (0.192 um), as one group centred on the spine at
+y = 243.9 um. Only ``clk_pix`` stands apart, at the lower-left corner. The
+positions below are measured from the engine's lower-left corner and follow
+from the pin placement on the outline of run T7. The final DEF of a run holds
+them exactly.
+
+=======================================================  ========  =====  ===============
+ports                                                    edge      layer  y (um)
+=======================================================  ========  =====  ===============
+``clk_pix``                                              left      M4     2.0
+``ahb_*``, all 86 pins, ``ahb_hrdata`` included          left      M4     227.7 to 244.0
+``clk_fab``                                              left      M4     244.2
+``irq``                                                  left      M4     244.4
+``pix_in_data``, ``pix_in_ready``, ``pix_in_valid``      left      M4     244.6 to 257.1
+``rst_fab_n``                                            left      M4     257.3
+``rst_pix_n``                                            left      M4     257.5
+``scan_en``, ``scan_in``, ``test_mode``                  left      M4     257.7 to 260.2
+``pix_out_data``, ``pix_out_ready``, ``pix_out_valid``   right     M4     235.8 to 249.8
+``scan_out``                                             right     M4     250.0 to 252.1
+``VDD``, ``VSS``                                         die face  M9     micro-bumps
+=======================================================  ========  =====  ===============
 
 Clocks
 ======
 
-``clk_pix`` enters at the lower-left corner of the engine from the ISP clock
-controller and ``clk_fab`` on the left edge. The two are asynchronous, and every
-crossing between them is inside the engine. ``clk_pix`` runs at 1.5 GHz (period
-0.6667 ns) and ``clk_fab`` at up to 400 MHz. In scan shift both run at 100 MHz.
+``clk_pix`` runs at 1.5 GHz (period 0.6667 ns) and ``clk_fab`` at up to
+400 MHz. The two are asynchronous, and every crossing between them is inside
+the engine. In scan shift both run at 100 MHz.
 
-The pixel I/O budgets (0.27 ns for ``pix_in_*`` and 0.33 ns for ``pix_out_*``,
-at the SS corner) count from the mean clock arrival at the engine's own port
-registers, not from the ``clk_pix`` port. The depth unit that drives
-``pix_in_*`` and the write DMA that takes ``pix_out_*`` must therefore clock
-their registers at that arrival, matched to the engine's spine, at every corner.
-The sign-off's timing of the top gives the arrival at each corner:
+The pixel port budgets (0.27 ns at ``pix_in_*`` and 0.33 ns at ``pix_out_*``,
+at SS) and the AHB-Lite budget of 1.1 ns count from the mean clock arrival at
+the engine's own registers, not from the clock pins. The depth unit that
+drives ``pix_in_*``, the write DMA that takes ``pix_out_*`` and the AHB-Lite
+master must therefore clock their registers at that arrival, at every corner.
+A neighbour clocked earlier than this by more than its own hold margin fails
+hold, and no slower clock cures that. The sign-off's timing of the top gives
+the mean arrival after the clock pin:
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
@@ -29,53 +58,232 @@ clk_pix    0.583 ns    0.474 ns    0.414 ns
 clk_fab    0.167 ns    0.120 ns    0.093 ns
 =========  ==========  ==========  ==========
 
-The figures are the mean arrival at the top's registers after the ``clk_pix``
-or ``clk_fab`` port, from run T20 (commit 608b95b), with the engine's port
-registers within 33 ps of the ``clk_pix`` mean. A neighbour clocked earlier
-than this by more than its own hold margin meets a hold failure in silicon,
-which no slower clock cures. The AHB-Lite budget of 1.1 ns counts the same way
-from the ``clk_fab`` arrival at the register block. A ``pix_out_*`` pixel
-leaves a two-entry buffer beside the port, so ``pix_out_ready`` is sampled by
-three flops and a stall takes effect at the next edge as the valid/ready
-handshake requires.
+The figures come from run T20 (commit 608b95b), in which only the sign-off's
+timing checks ran. The engine's pixel port registers are clocked within 33 ps
+of the ``clk_pix`` mean there. The figures assume a BUFx2_ASAP7_75t_L driving
+each clock pin, as the constraints model every input.
+
+A ``pix_out_*`` pixel leaves a two-entry buffer beside the port, so
+``pix_out_ready`` is sampled by three flops and a stall takes effect at the
+next edge, as the valid/ready handshake requires.
 
 Resets
 ======
 
-``rst_pix_n`` may be asserted and released at any time. The engine synchronizes
-its release. ``rst_fab_n`` is the AHB-Lite HRESETn and must be released
-synchronously to ``clk_fab``, because the register block uses it directly as a
-synchronous reset and takes a transfer in the first cycle after it rises. Each
-reset may be applied alone, with the outcomes given in the interface document.
+``rst_pix_n`` resets the pixel side and ``rst_fab_n``, the AHB-Lite HRESETn,
+resets the register block. No order is required between them, and each may be
+applied alone. ``rst_pix_n`` may be asserted and released at any time. The
+engine synchronizes its release, and its constraints bound the release from
+the pin to every synchronizer within one ``clk_pix`` period. ``rst_fab_n`` must
+be released synchronously to ``clk_fab`` within the AHB-Lite input budget,
+because the register block uses it directly as a synchronous reset. Every
+flip-flop other than the synchronizers' has a synchronous reset or none, so
+each clock must run while its domain is in reset and leaves it.
+
+==========================  ==============  ======================================  ======================================
+reset                       release         pixel ports                             AHB-Lite ports and ``irq``
+==========================  ==============  ======================================  ======================================
+``rst_pix_n`` low           synchronized    ``pix_in_ready`` and ``pix_out_valid``  Transfers are served as usual.
+                            in the engine   fall as soon as the reset reaches       ``STATUS[1]`` reads 1. The registers,
+                                            their synchronizers, with no clock      ``FRAMES``, ``IRQ_STATUS`` and ``irq``
+                                            edge. Pixels in flight are dropped.     keep their values, and the dropped
+                                                                                    frame raises no frame-done event.
+after ``rst_pix_n`` rises   synchronized    Both stay 0 until the top's columns     ``STATUS[1]`` stays 1 for 32
+                            in the engine   leave reset, two ``clk_pix`` cycles     ``clk_pix`` cycles after the
+                                            after the synchronizers release. The    synchronized release and then
+                                            pixel side leaves reset disabled and    clears.
+                                            takes no pixel until a copy with the
+                                            enable set is applied. The next pixel
+                                            taken starts a new frame.
+``rst_fab_n`` low           not             Unaffected. The pixel side finishes     Every register takes its reset value
+                            synchronized    its frames with the configuration it    at the first ``clk_fab`` edge with the
+                                            holds. A copy in transfer arrives       reset low. ``ahb_hrdata`` and ``irq``
+                                            whole or not at all.                    are 0, ``ahb_hreadyout`` stays 1 and
+                                                                                    ``ahb_hresp`` OKAY.
+after ``rst_fab_n`` rises   not             Unaffected. No copy is sent before      A transfer is taken in the first
+                            synchronized    the next commit.                        cycle. Frames that complete during
+                                                                                    or after the reset are counted from
+                                                                                    zero.
+==========================  ==============  ======================================  ======================================
+
+When the pixel side leaves reset, the fabric sends its last committed copy
+again if there has been a commit since the fabric reset. A commit made while
+the pixel side is in reset is sent at the release and again as that resend, so
+the first frame waits for a drain (project README, section "Open items"). A
+first commit made once ``STATUS[1]`` reads 0 is sent once.
+
+Supply
+======
+
+The engine has one supply, VDD at 0.7 V with VSS, fed from a micro-bump array
+on M9 over the whole die. Each rail has 16 um pads on a 50 um grid, VSS offset
+from VDD by 25 um in both directions, and each pad feeds every M9 strap of its
+net under it at three points 6 um apart. The sign-off's supply sources place
+the pad centres as follows, from the engine's lower-left corner:
+
+=====  ===============  ========  ===============
+rail   first pad        pitch     pads
+=====  ===============  ========  ===============
+VDD    (25, 25) um      50 um     220 (22 x 10)
+VSS    (50, 50) um      50 um     189 (21 x 9)
+=====  ===============  ========  ===============
+
+The drop figures below hold for this pattern. A chip bump plan with another
+pitch or offset needs the engine's drop checks run again on it.
+
+The static drop limit of 3% of the supply is shared between the levels
+because their drops add. The top has 2%, from the bumps to the partition pins,
+and a partition 1%.
+
+=========================================  =========  =========  ============
+figure                                     VDD        VSS        run
+=========================================  =========  =========  ============
+partition, own drop, supply ideal at pins  0.76%      0.71%      P11
+top, at the partitions' pins               0.94%      1.33%      T9b
+top, worst anywhere                        1.28%      1.33%      T9b
+both levels at the worst partition         1.71%      2.04%      P11 and T9b
+=========================================  =========  =========  ============
+
+The top's figures are those of the project's own drop check, which draws each
+partition's current along its M6 pins in 2.7 um pieces, as the partition's
+own grid draws it. The sign-off's IR step draws a partition's whole current at
+the midpoints of its pin shapes, in one column at its centre, and reads 6.0%
+on VDD and 4.7% on VSS on the same grid (run T9b). That step is listed as a
+fault of the sign-off, with the own checks standing in for it. A chip-level
+analysis that models each partition in the same way will read the same excess.
+Only the sign-off's DRC, grid and IR checks ran on T9b.
+
+The power at the workload, as the sign-off's power check reports it:
+
+============================  ==============================  =====
+scope                         power                           run
+============================  ==============================  =====
+one partition                 154.1 mW, 135.9 mW of it in     P11
+                              its macros, 0.22 A a rail
+the top's own cells           12.3 mW                         T7
+engine                        1,244.7 mW                      T8
+============================  ==============================  =====
+
+Layers and keep-outs
+====================
+
+===========  ===========  =====================================================
+level        signals      supply
+===========  ===========  =====================================================
+dof_engine   M1 to M7     M1 and M2 rails, M5 and M6 straps in the spine and
+                          channels, M7, M8 and M9 straps over the whole die
+dof_stripe   M1 to M6     M1 and M2 rails, M5 straps every 2.7 um, M6 straps
+                          every 5.4 um, which are its supply pins
+===========  ===========  =====================================================
+
+The M7 straps are 0.544 um wide on a 10 um pitch, VDD and VSS 5 um apart. The
+M8 and M9 straps are 1.6 um wide on a 10 um pitch, VDD and VSS 1.0 um apart.
+Every via of the grid joins two neighbouring layers where their straps cross.
+
+Chip wires must not cross the engine, because its signals may use M1 to M7
+anywhere in its outline and M7 to M9 carry its grid over the whole die. The
+tracks between the M8 and M9 straps are not offered to the chip, and no check
+of the engine covers chip wires there. The engine's flow sets no halo outside
+its outline. Its cells stand at least 1.08 um inside the outline, and its pins
+lie on it.
+
+Timing views
+============
+
+The sign-off times each level against the SS, TT and FF libraries of ASAP7,
+the functional mode at all three corners and the scan shift mode at SS and FF
+(as the report of run P8 lists them). The Liberty views of each level are
+written at the three corners, one corner per session, from the level's final
+constraints with the driving cells taken out. The chip's own drivers then set
+the input transitions.
+
+=============================  ===============================================
+item                           value
+=============================  ===============================================
+``clk_pix`` period             666.7 ps, 10 ns in shift mode
+``clk_fab`` period             2.5 ns, 10 ns in shift mode
+clock uncertainty              20 ps for setup, 10 ps for hold
+derate, cells and nets         0.95 early, 1.05 late
+derate, memories               0.90 early, 1.10 late (typical view only)
+input driver, output load      BUFx2_ASAP7_75t_L, 5 fF, not in the views
+``clk_pix`` to ``clk_fab``     one ``clk_pix`` period with no clock latency,
+and back                       no hold check
+scan ports in shift mode       2.0 ns outside delay, 20% of the shift period
+=============================  ===============================================
 
 Test
 ====
 
+The engine has full scan with SDFH flip-flops, swapped in after the floorplan
+and stitched by location after placement. No synchronizer stage is on a
+chain. ``scan_in[11:0]`` enter on the left edge and
+``scan_out[11:0]`` leave on the right edge, and no chain changes clock.
+
+==================  =======  ========================================  ========================================
+chain               clock    contents                                  length
+==================  =======  ========================================  ========================================
+0 to 7              clk_pix  the four chains of ``u_stripe<k>`` for    reported by ``make scan-dof_engine``
+                             chain ``k`` in series, joined at the
+                             partition's edge
+8 to 10             clk_pix  the top's ``clk_pix`` flops               reported by ``make scan-dof_engine``
+11                  clk_fab  the top's ``clk_fab`` flops               reported by ``make scan-dof_engine``
+partition, 0 to 3   clk_pix  the partition's flops                     2,174 or 2,175 each at placement in run
+                                                                       P4, the final netlist's by
+                                                                       ``make scan-dof_stripe``
+==================  =======  ========================================  ========================================
+
+The SDFH cell has only an inverted output, so every flop of a chain inverts
+the shifted bit, and so does any inverter that the flow puts on a link. A
+chain with an odd number of inversions returns its input inverted. The scan
+targets trace every chain of the final netlist and report its length and
+inversion with the shift result.
+
 ``scan_en`` and ``test_mode`` are held constant in each mode and change only
-with the clocks stopped. Functional mode has both at 0, scan shift both at 1.
-The engine has twelve scan chains from ``scan_in[11:0]`` on the left edge to
-``scan_out[11:0]`` on the right edge. Chains 0 to 7 run through the four
-chains of one partition each, chains 8 to 10 hold the top's ``clk_pix`` flops
-and chain 11 its ``clk_fab`` flops. The chain flops are ASAP7 SDFH cells, whose
-only output is inverted, so every flop of a chain inverts the shifted bit.
+with the clocks stopped, since neither is timed at the pixel rate.
 
-Pins and power
-==============
-
-Pixel input, AHB-Lite, clocks, resets and the scan inputs are on the left edge,
-and pixel output and the scan outputs on the right edge. Top signals use M1 to
-M7. The top's grid is a mesh of M5, M6 and M7 straps under M8 and M9, every
-via joining two neighbouring layers only. Power and ground are fed from a
-micro-bump array on M9, with each rail on a 50 um grid and 16 um pads. The
-static drop of the two levels together is at most 3% (2% in the top and 1% in
-a partition).
+==============  =============  ===========  ======================================  ===============================
+mode            ``test_mode``  ``scan_en``  clocks                                  resets
+==============  =============  ===========  ======================================  ===============================
+functional      0              0            ``clk_pix`` 1.5 GHz, ``clk_fab`` up     as in *Resets*
+                                            to 400 MHz
+scan shift      1              1            both at 100 MHz from separate           both held at 1, as in the scan
+                                            tester pins                             shift simulation
+capture         1              0            not timed by any constraint set         ``rst_pix_n`` passes through
+                                                                                    the synchronizers unchanged
+==============  =============  ===========  ======================================  ===============================
 
 Partition
 =========
 
-The partition has a single constraint set for all eight placements. Its clock
-pin must see ``clk_pix`` within the latency range of that set at every
-placement (0.35 to 0.38 ns at SS in version 2 of the set), and its port
-budgets count from the mean clock arrival at its own port registers, like the
-top's. All its pins are on the spine edge on M5, and
-its supply pins are its M6 straps.
+Chip integration does not connect the partition, but its views assume the
+following of the top, which any change to the engine's floorplan must keep.
+
+A single constraint set (version 2) serves all eight placements. The lower row
+stands at R0 and the upper row at MX, so that every partition's pins face the
+spine in the same order, and the top keeps a 1 um halo around each placement.
+The partition's port budgets count from the mean clock arrival at its own
+port registers, like the top's.
+
+=====================================  ==============================  ============================================
+item                                   requirement                     layout
+=====================================  ==============================  ============================================
+outline                                at most 58,800 um2              261.080 x 223.933 um (run P11)
+``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    357.2 to 362.4 ps (run T9), 358.0 to
+                                       at its midpoint                 366.4 ps flat (runs P13 and T14)
+clock tree inside the partition        at most 0.22 ns at SS           183.9 to 214.2 ps (run P12)
+``rst_pix_n``, pin to synchronizer     0.20 ns                         117 ps (runs P13 and T14)
+signal pins                            spine edge, M5                  ``clk_pix`` at x = 130.5 um, inputs and
+                                                                       ``in_ready`` from 115.4 um, outputs and
+                                                                       ``out_ready`` up to 145.3 um
+supply pins                            its M6 straps                   0.288 um wide every 5.4 um, joined to the
+                                                                       top's M7 straps at 1,066 crossings a rail
+                                                                       (run T9b)
+=====================================  ==============================  ============================================
+
+The signal pins stand every fourth M5 track (0.192 um) either side of
+``clk_pix``, at the centre of the gap in the near row of memories, with x
+measured from the partition's own left edge. These positions follow from the
+pin placement. The top bounds ``rst_pix_n`` to each partition pin to the
+period less the partition's 0.20 ns, and the partition's timing views carry
+no arc for that pin, which would fold the partition's clock insertion into the
+check.
