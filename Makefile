@@ -208,16 +208,24 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
 		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
 	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
 
-# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, DEF, SPEF and SDC
+# hand-off set of each level, after make signoff: the flow's layout and views, and the sign-off's
+# netlist and parasitics at SS and FF. Nothing here is rebuilt unless its inputs changed.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 handoff: $(addprefix handoff-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/views/$(level).lef))
 $(addprefix handoff-,$(LEVELS)): handoff-%:
-	mkdir -p $(BUILD)/handoff/$*
-	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib \
-		$(BUILD)/$*/views/$*_typical.lib $(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(BUILD)/$*/final.def $(BUILD)/handoff/$*/
-	cp $(call ORFS_RESULTS,$*)/6_final.spef $(BUILD)/handoff/$*/$*.spef
-	cp $(call ORFS_RESULTS,$*)/6_final.sdc $(BUILD)/handoff/$*/$*.sdc
+	test -f $(BUILD)/signoff/$*/report.json || { echo "no sign-off run of $*: run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
+	cp $(addprefix $(BUILD)/$*/views/$*,.gds .lef _slow.lib _fast.lib _typical.lib) $(HANDOFF_DIR)/$*/
+	cp $(BUILD)/signoff/$*/layout/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD)/$*/final.def $(HANDOFF_DIR)/$*/$*.def
+	cp $(BUILD)/signoff/$*/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
+	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
+	$(call write_sdc,$*,func,$(HANDOFF_LIBS_$*))
+	$(call write_sdc,$*,shift,$(HANDOFF_LIBS_$*))
+	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures
