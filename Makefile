@@ -210,6 +210,7 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
 
 # hand-off set of each level, after make signoff: the flow's layout and views, and the sign-off's
 # netlist and parasitics at SS and FF. Nothing here is rebuilt unless its inputs changed.
+# RUN_<level> names the run in the manifest (make handoff RUN_dof_stripe=P18).
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
@@ -225,7 +226,7 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
 	$(call write_sdc,$*,func,$(HANDOFF_LIBS_$*))
 	$(call write_sdc,$*,shift,$(HANDOFF_LIBS_$*))
-	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json
+	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json $(if $(RUN_$*),--run $(RUN_$*))
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--report", type=pathlib.Path, required=True, help="the sign-off's report.json of the level")
+    parser.add_argument("--run", help="the name of the run in the table of runs")
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -63,7 +64,8 @@ def main():
         "=" * len(f"Hand-off set of {args.level}"),
         "",
         f"Built by ``make handoff`` at commit {commit}{' with uncommitted changes' if changed else ''}.",
-        f"The sign-off run of this database ended with: {verdict}.",
+        f"Run {args.run}." if args.run else "The run has no name in the table of runs.",
+        f"The sign-off run of this database ({report.get('name')}, version {report.get('version')}) ended with: {verdict}.",
         "",
         rule,
         "  ".join(text.ljust(width) for text, width in zip(("file", "content", "corner", "sha256 (first 16)"), widths)),
