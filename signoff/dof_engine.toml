@@ -82,14 +82,6 @@ from = ["u_regs.cfg_copy"]
 to = ["u_cfg.received", "u_cfg.received_enable"]
 reason = "the configuration copy is held on clk_fab from before its request toggles until the acknowledge returns, and the pixel side loads it only on the synchronized request"
 
-# pixel reset into the partitions
-[[crossing]]
-scheme = "other"
-from = ["rst_pix_n"]
-to = ["u_stripe*"]
-modes = ["func"]
-reason = "each partition releases rst_pix_n through its own reset synchronizer, which the partition's sign-off checks"
-
 # pixel reset
 [[crossing]]
 scheme = "reset"
