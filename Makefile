@@ -56,7 +56,7 @@ endef
 
 # the hooks of each stage
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,scan_swap.tcl tapcell.tcl write_netlist.tcl)
-FLOORPLAN_SCRIPTS_dof_stripe = $(addprefix flow/scripts/,stripe_macros.tcl stripe_pdn.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl)
+FLOORPLAN_SCRIPTS_dof_stripe = $(addprefix flow/scripts/,stripe_macros.tcl stripe_pdn.tcl stripe_pdn_sparse.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl)
 FLOORPLAN_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
 PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl

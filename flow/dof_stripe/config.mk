@@ -37,6 +37,13 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_CHANNEL = 10
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pdn.tcl
+# over the band above banks 2 to 4 (x = 50 to 110 um), where global routing overflowed in the gcell
+# columns under the M5 strap pairs, an M3 strap joins each M5 strap to every rail of its net and
+# only one stack in eight keeps its V3 and V4 cuts and their M4 pads (stripe_pdn_sparse.tcl).
+# Dropping stacks alone feeds each rail only every 8 x 2.7 um, which the rails do not allow.
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pdn_sparse.tcl
+export PDN_SPARSE_X = 50 110
+export PDN_SPARSE_KEEP = 8
 
 # placement
 export PLACE_DENSITY = 0.45
