@@ -317,3 +317,106 @@ and passed both::
 Bench, coverage, mutants, gate-level simulation, power, RTL match, crossings
 and the record were not run on P12, so it is not signed off. Its figures are
 not in ``signoff.csv``.
+
+Global route: M5 straps over the band
+=====================================
+
+The flow of run P12 at this commit, with 4 threads (``make NUM_CORES=4
+route-dof_stripe``), ended its global route with more overflow than run P12's
+8 threads gave, and detailed routing with no violation::
+
+  [INFO GRT-9010] 95 gcell edges exceed the adjusted capacity by 97 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (83.2, 101.5) (85.5, 103.7) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-9010] 59 gcell edges exceed the adjusted capacity by 59 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Every count below is at 4 threads. The same inputs gave the same counts twice;
+a small change anywhere moved them by 10 to 20 edges.
+
+Cause
+-----
+
+All but one of the edges after the repairs lie in the band above banks 2 to 4
+(x = 61 to 96 um, y = 87 to 124 um), on horizontal edges (M4 69, M2 18 and M6 8 of the 97
+tracks at the first route). Of the 92 edges in the first route's report, 62 lie
+in a gcell column (0.57 um) that holds an M5 strap, where an over-full edge had
+4 to 22 tracks (14 to 24 in the other columns). Each M5 strap drops a stack of V2, V3 and V4
+cuts onto every rail of its net, and the V3 and V4 cuts sit in an M4 pad of
+104 x 24 nm: with straps every 2.7 um and a rail every 0.27 um, a column under a
+strap pair has an M4 pad every 0.27 um, against an M4 track every 48 nm.
+Removing the stacks over x = 55 to 105 um from the tree database of the trial
+with one stack in two (below), and routing it again on its own, took that
+placement's first route from 72 edges to 9.
+
+The stacks cannot simply go: rails fed every 8 x 2.7 um, or not at all over
+25 um, drop far too much. Relative drops from the flow's own static analysis
+(PSM at TT, default activity, on the final layout of the trial with one stack
+in four, its grid edited before each analysis; the die's worst is 1.35% on VDD
+and 1.38% on VSS, at x = 225 to 251 um where the grid is untouched):
+
+==========================================================  ==================
+grid over the band (x = 60 to 100 um unless said)           worst drop there
+==========================================================  ==================
+one stack in four, each rail fed every 10.8 um              1.25%
+no stack over x = 70 to 95 um                               8.3%
+M3 straps, one M4 pad in eight                              0.81%
+M3 straps, one M4 pad in sixteen, x = 50 to 110 um          1.68% (die's worst)
+M3 straps, one M4 pad in eight, x = 40 to 200 um            below 1.35%
+==========================================================  ==================
+
+Fix
+---
+
+``flow/scripts/stripe_pdn_sparse.tcl`` runs after the grid (``POST_PDN_TCL``).
+Over the band between the macro rows, and only within x = 50 to 110 um
+(``PDN_SPARSE_X``), it lays an M3 strap 90 nm wide (the width of the V2 pads'
+M3) under each M5 strap, from its lowest to its highest rail, so that every rail
+keeps its V2 cut every 2.7 um; of the V3 and V4 cuts, and so of the M4 pads,
+each strap keeps those of one rail of its net in eight
+(``PDN_SPARSE_KEEP``), staggered from strap to strap. The M5 and M6 straps,
+the stacks over the macros and outside the window, and the rails in the gaps
+between macro groups stay as they were::
+
+  stripe pdn: x 50.0 to 110.0 um, band y 85.10 to 138.48 um: 45 M3 straps, 0 V2 cuts added, M4 pads of 537 stacks kept (one in 8), 3761 removed
+
+Trials, each a whole flow from the floorplan (same netlist):
+
+==============================================  ================  ================
+grid or placement                               first route       after repairs
+                                                (edges, tracks)   (edges, tracks)
+==============================================  ================  ================
+run P12's flow at this commit                   95, 97            59, 59
+one stack in two, x = 60 to 100 um              86, 88            61, 62
+one stack in four, x = 60 to 100 um             27, 27            15, 15
+and cells at 35% over x = 74 to 96 um           stopped in detailed placement
+                                                (DPL-0033, taps under the
+                                                blockage)
+the same as a soft blockage at 75%              142, 145          109, 113
+M3 straps, one M4 pad in eight, 60 to 100 um    55, 55            29, 31
+M3 straps, one M4 pad in eight, 50 to 110 um    28, 28            11, 11
+M3 straps, one M4 pad in eight, 40 to 200 um    34, 34            25, 25
+==============================================  ================  ================
+
+The partial blockage left the window at 16 to 17% cell density whatever density
+it was given, piled the cells up at its right edge, and was dropped. The row of
+50 to 110 um is the committed flow::
+
+  [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (84.4, 101.5) (86.6, 103.7) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+What is left
+------------
+
+Global route still does not end without overflow: 11 edges, one track each
+(M2 11, M4 8 and M6 9 of the first route's 28 tracks). Of the 27 edges in the
+first route's report only 4 lie in a strap column (62 before), and of the 11
+after the repairs one, at x = 192.7 um outside the window. The other ten lie
+in the band above bank 3 (x = 72 to 97 um), on columns without a strap, with 17
+to 24 tracks, the fewest (17) in rows under an M6 strap pair. What is left
+is demand: the route guides cross the column at x = 85.5 um 1,751 times over
+the band's 89 gcell rows, 19.7 a row against at most 24, and about 1,300 at
+x = 60 um. The grid has given what it can there: the remaining capacity lies
+under the M6 straps, which are the partition's supply pins, and in the layer
+adjustments, which stay.
