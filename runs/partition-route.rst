@@ -337,12 +337,12 @@ Cause
 -----
 
 All but one of the edges after the repairs lie in the band above banks 2 to 4
-(x = 61 to 96 um, y = 87 to 124 um), on horizontal edges (M4 69, M2 18 and M6 8 of the 97
-tracks at the first route). Of the 92 edges in the first route's report, 62 lie
-in a gcell column (0.57 um) that holds an M5 strap, where an over-full edge had
-4 to 22 tracks (14 to 24 in the other columns). Each M5 strap drops a stack of V2, V3 and V4
-cuts onto every rail of its net, and the V3 and V4 cuts sit in an M4 pad of
-104 x 24 nm: with straps every 2.7 um and a rail every 0.27 um, a column under a
+(x = 61 to 96 um, y = 87 to 124 um), on horizontal edges (M4 69, M2 18 and M6 8
+of the 97 tracks at the first route). Of the 92 edges in the first route's
+congestion report, 62 lie in a gcell column (0.57 um) that holds an M5 strap,
+where an over-full edge had 4 to 22 tracks (14 to 24 in the other columns).
+Each M5 strap drops a stack of V2, V3 and V4 cuts onto every rail of its net,
+and the V3 and V4 cuts sit in an M4 pad of 104 x 24 nm: with straps every 2.7 um and a rail every 0.27 um, a column under a
 strap pair has an M4 pad every 0.27 um, against an M4 track every 48 nm.
 Removing the stacks over x = 55 to 105 um from the tree database of the trial
 with one stack in two (below), and routing it again on its own, took that
@@ -381,25 +381,24 @@ between macro groups stay as they were::
 
 Trials, each a whole flow from the floorplan (same netlist):
 
-==============================================  ================  ================
-grid or placement                               first route       after repairs
-                                                (edges, tracks)   (edges, tracks)
-==============================================  ================  ================
-run P12's flow at this commit                   95, 97            59, 59
-one stack in two, x = 60 to 100 um              86, 88            61, 62
-one stack in four, x = 60 to 100 um             27, 27            15, 15
-and cells at 35% over x = 74 to 96 um           stopped in detailed placement
-                                                (DPL-0033, taps under the
-                                                blockage)
-the same as a soft blockage at 75%              142, 145          109, 113
-M3 straps, one M4 pad in eight, 60 to 100 um    55, 55            29, 31
-M3 straps, one M4 pad in eight, 50 to 110 um    28, 28            11, 11
-M3 straps, one M4 pad in eight, 40 to 200 um    34, 34            25, 25
-==============================================  ================  ================
+==============================================  ==================  ================
+grid or placement                               first route         after repairs
+                                                (edges, tracks)     (edges, tracks)
+==============================================  ==================  ================
+run P12's flow at this commit                   95, 97              59, 59
+one stack in two, x = 60 to 100 um              86, 88              61, 62
+one stack in four, x = 60 to 100 um             27, 27              15, 15
+and cells at 35% at most over x = 74 to 96 um   stopped, DPL-0033   n/a
+the same as a soft blockage at 75%              142, 145            109, 113
+M3 straps, one M4 pad in eight, 60 to 100 um    55, 55              29, 31
+M3 straps, one M4 pad in eight, 50 to 110 um    28, 28              11, 11
+M3 straps, one M4 pad in eight, 40 to 200 um    34, 34              25, 25
+==============================================  ==================  ================
 
-The partial blockage left the window at 16 to 17% cell density whatever density
-it was given, piled the cells up at its right edge, and was dropped. The row of
-50 to 110 um is the committed flow::
+The hard partial blockage stopped detailed placement on the taps under it
+(DPL-0033). As a soft one it left the window at 16 to 17% cell density whatever
+density it was given and piled the cells up at its right edge, so it was
+dropped. The row of 50 to 110 um is the committed flow::
 
   [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
   [INFO GRT-9011] Tightest area (84.4, 101.5) (86.6, 103.7) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
