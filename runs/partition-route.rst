@@ -419,3 +419,43 @@ the band's 89 gcell rows, 19.7 a row against at most 24, and about 1,300 at
 x = 60 um. The grid has given what it can there: the remaining capacity lies
 under the M6 straps, which are the partition's supply pins, and in the layer
 adjustments, which stay.
+
+Sign-off of the committed flow
+------------------------------
+
+The committed flow was run to its GDS and views (``make NUM_CORES=4
+gds-dof_stripe views-dof_stripe``) and judged by ``signoff run
+signoff/dof_stripe.toml`` in parts, each with its own ``--out``: ``--only
+timing``, ``--only ir``, ``--only drc`` and ``--only routing,grid``::
+
+  PASS  slack        42 of 42 items passed, 630 s
+  PASS  clocks       10 of 10 items passed, 948 s
+  figures: period_ns=0.6667 setup_slack_ns=0.009126 hold_slack_ns=0.010775 timed_endpoints=40952 exceptions=8 excepted_endpoints=708 max_delays_ns=10.565
+  PASS  ir           2 of 2 items passed, 548 s
+        note: static, with ideal supplies: VDD over its 41 pin shapes on M6; VSS over its 41 pin shapes on M6
+
+==============================  ==============  ==============================
+figure                          run P12         this flow (4 threads)
+==============================  ==============  ==============================
+global route, first             22 edges, 22    28 edges, 28
+global route, after repairs     16 edges, 16    11 edges, 11
+router violations               0               0
+setup, func SS (ps)             +32.0           +9.1
+hold, FF (ps)                   +9.9            +10.8
+IR drop, VDD / VSS              0.68%           0.61% / 0.54%
+==============================  ==============  ==============================
+
+Run P12's route is at 8 threads; at 4 threads its flow gave 95 and 59 edges.
+The worst setup paths are ``in_data[62]`` and ``[63]`` into ``in_data_q``
+(+9.1 ps) and a gather lane's ``s2_colour[17]`` to ``s3_green[16]`` (+9.5 ps).
+The repair at global route started from -16.8 ps (30 ends) against -10.5 ps (3
+ends) in run P12's flow at 4 threads, and ended at +6.2 ps against +14.8 ps in
+its own terms; since run P12's flow at 4 threads was not signed off, the 20 ps
+lost against run P12 is not split between the grid and the placement, which
+any change moves. Hold at FF is on ``u_normalizer.lane_stored[211]``.
+
+The worst drop, 0.61% on VDD at (235.4, 222.2) um in the near row, lies where
+the grid is untouched; within the window (x = 50 to 110 um over the band) the
+worst is 0.38% on VDD and 0.36% on VSS (``ir/VDD.voltage.csv``). The flow's own
+analysis at its slow corner reads 1.46% and 1.56%, against 1.93% and 1.91% with
+one stack in four and no M3 straps.
