@@ -1,16 +1,16 @@
 # M3 straps and fewer M4 pads over the congested part of the logic band
 # Each stack from an M5 strap down to a rail leaves an M4 pad (104 x 24 nm) on the rail, and with
-# straps every 2.7 um and a rail every 0.27 um there is one every 0.27 um in each gcell column
-# under a strap pair, where global routing overflowed (two in three of its over-full edges lay in
-# such a column, with 4 to 22 horizontal tracks against 14 to 24 elsewhere). Within the columns that PDN_SPARSE_X gives (from
-# and to, in um) and between the macro rows, an M3 strap as wide as the stacks' M3 pads (90 nm)
-# runs under each M5 strap and joins every rail of its net, as the stacks' V2 cuts did; of the V3
-# and V4 cuts above, which carry the M4 pads, each strap keeps those of one rail of its net in
-# PDN_SPARSE_KEEP, staggered from strap to strap. Dropping stacks alone feeds each rail only every
-# PDN_SPARSE_KEEP x 2.7 um, which the rails' resistance does not allow: one in four already
-# dropped there nearly as much as at the worst place of the die, and none over 25 um eight times
-# as much. Rails shorter than 20 um, in the gaps between macro groups, are left alone, as are
-# the stacks over the macros and elsewhere.
+# straps every 2.7 um and a rail every 0.27 um there is one every 0.27 um in each gcell column under
+# a strap pair, where global routing overflowed (two in three of its over-full edges lay in such a
+# column, with 4 to 22 horizontal tracks against 14 to 24 elsewhere). Within the columns that
+# PDN_SPARSE_X gives (from and to, in um) and between the macro rows, an M3 strap as wide as the
+# stacks' M3 pads (90 nm) runs under each M5 strap and joins every rail of its net, as the stacks'
+# V2 cuts did; of the V3 and V4 cuts above, which carry the M4 pads, each strap keeps those of one
+# rail of its net in PDN_SPARSE_KEEP, staggered from strap to strap. Dropping stacks alone feeds
+# each rail only every PDN_SPARSE_KEEP x 2.7 um, which the rails' resistance does not allow: one in
+# four already dropped there nearly as much as at the worst place of the die, and none over 25 um
+# eight times as much. Rails shorter than 20 um, in the gaps between macro groups, are left alone,
+# as are the stacks over the macros and elsewhere.
 if {![info exists ::env(PDN_SPARSE_X)] || $::env(PDN_SPARSE_X) eq ""} { return }
 
 set block [ord::get_db_block]
