@@ -433,6 +433,8 @@ timing``, ``--only ir``, ``--only drc`` and ``--only routing,grid``::
   figures: period_ns=0.6667 setup_slack_ns=0.009126 hold_slack_ns=0.010775 timed_endpoints=40952 exceptions=8 excepted_endpoints=708 max_delays_ns=10.565
   PASS  ir           2 of 2 items passed, 548 s
         note: static, with ideal supplies: VDD over its 41 pin shapes on M6; VSS over its 41 pin shapes on M6
+  PASS  grid         7 of 7 items passed, 207 s
+  PASS  routing      6 of 6 items passed, 324 s
 
 ==============================  ==============  ==============================
 figure                          run P12         this flow (4 threads)
