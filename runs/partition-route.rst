@@ -416,7 +416,9 @@ in the band above bank 3 (x = 72 to 97 um), on columns without a strap, with 17
 to 24 tracks, the fewest (17) in rows under an M6 strap pair. What is left
 is demand: the route guides cross the column at x = 85.5 um 1,751 times over
 the band's 89 gcell rows, 19.7 a row against at most 24, and about 1,300 at
-x = 60 um. The grid has given what it can there: the remaining capacity lies
+x = 60 um. Taking the remaining stacks of the window out of the committed
+flow's tree database as well (a trial only, routed again on its own) moved its
+first route from 26 edges to 23. The grid has given what it can there: the remaining capacity lies
 under the M6 straps, which are the partition's supply pins, and in the layer
 adjustments, which stay.
 
