@@ -437,6 +437,10 @@ timing``, ``--only ir``, ``--only drc`` and ``--only routing,grid``::
         note: static, with ideal supplies: VDD over its 41 pin shapes on M6; VSS over its 41 pin shapes on M6
   PASS  grid         7 of 7 items passed, 207 s
   PASS  routing      6 of 6 items passed, 324 s
+  PASS  drc          3 of 3 items passed, 1746 s
+        note: the deck ran on 125 of the die's 621 windows; --seed draws others
+        note: 70761 markers lie in 14 rules that stock blocks break too, and are not judged
+  figures: drc_violations 0
 
 ==============================  ==============  ==============================
 figure                          run P12         this flow (4 threads)
@@ -447,6 +451,7 @@ router violations               0               0
 setup, func SS (ps)             +32.0           +9.1
 hold, FF (ps)                   +9.9            +10.8
 IR drop, VDD / VSS              0.68%           0.61% / 0.54%
+DRC markers                     0               0 (125 windows)
 ==============================  ==============  ==============================
 
 Run P12's route is at 8 threads; at 4 threads its flow gave 95 and 59 edges.
@@ -463,3 +468,18 @@ the grid is untouched; within the window (x = 50 to 110 um over the band) the
 worst is 0.38% on VDD and 0.36% on VSS (``ir/VDD.voltage.csv``). The flow's own
 analysis at its slow corner reads 1.46% and 1.56%, against 1.93% and 1.91% with
 one stack in four and no M3 straps.
+
+26 of the 125 windows that the deck ran on hold a piece of the new M3 straps
+(x = 47 to 117 um over the band).
+
+Not run: the rest of the sign-off (bench, coverage, mutants, gate-level
+simulation, power, equivalence, LVS, RTL match, crossings, placement, macros,
+antenna and the record), the flow's own checks (``route-check``, ``check``,
+``equiv`` and ``scan``), the top with the new views, and the top's drop with
+the partition's power along its pins (``ir-dof_engine``, ``ir-sum-dof_engine``).
+The M6 pins and the outline are those of run P12. Run P12's flow at 4 threads
+was not signed off, each setting was drawn once, and the committed flow was not
+run at 8 threads. After the run, only comments of
+``stripe_pdn_sparse.tcl`` changed. So global route still ends with overflow,
+and the partition is not signed off.
+
