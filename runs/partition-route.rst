@@ -317,3 +317,169 @@ and passed both::
 Bench, coverage, mutants, gate-level simulation, power, RTL match, crossings
 and the record were not run on P12, so it is not signed off. Its figures are
 not in ``signoff.csv``.
+
+Global route: M5 straps over the band
+=====================================
+
+The flow of run P12 at this commit, with 4 threads (``make NUM_CORES=4
+route-dof_stripe``), ended its global route with more overflow than run P12's
+8 threads gave, and detailed routing with no violation::
+
+  [INFO GRT-9010] 95 gcell edges exceed the adjusted capacity by 97 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (83.2, 101.5) (85.5, 103.7) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-9010] 59 gcell edges exceed the adjusted capacity by 59 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Every count below is at 4 threads. The same inputs gave the same counts twice;
+a small change anywhere moved them by 10 to 20 edges.
+
+Cause
+-----
+
+All but one of the edges after the repairs lie in the band above banks 2 to 4
+(x = 61 to 96 um, y = 87 to 124 um), on horizontal edges (M4 69, M2 18 and M6 8
+of the 97 tracks at the first route). Of the 92 edges in the first route's
+congestion report, 62 lie in a gcell column (0.57 um) that holds an M5 strap,
+where an over-full edge had 4 to 22 tracks (14 to 24 in the other columns).
+Each M5 strap drops a stack of V2, V3 and V4 cuts onto every rail of its net,
+and the V3 and V4 cuts sit in an M4 pad of 104 x 24 nm: with straps every 2.7 um and a rail every 0.27 um, a column under a
+strap pair has an M4 pad every 0.27 um, against an M4 track every 48 nm.
+Removing the stacks over x = 55 to 105 um from the tree database of the trial
+with one stack in two (below), and routing it again on its own, took that
+placement's first route from 72 edges to 9.
+
+The stacks cannot simply go: rails fed every 8 x 2.7 um, or not at all over
+25 um, drop far too much. Relative drops from the flow's own static analysis
+(PSM at TT, default activity, on the final layout of the trial with one stack
+in four, its grid edited before each analysis; the die's worst is 1.35% on VDD
+and 1.38% on VSS, at x = 225 to 251 um where the grid is untouched):
+
+==========================================================  ==================
+grid over the band (x = 60 to 100 um unless said)           worst drop there
+==========================================================  ==================
+one stack in four, each rail fed every 10.8 um              1.25%
+no stack over x = 70 to 95 um                               8.3%
+M3 straps, one M4 pad in eight                              0.81%
+M3 straps, one M4 pad in sixteen, x = 50 to 110 um          1.68% (die's worst)
+M3 straps, one M4 pad in eight, x = 40 to 200 um            below 1.35%
+==========================================================  ==================
+
+Fix
+---
+
+``flow/scripts/stripe_pdn_sparse.tcl`` runs after the grid (``POST_PDN_TCL``).
+Over the band between the macro rows, and only within x = 50 to 110 um
+(``PDN_SPARSE_X``), it lays an M3 strap 90 nm wide (the width of the V2 pads'
+M3) under each M5 strap, from its lowest to its highest rail, so that every rail
+keeps its V2 cut every 2.7 um; of the V3 and V4 cuts, and so of the M4 pads,
+each strap keeps those of one rail of its net in eight
+(``PDN_SPARSE_KEEP``), staggered from strap to strap. The M5 and M6 straps,
+the stacks over the macros and outside the window, and the rails in the gaps
+between macro groups stay as they were::
+
+  stripe pdn: x 50.0 to 110.0 um, band y 85.10 to 138.48 um: 45 M3 straps, 0 V2 cuts added, M4 pads of 537 stacks kept (one in 8), 3761 removed
+
+Trials, each a whole flow from the floorplan (same netlist):
+
+==============================================  ==================  ================
+grid or placement                               first route         after repairs
+                                                (edges, tracks)     (edges, tracks)
+==============================================  ==================  ================
+run P12's flow at this commit                   95, 97              59, 59
+one stack in two, x = 60 to 100 um              86, 88              61, 62
+one stack in four, x = 60 to 100 um             27, 27              15, 15
+and cells at 35% at most over x = 74 to 96 um   stopped, DPL-0033   n/a
+the same as a soft blockage at 75%              142, 145            109, 113
+M3 straps, one M4 pad in eight, 60 to 100 um    55, 55              29, 31
+M3 straps, one M4 pad in eight, 50 to 110 um    28, 28              11, 11
+M3 straps, one M4 pad in eight, 40 to 200 um    34, 34              25, 25
+==============================================  ==================  ================
+
+The hard partial blockage stopped detailed placement on the taps under it
+(DPL-0033). As a soft one it left the window at 16 to 17% cell density whatever
+density it was given and piled the cells up at its right edge, so it was
+dropped. The row of 50 to 110 um is the committed flow::
+
+  [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (84.4, 101.5) (86.6, 103.7) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+  [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+What is left
+------------
+
+Global route still does not end without overflow: 11 edges, one track each
+(M2 11, M4 8 and M6 9 of the first route's 28 tracks). Of the 27 edges in the
+first route's report only 4 lie in a strap column (62 before), and of the 11
+after the repairs one, at x = 192.7 um outside the window. The other ten lie
+in the band above bank 3 (x = 72 to 97 um), on columns without a strap, with 17
+to 24 tracks, the fewest (17) in rows under an M6 strap pair. What is left
+is demand: the route guides cross the column at x = 85.5 um 1,751 times over
+the band's 89 gcell rows, 19.7 a row against at most 24, and about 1,300 at
+x = 60 um. Taking the remaining stacks of the window out of the committed
+flow's tree database as well (a trial only, routed again on its own) moved its
+first route from 26 edges to 23. The grid has given what it can there: the remaining capacity lies
+under the M6 straps, which are the partition's supply pins, and in the layer
+adjustments, which stay.
+
+Sign-off of the committed flow
+------------------------------
+
+The committed flow was run to its GDS and views (``make NUM_CORES=4
+gds-dof_stripe views-dof_stripe``) and judged by ``signoff run
+signoff/dof_stripe.toml`` in parts, each with its own ``--out``: ``--only
+timing``, ``--only ir``, ``--only drc`` and ``--only routing,grid``::
+
+  PASS  slack        42 of 42 items passed, 630 s
+  PASS  clocks       10 of 10 items passed, 948 s
+  figures: period_ns=0.6667 setup_slack_ns=0.009126 hold_slack_ns=0.010775 timed_endpoints=40952 exceptions=8 excepted_endpoints=708 max_delays_ns=10.565
+  PASS  ir           2 of 2 items passed, 548 s
+        note: static, with ideal supplies: VDD over its 41 pin shapes on M6; VSS over its 41 pin shapes on M6
+  PASS  grid         7 of 7 items passed, 207 s
+  PASS  routing      6 of 6 items passed, 324 s
+  PASS  drc          3 of 3 items passed, 1746 s
+        note: the deck ran on 125 of the die's 621 windows; --seed draws others
+        note: 70761 markers lie in 14 rules that stock blocks break too, and are not judged
+  figures: drc_violations 0
+
+==============================  ==============  ==============================
+figure                          run P12         this flow (4 threads)
+==============================  ==============  ==============================
+global route, first             22 edges, 22    28 edges, 28
+global route, after repairs     16 edges, 16    11 edges, 11
+router violations               0               0
+setup, func SS (ps)             +32.0           +9.1
+hold, FF (ps)                   +9.9            +10.8
+IR drop, VDD / VSS              0.68%           0.61% / 0.54%
+DRC markers                     0               0 (125 windows)
+==============================  ==============  ==============================
+
+Run P12's route is at 8 threads; at 4 threads its flow gave 95 and 59 edges.
+The worst setup paths are ``in_data[62]`` and ``[63]`` into ``in_data_q``
+(+9.1 ps) and a gather lane's ``s2_colour[17]`` to ``s3_green[16]`` (+9.5 ps).
+The repair at global route started from -16.8 ps (30 ends) against -10.5 ps (3
+ends) in run P12's flow at 4 threads, and ended at +6.2 ps against +14.8 ps in
+its own terms; since run P12's flow at 4 threads was not signed off, the 20 ps
+lost against run P12 is not split between the grid and the placement, which
+any change moves. Hold at FF is on ``u_normalizer.lane_stored[211]``.
+
+The worst drop, 0.61% on VDD at (235.4, 222.2) um in the near row, lies where
+the grid is untouched; within the window (x = 50 to 110 um over the band) the
+worst is 0.38% on VDD and 0.36% on VSS (``ir/VDD.voltage.csv``). The flow's own
+analysis at its slow corner reads 1.46% and 1.56%, against 1.93% and 1.91% with
+one stack in four and no M3 straps.
+
+26 of the 125 windows that the deck ran on hold a piece of the new M3 straps
+(x = 47 to 117 um over the band).
+
+Not run: the rest of the sign-off (bench, coverage, mutants, gate-level
+simulation, power, equivalence, LVS, RTL match, crossings, placement, macros,
+antenna and the record), the flow's own checks (``route-check``, ``check``,
+``equiv`` and ``scan``), the top with the new views, and the top's drop with
+the partition's power along its pins (``ir-dof_engine``, ``ir-sum-dof_engine``).
+The M6 pins and the outline are those of run P12. Run P12's flow at 4 threads
+was not signed off, each setting was drawn once, and the committed flow was not
+run at 8 threads. After the run, only comments of
+``stripe_pdn_sparse.tcl`` changed. So global route still ends with overflow,
+and the partition is not signed off.
+
