@@ -483,3 +483,45 @@ run at 8 threads. After the run, only comments of
 ``stripe_pdn_sparse.tcl`` changed. So global route still ends with overflow,
 and the partition is not signed off.
 
+
+Pin channels after the strap clearance
+======================================
+
+The floorplan check of the sign-off run at commit 73e37bc (run P18) failed on
+four facing pairs::
+
+  FAIL: u_row_banks.bank\[1\].u_sram.u_macro stands in the pin channel of u_row_banks.bank\[0\].u_sram.u_macro
+  FAIL: u_row_banks.bank\[18\].u_sram.u_macro stands in the pin channel of u_row_banks.bank\[17\].u_sram.u_macro
+  check_floorplan: 8 failures
+
+The macro script moves each memory by whole sites until its pin edge clears
+the M5 straps, which keeps the M4 vias of the straps 40 nm from the pin wires
+(M4.S.2 at the top). It moved each memory on its own, so the first of the
+pair at the core's left edge (banks 0 and 20) went 0.378 um into its channel
+and banks 3 and 17 went 0.216 um into theirs: four channels were 9.62 um and
+9.78 um wide where the plan gives 10 um. The two memories of a pair now move
+together, by the smallest step that clears both pin edges, and every group
+keeps 1 um from its neighbour. The pins 10 um apart clear both straps only in
+1.09 um of the 2.7 um strap pitch, so a pair moves by up to 1.19 um (banks 0
+and 1, and 19 and 20); the 3 um gaps between groups take it::
+
+  stripe macros: 14 moved clear of the M5 straps
+  stripe macros: 13 pin channels and 9 gaps kept free of cells
+
+=====================================  ================  ================
+flow at 8 threads                      first route       after repairs
+                                       (edges, tracks)   (edges, tracks)
+=====================================  ================  ================
+M3 straps over the band (commit        28, 28            11, 11
+73b07df), memories moved alone
+pairs moved together (run P19)         16, 16            8, 8
+and single memories moved away from    12, 12            11, 11
+their channels first (not kept)
+=====================================  ================  ================
+
+The floorplan check passes on the floorplan, placed and final DEFs, and the
+router ends with no violation. The last row's change moved bank 10 off the
+core's right edge, where the tightest gcell had been (255.4, 88.9 um), and
+the overflow went back to the band above bank 3; it is within the 10 to 20
+edges by which any small change moves the count, so it was left out. Global
+route still ends 8 edges over, one track each.
