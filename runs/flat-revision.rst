@@ -114,3 +114,106 @@ engine; the pins missed version 1's range of 360 to 400 ps.
 
 Version 2 of the partition constraints is taken from this table and from the
 partition's own slack on the same paths (the plan's table of version 2).
+
+After: version 2, runs P19 and T22
+==================================
+
+The partition of run P19 (commit 64d5dd4, version 2 of its constraints) in the
+eight placements of run T22, from the sign-off run of ``make signoff`` at that
+commit. The table is written from ``flat-after.csv``.
+
+Functional mode:
+
+=============================  =========  =========  =========  =========  =======
+scope                          setup SS   hold SS    setup FF   hold FF    failing
+=============================  =========  =========  =========  =========  =======
+u_stripe0                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe1                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe2                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe3                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe4                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe5                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe6                          +20.9      +31.2     +168.4      +12.7  0      
+u_stripe7                          +20.9      +31.2     +168.4      +12.7  0      
+top                                -14.4      +17.4     +123.5       +7.1  2      
+top -> u_stripe0                  +154.6     +173.1     +407.8      +47.7  0      
+top -> u_stripe1                  +113.1     +137.2     +380.0      +42.2  0      
+top -> u_stripe2                  +115.8     +168.8     +393.1      +38.7  0      
+top -> u_stripe3                  +117.5     +162.4     +420.5      +36.5  0      
+top -> u_stripe4                   +52.4     +150.7     +366.2      +36.8  0      
+top -> u_stripe5                   +53.6     +165.0     +367.3      +50.9  0      
+top -> u_stripe6                  +103.2     +195.1     +291.9      +54.1  0      
+top -> u_stripe7                  +108.3     +196.6     +290.0      +53.9  0      
+u_stripe0 -> top                  +144.1      +99.7     +347.1      +89.6  0      
+u_stripe0 -> top -> u_stripe0     +292.7     +209.4     +451.8     +112.6  0      
+u_stripe1 -> top                  +150.8     +103.0     +347.6      +89.2  0      
+u_stripe1 -> top -> u_stripe1     +290.9     +207.3     +453.1     +113.4  0      
+u_stripe2 -> top                  +148.4      +85.0     +348.6      +62.6  0      
+u_stripe2 -> top -> u_stripe2     +292.7     +209.4     +451.8     +112.5  0      
+u_stripe3 -> top                  +150.3      +85.5     +350.4      +62.4  0      
+u_stripe3 -> top -> u_stripe3     +296.5     +211.7     +450.7     +110.9  0      
+u_stripe4 -> top                  +172.8      +86.3     +333.9      +64.8  0      
+u_stripe4 -> top -> u_stripe4     +292.7     +209.4     +451.8     +112.5  0      
+u_stripe5 -> top                  +155.0      +76.5     +327.6      +61.2  0      
+u_stripe5 -> top -> u_stripe5     +290.7     +207.7     +452.8     +113.5  0      
+u_stripe6 -> top                  +150.9     +119.9     +332.0      +81.6  0      
+u_stripe6 -> top -> u_stripe6     +291.6     +209.4     +451.8     +113.1  0      
+u_stripe7 -> top                  +133.8     +126.6     +323.2      +85.2  0      
+u_stripe7 -> top -> u_stripe7     +294.9     +209.2     +452.1     +111.6  0      
+=============================  =========  =========  =========  =========  =======
+
+Shift mode:
+
+=============================  =========  =========  =========  =========  =======
+scope                          setup SS   hold SS    setup FF   hold FF    failing
+=============================  =========  =========  =========  =========  =======
+u_stripe0                        +7583.5      +31.2    +7747.9      +12.7  0      
+u_stripe1                        +7622.5      +31.2    +7771.6      +12.7  0      
+u_stripe2                        +7345.8      +31.2    +7625.9      +12.7  0      
+u_stripe3                        +7388.8      +31.2    +7634.7      +12.7  0      
+u_stripe4                        +7185.2      +31.2    +7536.6      +12.7  0      
+u_stripe5                        +7114.1      +31.2    +7497.9      +12.7  0      
+u_stripe6                        +6919.9      +31.2    +7399.4      +12.7  0      
+u_stripe7                        +6990.0      +31.2    +7425.3      +12.7  0      
+top                              +6616.4      +17.4    +7278.9       +7.1  0      
+top -> u_stripe0                 +7583.5     +173.1    +7747.9      +47.7  0      
+top -> u_stripe1                 +7622.5     +137.2    +7771.6      +42.2  0      
+top -> u_stripe2                 +7345.8     +168.8    +7625.9      +38.7  0      
+top -> u_stripe3                 +7388.8     +162.4    +7634.7      +36.5  0      
+top -> u_stripe4                 +7185.2     +150.7    +7536.6      +36.8  0      
+top -> u_stripe5                 +7114.1     +165.0    +7497.9      +50.9  0      
+top -> u_stripe6                 +6919.9     +195.1    +7399.4      +54.1  0      
+top -> u_stripe7                 +6990.0     +196.6    +7425.3      +53.9  0      
+u_stripe0 -> top                 +6910.1      +99.7    +7405.9      +89.6  0      
+u_stripe0 -> top -> u_stripe0    +9626.0     +209.4    +9785.1     +112.6  0      
+u_stripe1 -> top                 +6837.4     +103.0    +7349.8      +89.2  0      
+u_stripe1 -> top -> u_stripe1    +9624.2     +207.3    +9786.4     +113.4  0      
+u_stripe2 -> top                 +7078.2      +85.0    +7484.8      +62.6  0      
+u_stripe2 -> top -> u_stripe2    +9626.0     +209.4    +9785.1     +112.5  0      
+u_stripe3 -> top                 +7185.4      +85.5    +7539.0      +62.4  0      
+u_stripe3 -> top -> u_stripe3    +9629.8     +211.7    +9784.0     +110.9  0      
+u_stripe4 -> top                 +7380.0      +86.3    +7644.7      +64.8  0      
+u_stripe4 -> top -> u_stripe4    +9626.0     +209.4    +9785.1     +112.5  0      
+u_stripe5 -> top                 +7419.9      +76.5    +7674.5      +61.2  0      
+u_stripe5 -> top -> u_stripe5    +9624.0     +207.7    +9786.1     +113.5  0      
+u_stripe6 -> top                 +7621.1     +119.9    +7785.1      +81.6  0      
+u_stripe6 -> top -> u_stripe6    +9624.9     +209.4    +9785.1     +113.1  0      
+u_stripe7 -> top                 +7612.1     +126.6    +7789.0      +85.2  0      
+u_stripe7 -> top -> u_stripe7    +9628.2     +209.2    +9785.4     +111.6  0      
+=============================  =========  =========  =========  =========  =======
+
+Every copy meets, and so does every boundary, at both corners and in both
+modes. The top's own logic still misses setup at SS on two endpoints, by
+14.4 ps from ``u_reset_out.stage1`` to ``pix_out_valid``, where the top's own
+sign-off (run T22) meets every port by 11.9 ps or more. Flat, the port budgets
+count from the mean arrival over every register of the engine, which the
+partitions' 69,784 clock sinks hold at 567.8 ps, while the top's 3,680 sinks
+have their mean at 591.6 ps (clock tree measure of the same runs). The output
+budget then ends 23.8 ps earlier than in the top's own sign-off. The plan
+clocks the spine at the partitions' mean arrival, and the top's tree is
+23.8 ps later than that. The miss stays open; its fix is a top tree that
+reaches its registers at the partitions' mean, which no run has tried.
+
+The clock tree measure on the same runs: insertion 604.7 ps (at most 650),
+partition pins at 366.8 to 379.1 ps (window 12.3 ps, within version 2's 350 to
+380 ps), skew 30.6 ps in each copy and 56.0 ps across the engine.
