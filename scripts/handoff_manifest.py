@@ -39,7 +39,8 @@ def main():
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    changed = [line[3:] for line in status.splitlines() if line.strip()]
     report = json.loads(args.report.read_text())
     verdict = report.get("verdict")
     if not verdict:
@@ -63,7 +64,8 @@ def main():
         f"Hand-off set of {args.level}",
         "=" * len(f"Hand-off set of {args.level}"),
         "",
-        f"Built by ``make handoff`` at commit {commit}{' with uncommitted changes' if changed else ''}.",
+        f"Built by ``make handoff`` at commit {commit}"
+        + (f", with uncommitted changes in {', '.join(changed)}." if changed else "."),
         f"Run {args.run}." if args.run else "The run has no name in the table of runs.",
         f"The sign-off run of this database ({report.get('name')}, version {report.get('version')}) ended with: {verdict}.",
         "",
@@ -73,6 +75,10 @@ def main():
     ]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     lines += [rule, ""]
+    hashes = {row[0]: row[3] for row in rows}
+    spefs = [f"{args.level}_SS.spef", f"{args.level}_FF.spef"]
+    if hashes[spefs[0]] == hashes[spefs[1]]:
+        lines += ["The SS and FF parasitics are the same file: the sign-off extracts both corners with one set of", "RC rules.", ""]
     (args.folder / "MANIFEST.rst").write_text("\n".join(lines))
 
 
