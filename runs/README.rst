@@ -36,6 +36,11 @@ P16    dof_stripe  sign-off    4         +6.6         0         +9.8      n/a   
                    timing                                                                                         check failed (source latency)
 P17    dof_stripe  sign-off    4         +6.6         0         +7.0      n/a       0      n/a     58,464 um2     commit 5b5ea2c, version 2
                    timing
+P18    dof_stripe  sign-off    4         +28.3        0         +11.0     59        0      44,564  58,370 um2     commit 73e37bc, make signoff;
+                                                                                                   65.3%          SIGNOFF PASS; pin channels narrowed
+P19    dof_stripe  sign-off    4         +18.9        0         +12.6     8         0      45,030  58,370 um2     commit 64d5dd4, make signoff;
+                                                                                                   65.2%          SIGNOFF PASS; M3 straps over the
+                                                                                                                  band, memories moved in pairs
 T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  526,007 um2    unregistered paths through the merge
                                                                                                                   chain and the input ready
 T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a       n/a    n/a     not recorded   trunk to the partition pins, mean
@@ -76,12 +81,17 @@ T19    dof_engine  sign-off    4         -120.9       n/a       +6.8      n/a   
                    timing
 T20    dof_engine  sign-off    4         +10.6        0         +3.9      n/a       n/a    n/a     535,833 um2    commit 608b95b; output margins in
                    timing                                                                                         the flow
+T21    dof_engine  sign-off    4         +10.6        0         +3.9      0         0      17,193  535,036 um2    commit 73e37bc, make signoff;
+                                                                                                   88.5%          crossings failed on a stale entry,
+                                                                                                                  IR listed
+T22    dof_engine  sign-off    4         +11.9        0         +7.1      0         0      16,991  535,036 um2    commit 64d5dd4, make signoff;
+                                                                                                   88.5%          SIGNOFF OPEN on the listed IR step
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
 Records: ``partition-placement.rst`` (P1 to P4 and the choice of ``G``),
 ``partition-route.rst`` (P5 to P12), ``top-placement.rst`` (T1 to T3),
 ``top-route.rst`` (T4 to T7), ``clock-trunk.rst`` (T9), ``top-grid.rst`` (T9b),
-``top-ports.rst`` (T10 to T20) and ``flat-timing.rst`` (the engine timed flat,
+``top-ports.rst`` (T10 to T20), ``closure.rst`` (P18, T21, P19 and T22) and ``flat-timing.rst`` (the engine timed flat,
 and its clock tree, on P11 and T7) and ``flat-revision.rst`` (P13 with T14, and
 the runs after the revision). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the

@@ -208,11 +208,13 @@ modes. The top's own logic still misses setup at SS on two endpoints, by
 sign-off (run T22) meets every port by 11.9 ps or more. Flat, the port budgets
 count from the mean arrival over every register of the engine, which the
 partitions' 69,784 clock sinks hold at 567.8 ps, while the top's 3,680 sinks
-have their mean at 591.6 ps (clock tree measure of the same runs). The output
-budget then ends 23.8 ps earlier than in the top's own sign-off. The plan
-clocks the spine at the partitions' mean arrival, and the top's tree is
-23.8 ps later than that. The miss stays open; its fix is a top tree that
-reaches its registers at the partitions' mean, which no run has tried.
+have their mean at 591.6 ps (clock tree measure of the same runs). The
+reference register then lies in a partition and shares only the trunk with
+the port registers, so the derates on the rest of both clock paths are not
+given back. The plan clocks the spine at the partitions' mean arrival, and the top's
+tree is 23.8 ps later than that. A trial with the top's registers at the
+partitions' mean made the miss larger (run record *Closure sign-off*), so the
+miss stays open.
 
 The clock tree measure on the same runs: insertion 604.7 ps (at most 650),
 partition pins at 366.8 to 379.1 ps (window 12.3 ps, within version 2's 350 to

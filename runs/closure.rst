@@ -1,0 +1,129 @@
+================
+Closure sign-off
+================
+
+``make signoff`` rebuilds both levels from a clean checkout, runs the full
+sign-off of the partition and then of the top, and ends with the own checks.
+It ran twice on the closure's last changes, and once more was stopped.
+
+Commit 73e37bc: runs P18 and T21
+================================
+
+The partition passed its sign-off (run P18: setup +28.3 ps at SS, hold
++11.0 ps at FF). The top's run (T21) failed one check beside the listed IR
+step::
+
+  FAIL  crossings    6 of 7 items passed, 61 s
+        fail other/rst_pix_n: rst_pix_n, u_stripe*: matches no crossing that an earlier entry has not taken
+  SIGNOFF FAIL dof_engine (not signed off): 27 passed; failed: crossings; open: ir
+
+The entry for ``rst_pix_n`` into the partitions had no crossing left to
+match, because the partition's timing views carry no arc for that pin, so the
+top sees the pin as the end of its own bound. The partition's reset
+synchronizer is checked in the partition's own run. The entry was dropped, and
+``--only crossings`` on the same layout then passed (6 of 6). Every other
+check of T21 passed, the top's DRC on 1,078 windows and its timing at +10.6 ps
+setup and +3.9 ps hold among them.
+
+Of the own checks, the floorplan check of the partition failed on four facing
+pairs of memories whose shared channel had narrowed to 9.62 um and 9.78 um
+when the memories were moved clear of the M5 straps one by one. The run record
+*Partition clock tree, routing and GDS* has the cause and the fix (section "Pin
+channels after the strap clearance"). The flat timing, the clock tree measure
+(insertion 592.0 ps), the IR sum (1.99% at most), the scan shift, the
+four-state check and equivalence passed.
+
+A run at commit 73b07df, with the M3 straps over the band but the memories
+still moved one by one, was stopped in its partition's sign-off, since the
+floorplan check would fail on it again. It has no name and no record.
+
+Commit 64d5dd4: runs P19 and T22
+================================
+
+This run holds the M3 straps over the band, the memories moved in pairs and
+the dropped crossing entry. Its summary::
+
+  PASS  signoff_dof_stripe (692 s), SIGNOFF PASS
+  PASS  signoff_dof_engine (2862 s), SIGNOFF OPEN
+  PASS  flat_dof_engine (106 s)
+  PASS  clock_tree_dof_engine (18 s)
+  PASS  ir_sum_dof_engine (224 s)
+  PASS  check_dof_stripe (41 s)
+  16 passed, 0 listed misses, 0 failed
+  the design is not signed off
+
+The top's run::
+
+  PASS  slack        42 of 42 items passed, 84 s
+  OPEN  ir           0 of 2 items passed, 874 s
+        fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
+        fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 2857 s
+        note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
+  SIGNOFF OPEN dof_engine (not signed off): 28 passed; open: ir
+
+The IR step drew each partition's current in the column at x = 955.782 um of
+``u_stripe6`` again, as in run T9b, so its row in ``signoff/pending`` stands.
+
+==================================  ==================  ==================
+figure                              P18 and T21         P19 and T22
+==================================  ==================  ==================
+partition setup at SS (ps)          +28.3               +18.9
+partition hold at FF (ps)           +11.0               +12.6
+partition global route (edges)      59                  8
+partition IR drop                   0.71%               0.80%
+partition power (mW)                154.55              154.62
+top setup at SS (ps)                +10.6               +11.9
+top hold at FF (ps)                 +3.9                +7.1
+top IR, own check, VDD / VSS        1.21% / 1.33%       1.07% / 1.33%
+IR sum, worst partition             1.99%               2.14%
+engine power (mW)                   1,250.2             1,249.8
+insertion delay (ps)                592.0               604.7
+partition pins (ps)                 371.5 to 373.5      366.8 to 379.1
+skew in a copy, overall (ps)        25.0, 40.2          30.6, 56.0
+flat, top's own logic, SS (ps)      -1.0 (1)            -14.4 (2)
+SLVT share, partition / top         24.0% / 17.5%       24.3% / 6.9%
+floorplan check, partition          failed              passed
+==================================  ==================  ==================
+
+Both runs use version 2 of the partition constraints. The flat tables of P19
+and T22 are in *Partition budget revision, flat timing* (the "after" table).
+The top's flat miss and its cause are listed in the README. The scan shift
+passed through the 4 partition chains (2,174 or 2,175 flops each) and the 12
+engine chains (8 x 8,699 flops, then 1,224, 1,225 and 1,225 on ``clk_pix``
+and 112 on ``clk_fab``). ``make handoff`` then wrote the hand-off set of both
+levels from this run.
+
+The top's flat miss
+===================
+
+Flat, the top's output paths count from the reference register that the
+budget procedure picks at the engine's mean arrival, which lies in a
+partition, while the top's own sign-off picks one of the top's registers. The
+launching register (``u_reset_out.stage1``, beside ``pix_out_valid``) and a
+reference inside a partition share only the trunk, so the 5% derates on the
+rest of both clock paths, about 0.2 ns each, are not given back, and the top's
+registers are clocked 23.8 ps after the partitions' besides. One trial went
+at the second cause. The tree builder balances the spine against the
+partition view's ``max_clock_tree_path``, its latest register, so the top's
+layout was given copies of the views whose arc held the mean of the earliest
+and latest register (``scripts/tree_view.py`` in a trial tree, not kept), on
+the layout of run P19:
+
+======================================  ==============  ==============
+figure                                  T22             trial
+======================================  ==============  ==============
+top's registers after the partitions'   23.8 ps         5.0 ps
+top setup at SS, own sign-off (ps)      +11.9           +29.3
+top hold at FF, own sign-off (ps)       +7.1            -0.2 (1)
+flat, top's own logic, SS (ps)          -14.4 (2)       -24.5 (11)
+insertion delay (ps)                    604.7           584.3
+======================================  ==============  ==============
+
+With the top's registers at the partitions' mean the flat miss grew, to
+``u_port_out.read_slot`` into ``pix_out_data[18]``, and the top's own
+sign-off missed hold by 0.16 ps on ``pix_out_ready``. That points to the
+derates on the uncommon clock paths rather than the mean as what sets the flat
+figure; this is read from the figures, and no flat path report was traced to
+show it. The trial was left out. Only the timing group, the clock tree measure
+and flat timing ran on it.
