@@ -79,28 +79,30 @@ First review
      - high
      - A double-width trunk on M6 and M7, shared as at most 0.40 ns to the
        partition pin and 0.22 ns inside the partition.
-     - ``make clock-tree-dof_engine`` on the routed engine of runs P11 and
-       T7: the trunk reaches the partition pins at 448 to 488 ps and the
-       latest register at 712.5 ps, so the limit is missed and listed open.
-       The partition's own tree takes 194 to 225 ps.
+     - ``make clock-tree-dof_engine`` on the routed engine: runs P11 and T7
+       missed the limit (pins at 448 to 488 ps, latest register at
+       712.5 ps). With the spaced trunk of minimum width and the partition's
+       own root in the band, runs P19 and T22 reach the pins at 366.8 to
+       379.1 ps and the latest register at 604.7 ps (met).
    * - 7
      - At 1.6 W/mm2 with one source point a bump, the top drops 2.7% against
        its 2% share.
      - medium
      - Each bump feeds the M9 straps under its 16 um pad at several points.
      - The sign-off's IR drop check at both levels with the bump sources:
-       the partition drops 0.76% (run P11); the top, with the partitions'
-       power from their own run, 11.9% on VDD (run T8, on the layout of T7), so
-       the sum is far over 3% and listed open. The drop forms at each
-       partition's own feed, not in the top's mesh.
+       the partition drops 0.80% (run P19). On the top the sign-off's step
+       draws each partition's current in one column of its pins and reads
+       6.02% (run T22, listed as a fault of that step). The own check, with
+       the current along the pins, reads 1.07% on VDD and 1.33% on VSS, and
+       the sum with the partition's own drop is 2.14% at most (run T22).
    * - 8
      - A pin latency range of 0.06 ns and 0.06 ns of skew inside a partition
        use the whole 0.12 ns skew limit, and an abstract's latency was seen
        40 ps off the routed block.
      - medium
      - The range at the partition clock pin is at most 0.04 ns.
-     - ``make clock-tree-dof_engine`` (runs P11 and T7): 39.3 ps range at
-       the partition pins, 30.8 ps inside each copy and 70.5 ps across the
+     - ``make clock-tree-dof_engine`` (runs P19 and T22): 12.3 ps range at
+       the partition pins, 30.6 ps inside each copy and 56.0 ps across the
        engine.
    * - 9
      - ``G`` chosen from the synthesis count leaves out scan, the clock tree,
@@ -139,7 +141,7 @@ First review
      - ``make scan-dof_stripe scan-dof_engine``: a shift through all four
        chains of the final partition netlist and all twelve of the final
        engine netlist (the partitions' chains through their netlist) passes
-       in runs P11 and T7.
+       in runs P19 and T22.
    * - 13
      - With 5% OCV and the kit's signal RC the read path leaves about 30 ps,
        not 107 ps.
@@ -208,8 +210,11 @@ Second review
        registers there.
      - The port budgets use the sign-off's mean-arrival reference. On the
        routed engine (run T7) the input ports missed setup at SS by up to
-       46 ps. With the new trunk and the flow's port margins, run T13 meets
-       setup by 10.5 ps at SS and hold by 2.7 ps at FF.
+       46 ps. With the new trunk, the output port buffer and the flow's port
+       margins, run T22 meets setup by 11.9 ps at SS and hold by 7.1 ps at
+       FF. Flat timing still misses ``pix_out_valid`` by 14.4 ps at SS
+       (runs P19 and T22), because the top's registers are clocked 23.8 ps
+       after the partitions' and the flat reference is the engine's mean.
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.
@@ -258,8 +263,9 @@ requirements and the changed plan.
        pin to the synchronizer's flops to 200 ps, and the top bounds each
        partition pin to the period less that share. The chain is SLVT
        BUFx16f, 0.40 ns to the far column at placement.
-     - Sign-off timing of both levels on their ``rst_pix_n`` bounds, and
-       flat timing of the engine (the revision's tables in ``runs/``).
+     - Sign-off timing of both levels on their ``rst_pix_n`` bounds (runs
+       P19 and T22), and flat timing of the engine, where the far copies'
+       synchronizers meet the bound (the revision's tables in ``runs/``).
    * - 3
      - The flow estimates all of M6 and M7 at the trunk's mean capacitance
        (0.113 fF/um), but nets among neighbours read 0.14 fF/um in the
@@ -269,7 +275,7 @@ requirements and the changed plan.
      - None in the estimates, which serve the trunk. The routed ECO times
        on the router's own extraction, which does not read these values,
        and the sign-off judges the result.
-     - Sign-off timing of the routed top (run T13).
+     - Sign-off timing of the routed top (runs T13 and T22).
    * - 4
      - The new trunk reaches the partition clock pins at 357 to 362 ps,
        below the 360 to 400 ps that version 1 of the partition constraints
@@ -277,5 +283,6 @@ requirements and the changed plan.
      - low
      - Version 2 of the partition constraints takes the latency range from
        the measured trunk.
-     - Flat timing of the engine after the revision, and the clock tree
-       measure.
+     - Flat timing of the engine after the revision (runs P19 and T22,
+       every copy and boundary met), and the clock tree measure (pins at
+       366.8 to 379.1 ps).

@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Khondalite-DOF is delivered as the hard block ``dof_engine``, a rectangle of
-1098.320 x 487.866 um (run T7) that holds eight placements of the hardened
+1098.320 x 487.140 um (run T22) that holds eight placements of the hardened
 partition ``dof_stripe`` in two rows of four along a horizontal spine. Ports
 and registers are specified in *Khondalite-DOF interface*. Figures measured on
 the layout name their run, whose record gives the reports behind them.
@@ -14,24 +14,23 @@ Pins
 Every signal pin is an M4 rectangle of 0.384 x 0.024 um on the left or right
 edge. The pins of each edge are placed in name order from the bottom, one every
 fourth M4 track (0.192 um), as one group centred on the spine at
-y = 243.9 um. Only ``clk_pix`` stands apart, at the lower-left corner. The
-positions below are measured from the engine's lower-left corner and follow
-from the pin placement on the outline of run T7. The final DEF of a run holds
-them exactly.
+y = 243.6 um. Only ``clk_pix`` stands apart, at the lower-left corner. The
+positions below are the pin origins in the final DEF of run T22, measured from
+the engine's lower-left corner.
 
 =======================================================  ========  =====  ===============
 ports                                                    edge      layer  y (um)
 =======================================================  ========  =====  ===============
 ``clk_pix``                                              left      M4     2.0
-``ahb_*``, all 86 pins, ``ahb_hrdata`` included          left      M4     227.7 to 244.0
-``clk_fab``                                              left      M4     244.2
-``irq``                                                  left      M4     244.4
-``pix_in_data``, ``pix_in_ready``, ``pix_in_valid``      left      M4     244.6 to 257.1
-``rst_fab_n``                                            left      M4     257.3
-``rst_pix_n``                                            left      M4     257.5
-``scan_en``, ``scan_in``, ``test_mode``                  left      M4     257.7 to 260.2
-``pix_out_data``, ``pix_out_ready``, ``pix_out_valid``   right     M4     235.8 to 249.8
-``scan_out``                                             right     M4     250.0 to 252.1
+``ahb_*``, all 86 pins, ``ahb_hrdata`` included          left      M4     227.3 to 243.7
+``clk_fab``                                              left      M4     243.9
+``irq``                                                  left      M4     244.0
+``pix_in_data``, ``pix_in_ready``, ``pix_in_valid``      left      M4     244.2 to 256.7
+``rst_fab_n``                                            left      M4     256.9
+``rst_pix_n``                                            left      M4     257.1
+``scan_en``, ``scan_in``, ``test_mode``                  left      M4     257.3 to 259.8
+``pix_out_data``, ``pix_out_ready``, ``pix_out_valid``   right     M4     235.4 to 249.4
+``scan_out``                                             right     M4     249.6 to 251.7
 ``VDD``, ``VSS``                                         die face  M9     micro-bumps
 =======================================================  ========  =====  ===============
 
@@ -54,13 +53,12 @@ the mean arrival after the clock pin:
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-clk_pix    0.583 ns    0.474 ns    0.414 ns
-clk_fab    0.167 ns    0.120 ns    0.093 ns
+clk_pix    0.592 ns    0.476 ns    0.413 ns
+clk_fab    0.153 ns    0.108 ns    0.082 ns
 =========  ==========  ==========  ==========
 
-The figures come from run T20 (commit 608b95b), in which only the sign-off's
-timing checks ran. The engine's pixel port registers are clocked within 33 ps
-of the ``clk_pix`` mean there. The figures assume a BUFx2_ASAP7_75t_L driving
+The figures come from the sign-off of run T22 (commit 64d5dd4). Its skew at
+the port registers is 55.9 ps. The figures assume a BUFx2_ASAP7_75t_L driving
 each clock pin, as the constraints model every input.
 
 A ``pix_out_*`` pixel leaves a two-entry buffer beside the port, so
@@ -138,30 +136,29 @@ and a partition 1%.
 =========================================  =========  =========  ============
 figure                                     VDD        VSS        run
 =========================================  =========  =========  ============
-partition, own drop, supply ideal at pins  0.76%      0.71%      P11
-top, at the partitions' pins               0.94%      1.33%      T9b
-top, worst anywhere                        1.28%      1.33%      T9b
-both levels at the worst partition         1.71%      2.04%      P11 and T9b
+partition, own drop, supply ideal at pins  0.80%      0.80%      P19
+top, at the partitions' pins               0.95%      1.33%      T22
+top, worst anywhere                        1.07%      1.33%      T22
+both levels at the worst partition         1.75%      2.14%      P19 and T22
 =========================================  =========  =========  ============
 
 The top's figures are those of the project's own drop check, which draws each
 partition's current along its M6 pins in 2.7 um pieces, as the partition's
 own grid draws it. The sign-off's IR step draws a partition's whole current at
-the midpoints of its pin shapes, in one column at its centre, and reads 6.0%
-on VDD and 4.7% on VSS on the same grid (run T9b). That step is listed as a
+the midpoints of its pin shapes, in one column at its centre, and reads 6.02%
+on VDD and 4.76% on VSS on the same grid (run T22). That step is listed as a
 fault of the sign-off, with the own checks standing in for it. A chip-level
 analysis that models each partition in the same way will read the same excess.
-Only the sign-off's DRC, grid and IR checks ran on T9b.
 
 The power at the workload, as the sign-off's power check reports it:
 
 ============================  ==============================  =====
 scope                         power                           run
 ============================  ==============================  =====
-one partition                 154.1 mW, 135.9 mW of it in     P11
+one partition                 154.6 mW, 136.1 mW of it in     P19
                               its macros, 0.22 A a rail
-the top's own cells           12.3 mW                         T7
-engine                        1,244.7 mW                      T8
+the top's own cells           12.8 mW                         T22
+engine                        1,249.8 mW                      T22
 ============================  ==============================  =====
 
 Layers and keep-outs
@@ -222,15 +219,16 @@ chain. ``scan_in[11:0]`` enter on the left edge and
 ==================  =======  ========================================  ========================================
 chain               clock    contents                                  length
 ==================  =======  ========================================  ========================================
-0 to 7              clk_pix  the four chains of ``u_stripe<k>`` for    reported by ``make scan-dof_engine``
+0 to 7              clk_pix  the four chains of ``u_stripe<k>`` for    8,699 flops each
                              chain ``k`` in series, joined at the
                              partition's edge
-8 to 10             clk_pix  the top's ``clk_pix`` flops               reported by ``make scan-dof_engine``
-11                  clk_fab  the top's ``clk_fab`` flops               reported by ``make scan-dof_engine``
-partition, 0 to 3   clk_pix  the partition's flops                     2,174 or 2,175 each at placement in run
-                                                                       P4, the final netlist's by
-                                                                       ``make scan-dof_stripe``
+8 to 10             clk_pix  the top's ``clk_pix`` flops               1,224, 1,225 and 1,225 flops
+11                  clk_fab  the top's ``clk_fab`` flops               112 flops
+partition, 0 to 3   clk_pix  the partition's flops                     2,174, 2,175, 2,175 and 2,175 flops
 ==================  =======  ========================================  ========================================
+
+The lengths are those of the final netlists of runs P19 and T22, as the scan
+shift (``make scan-LEVEL``) traces them.
 
 The SDFH cell has only an inverted output, so every flop of a chain inverts
 the shifted bit, and so does any inverter that the flow puts on a link. A
@@ -267,10 +265,10 @@ port registers, like the top's.
 =====================================  ==============================  ============================================
 item                                   requirement                     layout
 =====================================  ==============================  ============================================
-outline                                at most 58,800 um2              261.080 x 223.933 um (run P11)
-``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    357.2 to 362.4 ps (run T9), 358.0 to
-                                       at its midpoint                 366.4 ps flat (runs P13 and T14)
-clock tree inside the partition        at most 0.22 ns at SS           183.9 to 214.2 ps (run P12)
+outline                                at most 58,800 um2              261.080 x 223.570 um (run P19)
+``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    366.8 to 379.1 ps flat (runs P19 and
+                                       at its midpoint                 T22)
+clock tree inside the partition        at most 0.22 ns at SS           mean 201 ps, skew 31.7 ps (run P19)
 ``rst_pix_n``, pin to synchronizer     0.20 ns                         117 ps (runs P13 and T14)
 signal pins                            spine edge, M5                  ``clk_pix`` at x = 130.5 um, inputs and
                                                                        ``in_ready`` from 115.4 um, outputs and
@@ -282,8 +280,7 @@ supply pins                            its M6 straps                   0.288 um 
 
 The signal pins stand every fourth M5 track (0.192 um) either side of
 ``clk_pix``, at the centre of the gap in the near row of memories, with x
-measured from the partition's own left edge. These positions follow from the
-pin placement. The top bounds ``rst_pix_n`` to each partition pin to the
+measured from the partition's own left edge (the final DEF of run P19). The top bounds ``rst_pix_n`` to each partition pin to the
 period less the partition's 0.20 ns, and the partition's timing views carry
 no arc for that pin, which would fold the partition's clock insertion into the
 check.
