@@ -62,6 +62,15 @@ The top's run::
         note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
   SIGNOFF OPEN dof_engine (not signed off): 28 passed; open: ir
 
+A second draw of the top's DRC windows on the same layout (``signoff run
+--only drc --seed 2``) also passed::
+
+  PASS  drc          3 of 3 items passed, 4283 s
+        note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
+
+The two draws read at most 2,156 of the 5,390 windows; the others were not
+read.
+
 The IR step drew each partition's current in the column at x = 955.782 um of
 ``u_stripe6`` again, as in run T9b, so its row in ``signoff/pending`` stands.
 
