@@ -20,39 +20,47 @@ routed top is in `runs/figures/dof_engine_final.png`.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, scanned, placed,
-clock-tree built, routed and written to GDS at full size, and both have had a
-full sign-off run (`signoff run`, every mode). The partition passes every
-check of its run (SIGNOFF PASS, run P11). The top's run (T7) is open on setup
-at its input ports, on DRC in its power grid and on its static IR drop, each
-listed in `signoff/pending`. The layout figures below come from the CI flow at
-commit 6e228f6 (runs P11 and T7 in `runs/`). Run T8 repeated the top's bench,
-coverage, mutants, power, IR and levels checks on that layout at commit
-da2f2a1, with the engine bench's fifth run and the partitions' power in place.
-The synthesis, layout and simulation tools behind the flow are listed in
-`tools/`.
+The design is not signed off. One `make signoff` from a clean checkout at
+commit 64d5dd4 rebuilt both levels to GDS and ran the full sign-off of each
+(runs P19 and T22) and every own check. The partition passes every check of
+its run (SIGNOFF PASS). The top passes every check but the static IR drop,
+which stands in `signoff/pending` as a fault of the sign-off's IR step (a
+hardened partition's current is drawn in one column of its supply pins), so
+its run ends SIGNOFF OPEN. The project's own drop check, which draws each
+partition's current along its pins, stands in for that step and passes. Every
+own check of the run passes. Flat timing reports without judging, and it shows
+one miss in the top's own logic (see the open items). The figures below come
+from that run unless a row names another. The synthesis, layout and simulation tools behind the flow are
+listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.6667 ns | met: setup +18.3 ps at SS, hold +10.8 ps at FF; SIGNOFF PASS | run P11, sign-off |
-| pixel clock, top, routed | 0.6667 ns | setup -46.3 ps at SS on 171 input-port paths, hold +10.7 ps at FF | run T7, sign-off, open |
-| pixel clock, engine flat | 0.6667 ns | -30.8 ps at the top's input ports; -100 ps on the `rst_pix_n` bound into `u_stripe6` and `u_stripe7`; partitions +18.2 ps | runs P11 and T7, flat timing |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T8) |
-| partition outline | rectangle, aspect at most 1.5 | 261.080 x 223.933 um (58,464 um2), aspect 1.17 | run P11 |
-| top outline, channels | rectangle, channels at most 12 um | 1098.320 x 487.866 um (535,834 um2), 10 um channels | run T7 |
-| cells, as routed | about 345,000 | 391,830 (8 x 46,848 + 17,046), taps and fill left out | runs P11 and T7 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.216 ns (sign-off latency less the 0.38 ns source latency), skew 29.9 ps | run P11, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 712.5 ps | runs P11 and T7, clock tree measure, open |
-| skew | 60 ps in a partition, 120 ps overall | 30.8 ps, 70.5 ps | runs P11 and T7, clock tree measure |
-| partition clock pins | range at most 0.04 ns | 39.3 ps (448.2 to 487.5 ps) | runs P11 and T7, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.76%; top 11.9% (VDD) with the partitions' power, open | runs P11 and T8, sign-off |
-| routing | no overflow, no router violation | partition 990 gcell edges over at global route, top 2; no router violation at either level | runs P11 and T7 |
-| DRC and LVS | clean | partition clean (P11); top LVS clean, DRC 158,000 markers on a fifth of the die from its grid's via stacks, open | runs P11 and T7, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P11 and T8 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T8 |
-| engine bench, all runs | under 40 s | 30.3 s in five runs | sign-off bench, run T8 |
-| equivalence, final netlist to RTL | proved | proved at both levels | runs P11 and T7, own check |
-| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P11 and T7, own check |
+| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P19, sign-off |
+| pixel clock, top, routed | 0.6667 ns | met: setup +11.9 ps at SS, hold +7.1 ps at FF | run T22, sign-off |
+| pixel clock, engine flat | 0.6667 ns | every copy and every boundary met at SS and FF in both modes (copies +20.9 ps setup, +12.7 ps hold); the top's own logic misses setup at SS by 14.4 ps on 2 endpoints at `pix_out_valid`, open | runs P19 and T22, flat timing |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T22) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P19 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T22 |
+| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P19 and T22, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P19 and T22, own check |
+| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P19 and T22, sign-off |
+| cells, as routed | about 345,000 | 377,231 (8 x 45,030 + 16,991), taps and fill left out | runs P19 and T22 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P19, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P19 and T22, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P19 and T22, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P19 and T22, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD (listed) | runs P19 and T22 |
+| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each; top none; no router violation at either level | runs P19 and T22 |
+| DRC and LVS | clean | clean at both levels; the sign-off reads a fifth of each die (125 of 621 windows in the partition, 1,078 of 5,390 in the top, and 1,078 more in a second draw of the top) | runs P19 and T22, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P19 and T22 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T22 |
+| engine bench, all runs | under 40 s | 26.5 s (the sign-off's RTL simulation time) | sign-off bench, run T22 |
+| equivalence, final netlist to RTL | proved | proved at both levels | runs P19 and T22, own check |
+| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P19 and T22, own check |
+
+The layout pictures are those of runs P19 and T22. Short excerpts of the
+sign-off reports are in the run record *Closure sign-off*, and the figures of
+each level's last run are in `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -65,12 +73,15 @@ runs, are listed in `tools/README.rst`.
     make test        # CI (scripts/ci.sh)
     make signoff     # the sign-off run (scripts/signoff.sh), outside CI
     make gds views-dof_stripe   # both levels to GDS, with the partition's views
-    make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF and SDC of each level
+    make handoff     # after make signoff: the hand-off set of each level, with a manifest
     make flat-dof_engine clock-tree-dof_engine   # after the sign-off runs
     make cases       # regenerates tests/cases from the reference model
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
-with fixed core counts, and each leaves a log in `build/ci`.
+with fixed core counts, and each leaves a log in `build/ci`. From a clean clone
+at commit 8d2c17b with an empty HOME, `.ci/run` passed all 14 steps in about
+16 minutes, most of it in the top's mutants. The sign-off's lock comparison
+printed N/A there, having nothing outside the clone to compare with.
 
 | step | check |
 |---|---|
@@ -118,6 +129,29 @@ A miss of the sign-off stands in `signoff/pending` under the sign-off's key
 without a colon (`clock_tree_dof_engine`). A listed step that passes fails CI
 and the sign-off run until its row is removed.
 
+## Hand-off
+
+The engine is handed to chip integration as these deliverables, each built by
+make from committed files:
+
+| deliverable | where |
+|---|---|
+| the partition's GDS and abstract: LEF, and Liberty at SS, TT and FF, each corner written in a session of its own from constraints without a driving cell | `make views-dof_stripe`, in `build/dof_stripe/views` |
+| both versions of the partition constraint set | `constraints/dof_stripe_*.sdc` (version 2) and `constraints/v1/` (version 1, as it was), with each change, its reason and its flat figure in the plan's table of version 2 |
+| the top's GDS | `make gds-dof_engine`, `build/dof_engine/final.gds` |
+| flat slack per instance before and after the revision, at SS and FF in both modes | `runs/flat-before.csv` (runs P13 and T14) and `runs/flat-after.csv` (runs P19 and T22), as tables in the run record *Partition budget revision, flat timing* |
+
+`make handoff`, after `make signoff`, puts for each level the GDS, LEF,
+Liberty at three corners, the sign-off's final netlist, the DEF, the sign-off's
+SPEF at SS and FF and the SDC of each mode (written out on the final netlist)
+into `build/handoff/LEVEL`, with a `MANIFEST.rst` that names each file's
+content and corner, the commit and the run (`make handoff
+RUN_dof_stripe=P19 RUN_dof_engine=T22`). It redoes no stage whose inputs are
+unchanged, and nothing it writes is committed. The set of runs P19 and T22 was
+built so; the top in it is not signed off (SIGNOFF OPEN on the listed IR
+step). What integration must provide and may assume is in the integration
+notes.
+
 ## RTL freeze
 
 The RTL was frozen at commit 2b468a6 (the last change wrote the reset
@@ -134,61 +168,53 @@ since:
 
 ## Open items
 
-- Setup at the top's input ports (`pix_in_data`, `pix_in_valid` into
-  `u_split`, `pix_out_ready` into `u_merge3.u_output` and `u_order`) misses at
-  SS by up to 46 ps in the sign-off, with 11 ps of hold at FF on the same
-  paths. The 5% derates on 0.69 ns of clock insertion take about 70 ps of each
-  port path, and the capturing registers are clocked about 50 ps before the
-  mean. The top's routing record in `runs/` has the analysis.
-- The top's grid breaks the DRC deck: its M5-to-M8 and partition-to-M9 via
-  stacks have V6 arrays 34 nm apart and M6 and M7 pads as wide as the 1.6 um
-  strap above (about 158,000 markers on the fifth of the die that the deck
-  reads, run T7). The grid needs M7 straps of at most 0.544 um between them,
-  with a cut pitch on each connection. 188 M4 spacing markers over
-  `u_stripe7` are not traced yet.
-- The top's static IR drop is 11.9% on VDD against its 2% share once the
-  partitions' power (8 x 154 mW) is counted (run T8). The sign-off reads each
-  partition's supply at one node at its centre (0.617 to 0.642 V of 0.70 V),
-  and the same step with only `u_stripe6` drawing power reads the same 83 mV
-  there and under 0.3 mV at the other seven. The drop forms at each
-  partition's own feed (the via stacks from the M9 straps into its M6 pins,
-  or the way the solver applies a block's current), not in the top's mesh.
-  Run T7's own IR check passed only because the partition's run, whose power
-  it takes, had not ended.
-- Clock insertion is 712.5 ps against 650 ps, and the partition clock pins
-  see 448 to 488 ps where the partition's constraints assume 360 to 400 ps.
-  The 1.2 mm trunk from the corner pin takes 0.45 to 0.49 ns by itself. The
-  partition budgets have to be revised on the flat timing record in
-  `runs/`; the clock tree step is listed in
-  `tests/known_misses`.
-- Flat timing reads `rst_pix_n` into the far partitions' synchronizers 100 ps
-  past its one-period bound; the hierarchical sign-off does not see it, since
-  a partition's timing view folds its own clock insertion into the check.
-- The partition's global route ends with 990 gcell edges over capacity
-  (0.7% of the die asks for more than detailed routing can fill, 108% at
-  most); detailed routing still ends with no violation.
-- The router's extraction reads the top's clock trunk about 12 ps a stage
-  faster than the sign-off's, so the flow's repairs and the routed ECO aim at
-  a slack that the sign-off does not confirm.
+- The sign-off's IR step reads the top's drop as 6.02% on VDD and 4.76% on
+  VSS against 2% (run T22). It puts each partition's whole current on its
+  instance and draws it at the midpoints of the partition's 41 M6 supply pins,
+  all in one column at its centre, where the partition's own grid draws it
+  along every pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
+  `signoff/pending` says what was seen (run record *Top power grid and static IR drop*), and the
+  own checks stand in: `scripts/partition_ir.py` draws each partition's
+  current along its pins and reads 1.07% on VDD and 1.33% on VSS, and
+  `scripts/ir_sum.py` adds the partition's own 0.80% for 2.14% at most
+  against 3%. Until that step is fixed the top can't reach SIGNOFF PASS.
+- The partition's global route ends with 8 gcell edges over capacity by one
+  track each (run P19), in the band above bank 3. Three changes took it from
+  990 edges (run P11): the banks numbered in a serpentine with the gaps
+  between groups kept free and the placer's route target at 80% (16 edges in
+  run P12, 59 with the later netlist and constraints of run P18), M3 straps
+  under the M5 straps over the band with fewer M4 pads (11), and the facing
+  memories moved together (8). What is left is demand:
+  about 19.7 route crossings a gcell row against at most 24 there. Detailed
+  routing ends with no violation. The run record *Partition clock tree, routing and GDS* has the
+  trials.
+- Flat timing of the engine misses setup at SS by 14.4 ps from
+  `u_reset_out.stage1` to `pix_out_valid` (two endpoints), where the top's
+  own sign-off meets it. Flat, the port budgets count from a reference
+  register at the engine's mean arrival, inside a partition, which shares only
+  the trunk with the port registers, and the top's registers are clocked
+  23.8 ps after the partitions'. A trial that clocked the top's registers at
+  the partitions' mean made the flat miss larger (24.5 ps), so the derates on
+  the uncommon clock paths look like the cause; no fix has been found. Every
+  copy and every boundary meets (run records *Partition budget revision, flat
+  timing* and *Closure sign-off*).
+- The sign-off's DRC reads a fifth of each die. On the top it passed on the
+  1,078 windows of its own draw (run T22) and on 1,078 more of a second draw
+  (`--seed 2`, same layout); the two draws read at most 2,156 of the 5,390
+  windows, and the others were not read.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
-- The assertions in `row_banks` also wait for a flag that the first reset
-  sets, outside synthesis, and hold from a random start. The engine bench's
-  five runs, each from four random two-state starts with these assertions on
-  from time zero, pass, where each failed at the first clock edge before, and
-  the partition's netlist is unchanged (run record *Engine bench: test mode and resets*). The
-  assertions of `gather_array` and `normalizer` still fire from a random start
+- The assertions of `gather_array` and `normalizer` fire from a random start
   before the reset has acted, so the benches turn every assertion off until
-  reset.
+  reset. Those of `row_banks` wait for the first reset and hold from a random
+  start (run record *Engine bench: test mode and resets*).
 - Surviving mutants: in the partition, an inverted clock at one tile's clock
   gate, a reciprocal digit stuck at 0 and a tile load without the segment end;
   at the top, a write-data bit inverted on both halves of a word pair and the
   same tile load. Each was shown by reasoning to change no output in the
   functional mode, and none has a test that tells it apart.
-- The engine bench changes `test_mode` only with both clocks stopped, and
-  fails a run in which it changes with a clock running. The test-mode reset
-  pulse still catches the reset synchronizer's bypass reduced to its register
-  in stripe 7, and the sign-off's mutants check on that bench gives 96.7% /
-  95% with the draw and verdicts of run T8 (run record *Engine bench: test
-  mode and resets*).
+- The flow estimates the capacitance of M6 and M7 at the trunk's value, about
+  19% light for other nets on those layers before routing. The routed ECO and
+  the sign-off time the extracted layout, so only the flow's early repairs see
+  it.
