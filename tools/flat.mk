@@ -12,7 +12,8 @@ flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS)) $(MEMORY_LIBS)
 flat_env = LIB_FILES="$(call flat_libs,$(1))" DESIGN=dof_engine PARTITION=dof_stripe \
 	TOP_NETLIST=$(FLAT_INPUTS)/dof_engine/layout/final.v PARTITION_NETLIST=$(FLAT_INPUTS)/dof_stripe/layout/final.v \
 	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef PARTITION_SPEF=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
-	SDC_FILE=constraints/dof_engine_$(2).sdc CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2)
+	SDC_FILE=constraints/dof_engine_$(2).sdc CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2) \
+	FLAT_SDC_COPY=$(FLAT_DIR)/constraints_$(2)_$(1).sdc
 
 # flat timing at corner $(1) in mode $(2)
 define flat_timing
@@ -26,4 +27,26 @@ define clock_tree_report
 	mkdir -p $(FLAT_DIR)
 	$(call flat_env,SS,func) LATENCY_FILE=$(FLAT_DIR)/clock_latency_SS.csv \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/clock_tree_report.tcl 2>&1 | tee $(FLAT_DIR)/clock_tree_SS.rpt
+endef
+
+# the engine's ports flat at corner $(1) in mode $(2), against the top's own registers' mean arrival
+define flat_ports
+	mkdir -p $(FLAT_DIR)
+	$(call flat_env,$(1),$(2)) VIEW=flat \
+	CSV_FILE=$(FLAT_DIR)/ports_$(2)_$(1).csv REPORT_FILE=$(FLAT_DIR)/ports_$(2)_$(1).rpt \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/ports_$(2)_$(1).log
+endef
+
+# the top's ports alone at corner $(1) in mode $(2), with the partitions as their timing views, from
+# the sign-off's database in the sign-off's timer (openroad), so that each slack is the sign-off's own:
+# the router's timer takes a reference pin's arrival on the other side for output checks.
+TOP_VIEW_LIB_SS = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
+TOP_VIEW_LIB_FF = $(PARTITION_ABSTRACT)/dof_stripe_fast.lib
+define top_ports
+	mkdir -p $(FLAT_DIR)
+	VIEW=top LIB_FILES="$(call flat_libs,$(1)) $(TOP_VIEW_LIB_$(1))" TOP_ODB=$(FLAT_INPUTS)/dof_engine/layout/final.odb \
+	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef SDC_FILE=constraints/dof_engine_$(2).sdc \
+	CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2) \
+	CSV_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).csv REPORT_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).rpt \
+	openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/top_ports_$(2)_$(1).log
 endef
