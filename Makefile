@@ -247,6 +247,27 @@ flat-dof_engine:
 	(head -n 1 $(FLAT_DIR)/func_SS.csv; tail -q -n +2 $(addprefix $(FLAT_DIR)/,func_SS.csv func_FF.csv shift_SS.csv shift_FF.csv)) \
 		> $(FLAT_DIR)/flat_timing.csv
 
+# the engine's ports flat, every pixel, bus and scan port group at SS and FF in both modes, against the
+# clock arrival that the integration notes state (the top's own registers' mean, which its sign-off
+# reports); fails on a miss or on a reference away from the stated arrival
+.PHONY: flat-ports-dof_engine port-terms-dof_engine
+flat-ports-dof_engine:
+	$(call flat_ports,SS,func)
+	$(call flat_ports,FF,func)
+	$(call flat_ports,SS,shift)
+	$(call flat_ports,FF,shift)
+	python3 scripts/check_flat_ports.py --report $(FLAT_INPUTS)/dof_engine/report.json --dir $(FLAT_DIR) \
+		2>&1 | tee $(FLAT_DIR)/check_flat_ports.log
+
+# the worst path of each port group at SS setup and FF hold, flat and in the top's own timing, term by
+# term, for the run records; it reports and does not judge
+port-terms-dof_engine:
+	$(call top_ports,SS,func)
+	$(call top_ports,FF,func)
+	python3 scripts/port_terms.py --flat-ss $(FLAT_DIR)/ports_func_SS.rpt --flat-ff $(FLAT_DIR)/ports_func_FF.rpt \
+		--top-ss $(FLAT_DIR)/top_ports_func_SS.rpt --top-ff $(FLAT_DIR)/top_ports_func_FF.rpt \
+		--out $(FLAT_DIR)/port_terms.rst --paths $(FLAT_DIR)/port_paths.txt
+
 # insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
 clock-tree-dof_engine:
 	$(call clock_tree_report)
@@ -267,11 +288,14 @@ ir-sum-dof_engine: ir-dof_engine
 		2>&1 | tee $(BUILD)/ir/dof_engine_sum.log
 
 # what CI runs, and the sign-off: both levels rebuilt to GDS, the sign-off of each, then the own checks
-.PHONY: test ci signoff cases
+.PHONY: test ci signoff release cases
 test ci:
 	scripts/ci.sh
 signoff:
 	scripts/signoff.sh
+# the release bars of both levels, after make signoff in the same clean checkout
+release:
+	scripts/release.sh
 cases:
 	python3 model/gen_cases.py
 

@@ -43,7 +43,23 @@ read_parasitics $partitions
 # constraints
 # at_mean_arrival in the constraints measures the registers' clock arrival only once clock_tree_built is set.
 set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# the constraints are read from a copy in which the port reference is the top's own registers' mean
+# arrival (flat_reference.tcl), sourced right after the sign-off's arrival helper, which it follows.
+set helper_line {source /opt/signoff/sdc.tcl}
+set handle [open $::env(SDC_FILE)]
+set lines [split [read $handle] \n]
+close $handle
+set at [lsearch -all -exact $lines $helper_line]
+if {[llength $at] != 1} { error "$::env(SDC_FILE) sources the arrival helper [llength $at] times, not once" }
+set lines [linsert $lines [expr {[lindex $at 0] + 1}] "source [file normalize [file join [file dirname [info script]] flat_reference.tcl]]"]
+if {![info exists ::env(FLAT_SDC_COPY)] || $::env(FLAT_SDC_COPY) eq ""} { error "FLAT_SDC_COPY is not set" }
+set handle [open $::env(FLAT_SDC_COPY) w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+read_sdc $::env(FLAT_SDC_COPY)
+foreach clock {clk_pix clk_fab} {
+    if {![dict exists $::flat_reference::arrival $clock]} { error "the constraints set no port reference for $clock" }
+}
 set_propagated_clock [all_clocks]
 # the SPEF is read again because those arrival queries fix each net's reduced model, which a later set_load misses.
 read_parasitics $partitions

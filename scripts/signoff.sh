@@ -40,6 +40,8 @@ for level in dof_stripe dof_engine; do
   step xcheck_$level make xcheck-$level
 done
 step flat_dof_engine make flat-dof_engine
+step flat_ports_dof_engine make flat-ports-dof_engine
+after flat_ports_dof_engine port_terms_dof_engine make port-terms-dof_engine
 step clock_tree_dof_engine make clock-tree-dof_engine
 step ir_sum_dof_engine make ir-sum-dof_engine
 for level in dof_stripe dof_engine; do

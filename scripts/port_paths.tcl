@@ -1,0 +1,133 @@
+# The engine's ports at one corner and mode: worst setup and hold slack of each port group, with the
+# worst path of each written out with its launch and capture clock paths, derates and common-path credit.
+#
+# VIEW = flat: the assembled engine, both netlists and every copy's parasitics (flat_design.tcl), with
+#   the port reference at the mean arrival of the top's own registers (flat_reference.tcl).
+# VIEW = top: the top alone, with the partitions as their timing views, as the top's sign-off reads it,
+#   and the constraints as they stand.
+# Writes CSV_FILE (one row a group and check) and REPORT_FILE (the paths).
+
+foreach name {VIEW MODE CORNER CSV_FILE REPORT_FILE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+}
+set view $::env(VIEW)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+if {$view eq "flat"} {
+    source [file join [file dirname [info script]] flat_design.tcl]
+} elseif {$view eq "top"} {
+    # the routed database that the top's sign-off reads, in the sign-off's timer, so that each
+    # endpoint's slack is the sign-off's own
+    foreach name {LIB_FILES TOP_ODB TOP_SPEF SDC_FILE} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+        foreach path $::env($name) { if {![file readable $path]} { error "$name: $path is missing" } }
+    }
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    with_output_to_variable units { report_units }
+    if {![regexp {time 1ps} $units]} { error "the libraries do not time in ps, which the constraints assume" }
+    read_db $::env(TOP_ODB)
+    read_spef $::env(TOP_SPEF)
+    set clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TOP_SPEF)
+    set partitions {}
+} else {
+    error "VIEW must be flat or top, not $view"
+}
+
+# port groups: name, direction, ports. Every port of the engine's pixel, bus and scan interfaces.
+set groups {
+    pix_in        input  {pix_in_valid pix_in_data*}
+    pix_in_ready  output {pix_in_ready}
+    pix_out       output {pix_out_valid pix_out_data*}
+    pix_out_ready input  {pix_out_ready}
+    ahb_in        input  {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
+    ahb_out       output {ahb_hrdata* ahb_hreadyout ahb_hresp}
+    irq           output {irq}
+    rst_fab_n     input  {rst_fab_n}
+    scan_in       input  {scan_in*}
+    scan_out      output {scan_out*}
+    rst_pix_n     input  {rst_pix_n}
+}
+
+# the text of a report_checks, by way of a file, which both timers write alike
+proc checks_text {args} {
+    set scratch $::env(REPORT_FILE).part
+    report_checks {*}$args > $scratch
+    set handle [open $scratch]
+    set text [read $handle]
+    close $handle
+    file delete $scratch
+    return $text
+}
+
+# {startpoint endpoint slack} of the worst path to each endpoint
+proc worst_paths {args} {
+    set text [checks_text {*}$args -group_path_count 100000000 -endpoint_path_count 1 -format summary -no_line_splits -digits 2]
+    set paths {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \([^)]*\)\s+(\S+) \([^)]*\)\s+(-?\d+\.\d+)$} $line -> from to slack]} {
+            lappend paths [list $from $to $slack]
+        } elseif {[regexp {^\[WARNING } $line]} {
+            puts $line
+        } elseif {!([string trim $line] in {"" "No paths found."} || [regexp {^-+$} $line]
+                    || [regexp {^Startpoint\s+Endpoint\s+Slack$} $line])} {
+            error "unparsed line in report_checks: $line"
+        }
+    }
+    return $paths
+}
+
+# a pin or port by its name
+proc object {name} {
+    set found [get_pins -quiet $name]
+    if {$found eq ""} { set found [get_ports -quiet $name] }
+    if {$found eq ""} { error "$name is no pin or port" }
+    return $found
+}
+
+array set side_of {setup max hold min}
+set csv [open $::env(CSV_FILE) w]
+puts $csv "view,mode,corner,group,direction,check,slack_ps,endpoints,failing,startpoint,endpoint"
+set report [open $::env(REPORT_FILE) w]
+puts $report "Port paths of dof_engine ($view), $mode mode, $corner corner"
+if {$view eq "flat"} {
+    dict for {clock entry} $::flat_reference::arrival {
+        lassign $entry reference mean count
+        puts $report [format "Port reference of %s: %.2f ps at the ideal clock edge; mean of the top's %d registers %.2f ps" $clock $reference $count $mean]
+        puts $csv [join [list $view $mode $corner reference:$clock "" "" [format %.2f $reference] $count "" "" [format %.2f $mean]] ,]
+    }
+}
+puts $report ""
+
+foreach {group direction patterns} $groups {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} { error "no port matches $patterns" }
+    set where [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach check {setup hold} {
+        set paths [worst_paths -path_delay $side_of($check) $where $ports]
+        if {![llength $paths]} {
+            # the pixel reset has no hold requirement at its pin (a false path in the constraints)
+            if {$group eq "rst_pix_n" && $check eq "hold"} continue
+            error "$group: no $check path"
+        }
+        set worst [lindex [lsort -real -index 2 $paths] 0]
+        lassign $worst from to slack
+        set ends [llength [lsort -unique [lmap path $paths { lindex $path 1 }]]]
+        set failing [llength [lsort -unique [lmap path $paths { if {[lindex $path 2] < 0} { lindex $path 1 } else continue }]]]
+        puts $csv [join [list $view $mode $corner $group $direction $check $slack $ends $failing "\"$from\"" "\"$to\""] ,]
+        puts $report "=== $group $check: worst $slack ps of $ends endpoints, $failing failing"
+        if {$direction eq "input"} {
+            set select [list -from $ports -to [object $to]]
+        } else {
+            set select [list -through [object $from] -to [object $to]]
+        }
+        set text [checks_text -path_delay $side_of($check) {*}$select -format full_clock_expanded -digits 2 -no_line_splits]
+        puts $report $text
+    }
+}
+close $csv
+close $report
+puts "port paths $view $mode $corner: written to $::env(CSV_FILE) and $::env(REPORT_FILE)"
