@@ -260,13 +260,14 @@ flat-ports-dof_engine:
 		2>&1 | tee $(FLAT_DIR)/check_flat_ports.log
 
 # the worst path of each port group at SS setup and FF hold, flat and in the top's own timing, term by
-# term, for the run records; it reports and does not judge
+# term, for the run records; it reports and does not judge. PORT_RUNS names the runs in its title.
+PORT_RUNS ?= of this build
 port-terms-dof_engine:
 	$(call top_ports,SS,func)
 	$(call top_ports,FF,func)
 	python3 scripts/port_terms.py --flat-ss $(FLAT_DIR)/ports_func_SS.rpt --flat-ff $(FLAT_DIR)/ports_func_FF.rpt \
 		--top-ss $(FLAT_DIR)/top_ports_func_SS.rpt --top-ff $(FLAT_DIR)/top_ports_func_FF.rpt \
-		--out $(FLAT_DIR)/port_terms.rst --paths $(FLAT_DIR)/port_paths.txt
+		--out $(FLAT_DIR)/port_terms.rst --paths $(FLAT_DIR)/port_paths.txt --runs "$(PORT_RUNS)"
 
 # insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
 clock-tree-dof_engine:
