@@ -511,6 +511,23 @@ layout works to port budgets 10 ps tighter on both sides than the sign-off
 judges, since its own extraction and its own pick of reference register have
 read port paths up to 10 ps apart from the sign-off's.
 
+Flat timing of the assembled engine times every port against the arrival that
+*Integration notes* (section "Clocks") states: the mean clock
+arrival over the top's own registers, at each corner, taken as a number at the
+ideal clock edge. Two other references were not used. The sign-off's budget
+procedure, run flat, averages every register of the engine, partitions
+included, which lies about 24 ps before the top's registers at SS, a time that
+no neighbour is told to clock at. A reference register's clock pin, as in the
+top's own sign-off, brings the engine's own derates and slews onto the
+neighbour's clock, which is not in this die: the sign-off's timer reads that
+pin at its late arrival for input setup and output setup and at its early
+arrival for input and output hold, 42 ps either side of the mean at SS and
+27 ps at FF. Against the stated arrival the top's own sign-off is therefore
+pessimistic at the inputs and optimistic at the outputs by that much, and the
+flat check (``make flat-ports-dof_engine``) is what holds the outputs to the
+contract. It fails on any port group that misses, and on a flat reference more
+than 1 ps from the figure in the top's sign-off report.
+
 Clock trunk
 -----------
 

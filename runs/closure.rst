@@ -136,3 +136,12 @@ derates on the uncommon clock paths rather than the mean as what sets the flat
 figure; this is read from the figures, and no flat path report was traced to
 show it. The trial was left out. Only the timing group, the clock tree measure
 and flat timing ran on it.
+
+The path reports were traced afterwards, on the same runs (run record *Top
+ports in flat timing*). The miss came from the flat reference, a register
+inside a partition picked at the engine's mean arrival, and not from the
+design: against the arrival that the integration notes state, the mean of the
+top's own registers at the ideal edge, ``pix_out_valid`` meets by 12.1 ps at
+SS, and every port group meets at SS and FF in both modes. The reading above,
+that the derates on the uncommon clock paths set the flat figure, holds for
+the old reference.

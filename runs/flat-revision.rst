@@ -213,8 +213,13 @@ reference register then lies in a partition and shares only the trunk with
 the port registers, so the derates on the rest of both clock paths are not
 given back. The plan clocks the spine at the partitions' mean arrival, and the top's
 tree is 23.8 ps later than that. A trial with the top's registers at the
-partitions' mean made the miss larger (run record *Closure sign-off*), so the
-miss stays open.
+partitions' mean made the miss larger (run record *Closure sign-off*).
+
+That reference was the cause. Flat timing now counts the port budgets from the
+arrival that the integration notes state, the mean of the top's own registers
+at the ideal edge, and against it the top's own logic meets as well: +12.1 ps
+at ``pix_out_valid`` at SS, the same runs (run record *Top ports in flat
+timing*).
 
 The clock tree measure on the same runs: insertion 604.7 ps (at most 650),
 partition pins at 366.8 to 379.1 ps (window 12.3 ps, within version 2's 350 to
