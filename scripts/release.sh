@@ -11,11 +11,12 @@ source scripts/steps.sh
 cores_stripe=4
 cores_engine=10
 
-# a release stands for a commit, so the checkout must hold no change, and make signoff must have
-# run here: the top's run reads the partition's sign-off report
+# a release stands for a commit, so the checkout must hold no change but the figures that make
+# signoff has just recorded in runs/signoff.csv, and make signoff must have run here: the top's run
+# reads the partition's sign-off report
 ready() {
   git status --porcelain
-  [ -z "$(git status --porcelain)" ] &&
+  [ -z "$(git status --porcelain -- . ':(exclude)runs/signoff.csv')" ] &&
     python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/dof_stripe/report.json'))['verdict'] != 'PASS')"
 }
 
