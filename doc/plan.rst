@@ -115,7 +115,8 @@ Over all samples of a pixel:
 =========  ====================================================  ==========
 sum        content                                               width
 =========  ====================================================  ==========
-``FR``     sum of ``w * p.r`` over foreground samples (also G, B)  27 bits
+``FR``     sum of ``w * p.r`` over foreground samples (also      27 bits
+           G, B)
 ``FW``     sum of ``w`` over foreground samples                  11 bits
 ``FC``     sum of ``w * K[m]`` over foreground samples           20 bits
 ``BR``     sum of ``w * p.r`` over background samples and the    27 bits
@@ -621,7 +622,8 @@ One constraint set serves all eight placements.
 =======================  ==============  ===================================================
 item                     value           reason
 =======================  ==============  ===================================================
-clock latency at pin     0.36 to 0.40 ns the trunk's share of insertion, within a 0.04 ns range
+clock latency at pin     0.36 to 0.40    the trunk's share of insertion, within a 0.04 ns range
+                         ns
 ``in_*`` input delay     0.30 ns max,    the top's slice register is next to the spine edge:
                          0.05 ns min     clock-to-output of a scan flop (about 0.10 to
                                          0.13 ns at SS), a repeater and up to 150 um of wire
@@ -655,28 +657,28 @@ version 1 budget plus the partition's own slack on the path, less the flat
 slack on the same path. The budget adds up to 15 ps at SS and takes up to
 5 ps off at FF.
 
-=======================  ==============  ==============  =====================================================
-item                     version 1       version 2       flat measure (version 1, runs P13 and T14)
-=======================  ==============  ==============  =====================================================
-clock latency at pin     0.36 to 0.40 ns 0.35 to 0.38 ns 358.0 to 366.4 ps at the eight pins
-``in_*`` input, max      0.30 ns         0.48 ns         505.6 ps, ``u_slice2.read_pixel_side`` to
-                                                         ``u_stripe4/in_data[12]`` (flat slack 31.4 ps),
-                                                         split, see below
-``in_*`` input, min      0.05 ns         0.03 ns         33.4 ps, ``u_slice0.entry[144]`` to
-                                                         ``u_stripe1/in_data[56]`` (flat hold 23.0 ps)
-``cfg_max_rings`` max    0.30 ns         0.315 ns        300.5 ps, ``u_slice1.rings[2]`` to ``u_stripe3``
-``cfg_max_rings`` min    0.05 ns         0.03 ns         59.9 ps, ``u_slice2.rings[2]`` to ``u_stripe5``
-``out_ready`` max        0.30 ns         0.29 ns         276.9 ps, ``u_merge2.u_lower_entry`` to ``u_stripe4``
-``out_ready`` min        0.05 ns         0.03 ns         at most 36.6 ps, ``u_merge1.u_upper_entry`` to
-                                                         ``u_stripe3``
-``in_ready`` output, max 0.30 ns         0.365 ns        350.9 ps, ``u_stripe4`` to ``u_slice2.in_ready``
-``out_*`` output, max    0.30 ns         0.315 ns        302.9 ps, ``u_stripe0`` to ``u_merge0.u_lower_entry``
-outputs, min             0.05 ns         -0.01 ns        -3.7 ps (the top needs 3.7 ps of hold after the
-                                                         pin), ``u_stripe7`` to ``u_merge3.u_upper_entry``
-``rst_pix_n``            one period,     0.20 ns from    117 ps from the pin to the synchronizer in the
-                         with the source the pin to the  partition; 0.40 ns for the top's repeater chain
-                         latency         synchronizer    at placement
-=======================  ==============  ==============  =====================================================
+=========================  ================  ================  =====================================================
+item                       version 1         version 2         flat measure (version 1, runs P13 and T14)
+=========================  ================  ================  =====================================================
+clock latency at pin       0.36 to 0.40 ns   0.35 to 0.38 ns   358.0 to 366.4 ps at the eight pins
+``in_*`` input, max        0.30 ns           0.48 ns           505.6 ps, ``u_slice2.read_pixel_side`` to
+                                                               ``u_stripe4/in_data[12]`` (flat slack 31.4 ps),
+                                                               split, see below
+``in_*`` input, min        0.05 ns           0.03 ns           33.4 ps, ``u_slice0.entry[144]`` to
+                                                               ``u_stripe1/in_data[56]`` (flat hold 23.0 ps)
+``cfg_max_rings`` max      0.30 ns           0.315 ns          300.5 ps, ``u_slice1.rings[2]`` to ``u_stripe3``
+``cfg_max_rings`` min      0.05 ns           0.03 ns           59.9 ps, ``u_slice2.rings[2]`` to ``u_stripe5``
+``out_ready`` max          0.30 ns           0.29 ns           276.9 ps, ``u_merge2.u_lower_entry`` to ``u_stripe4``
+``out_ready`` min          0.05 ns           0.03 ns           at most 36.6 ps, ``u_merge1.u_upper_entry`` to
+                                                               ``u_stripe3``
+``in_ready`` output, max   0.30 ns           0.365 ns          350.9 ps, ``u_stripe4`` to ``u_slice2.in_ready``
+``out_*`` output, max      0.30 ns           0.315 ns          302.9 ps, ``u_stripe0`` to ``u_merge0.u_lower_entry``
+outputs, min               0.05 ns           -0.01 ns          -3.7 ps (the top needs 3.7 ps of hold after the
+                                                               pin), ``u_stripe7`` to ``u_merge3.u_upper_entry``
+``rst_pix_n``              one period,       0.20 ns from      117 ps from the pin to the synchronizer in the
+                           with the source   the pin to the    partition; 0.40 ns for the top's repeater chain
+                           latency           synchronizer      at placement
+=========================  ================  ================  =====================================================
 
 The far columns' slices feed the partitions' inputs through a select register
 with 64 loads (``read_pixel_side``), which takes more than half the period in

@@ -1,6 +1,6 @@
-=================================
+===================================
 Partition placement and choice of G
-=================================
+===================================
 
 P1: first placement
 ===================
