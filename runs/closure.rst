@@ -145,3 +145,80 @@ top's own registers at the ideal edge, ``pix_out_valid`` meets by 12.1 ps at
 SS, and every port group meets at SS and FF in both modes. The reading above,
 that the derates on the uncommon clock paths set the flat figure, holds for
 the old reference.
+
+Release 1.0, commit 4d2ae69: runs P20 and T23
+==============================================
+
+The release commit adds the flat port check and the release run to commit
+64d5dd4, and changes nothing that the layout reads. ``make signoff`` from a
+clean checkout rebuilt both levels, and the final DEF and netlist of each came
+out the same as those of runs P19 and T22, byte for byte, at the same thread
+count (the GDS files differ only in the date in their headers). Its summary::
+
+  PASS  signoff_dof_stripe (732 s), SIGNOFF PASS
+  PASS  signoff_dof_engine (3551 s), SIGNOFF OPEN
+  PASS  flat_dof_engine (97 s)
+  PASS  flat_ports_dof_engine (79 s)
+  PASS  port_terms_dof_engine (53 s)
+  PASS  clock_tree_dof_engine (22 s)
+  PASS  ir_sum_dof_engine (238 s)
+  18 passed, 0 listed misses, 0 failed
+  the design is not signed off
+
+The top's run::
+
+  OPEN  ir           0 of 2 items passed, 1110 s
+        fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
+        fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 3546 s
+        note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
+  SIGNOFF OPEN dof_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of both sign-off reports equals that of runs P19 and T22 but the
+RTL simulation time (5.7 s and 33.5 s, against 5.4 s and 26.5 s), so
+``runs/signoff.csv`` did not change. The flat port tables and the term record
+of this run equal those of the record *Top ports in flat timing*, file for
+file; the flat check passed with the references 0.17 ps (SS) and 0.15 ps (FF)
+from the stated ones. Flat, every copy, every boundary and the top's own logic
+meet at SS and FF in both modes; the top's row reads +12.1 ps setup and
++22.6 ps hold at SS, +132.1 ps setup and +7.1 ps hold at FF. The clock tree
+measure, the IR sum (2.14% at most), the scan shift, the four-state check and
+equivalence gave the figures of runs P19 and T22.
+
+``make release`` then ran ``signoff run --release`` on each level's layout of
+this run, side by side (4 and 10 cores). The partition, as it printed (the
+first line, four of its checks and the verdict)::
+
+  signoff 1.6d: dof_stripe (block, asap7); logs in /var/cache/khondalite/rel1/release/dof_stripe
+  PASS  ir           2 of 2 items passed, 810 s
+  PASS  drc          3 of 3 items passed, 2015 s
+  PASS  mutants      2 of 2 items passed, 2052 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dof_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top, as it printed (the first line, the failed step, three of its checks
+and the verdict)::
+
+  signoff 1.6d: dof_engine (block, asap7); logs in /var/cache/khondalite/rel1/release/dof_engine
+  FAIL  ir           0 of 2 items passed, 905 s
+        fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
+        fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 3755 s
+        note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL dof_engine (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the step that ends the sign-off run
+OPEN fails here; the drop it reads is that of run T23 to the last digit, and
+its row in ``signoff/pending`` gives the reason. ``make release`` summed up::
+
+  PASS  release_dof_stripe (2058 s), SIGNOFF PASS
+  MISS  release_dof_engine (3760 s), listed: the top's release bars allow no open item, ...
+  2 passed, 1 listed misses, 0 failed
+
+``make handoff RUN_dof_stripe=P20 RUN_dof_engine=T23`` then wrote both levels'
+hand-off sets from this run. Their manifests name commit 4d2ae69 and the runs,
+and the top's states that its sign-off run ended OPEN. ``make figures`` drew
+both layouts again, the same pixel for pixel as the pictures of runs P19 and
+T22, which stay committed.
