@@ -212,9 +212,13 @@ Second review
        routed engine (run T7) the input ports missed setup at SS by up to
        46 ps. With the new trunk, the output port buffer and the flow's port
        margins, run T22 meets setup by 11.9 ps at SS and hold by 7.1 ps at
-       FF. Flat timing still misses ``pix_out_valid`` by 14.4 ps at SS
-       (runs P19 and T22), because the top's registers are clocked 23.8 ps
-       after the partitions' and the flat reference is the engine's mean.
+       FF. Flat timing times every port against the arrival that the
+       integration notes state (the top's own registers' mean, at the ideal
+       edge) and meets at SS and FF in both modes: +12.1 ps of setup at
+       ``pix_out_valid``, +23.0 ps of hold at ``scan_in[11]`` (runs P20 and
+       T23, ``make flat-ports-dof_engine``, which fails with the reference
+       50 ps early). Its former miss of 14.4 ps came from a reference register
+       inside a partition (run record *Top ports in flat timing*).
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.

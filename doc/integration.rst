@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Khondalite-DOF is delivered as the hard block ``dof_engine``, a rectangle of
-1098.320 x 487.140 um (run T22) that holds eight placements of the hardened
+1098.320 x 487.140 um (run T23) that holds eight placements of the hardened
 partition ``dof_stripe`` in two rows of four along a horizontal spine. Ports
 and registers are specified in *Khondalite-DOF interface*. Figures measured on
 the layout name their run, whose record gives the reports behind them.
@@ -15,7 +15,7 @@ Every signal pin is an M4 rectangle of 0.384 x 0.024 um on the left or right
 edge. The pins of each edge are placed in name order from the bottom, one every
 fourth M4 track (0.192 um), as one group centred on the spine at
 y = 243.6 um. Only ``clk_pix`` stands apart, at the lower-left corner. The
-positions below are the pin origins in the final DEF of run T22, measured from
+positions below are the pin origins in the final DEF of run T23, measured from
 the engine's lower-left corner.
 
 =======================================================  ========  =====  ===============
@@ -57,8 +57,21 @@ clk_pix    0.592 ns    0.476 ns    0.413 ns
 clk_fab    0.153 ns    0.108 ns    0.082 ns
 =========  ==========  ==========  ==========
 
-The figures come from the sign-off of run T22 (commit 64d5dd4). Its skew at
-the port registers is 55.9 ps. The figures assume a BUFx2_ASAP7_75t_L driving
+The figures come from the sign-off of run T23 (commit 4d2ae69, release 1.0).
+Its skew at the port registers is 55.9 ps.
+
+Flat timing of the assembled engine times every port against these figures,
+taken as the neighbour's clock edge with none of the engine's derates on it,
+and every port group meets at SS and FF in both modes (runs P20 and T23). The
+least margins are +12.1 ps of setup at ``pix_out_valid`` at SS and, at FF,
++23.0 ps of hold at ``scan_in[11]``, +23.6 ps at ``rst_fab_n``, +27.5 ps at
+``ahb_*`` and +34.5 ps at ``pix_out_ready``. A neighbour clocked earlier than
+the figure by more than these hold margins fails hold: with every neighbour
+50 ps early, the flat check fails at ``pix_out_ready``, ``ahb_*``,
+``rst_fab_n``, ``scan_in`` and ``pix_in_data``, and ``pix_out_*`` misses setup.
+The top's own sign-off reads the same ports against a reference register's
+late or early arrival, 42 ps either side of the figure at SS (run record *Top
+ports in flat timing*). The figures assume a BUFx2_ASAP7_75t_L driving
 each clock pin, as the constraints model every input.
 
 A ``pix_out_*`` pixel leaves a two-entry buffer beside the port, so
@@ -72,7 +85,9 @@ Resets
 resets the register block. No order is required between them, and each may be
 applied alone. ``rst_pix_n`` may be asserted and released at any time. The
 engine synchronizes its release, and its constraints bound the release from
-the pin to every synchronizer within one ``clk_pix`` period. ``rst_fab_n`` must
+the pin to every synchronizer within one ``clk_pix`` period (flat, the release
+reaches the farthest synchronizer 555.0 ps after the pin at SS, runs P20 and
+T23). ``rst_fab_n`` must
 be released synchronously to ``clk_fab`` within the AHB-Lite input budget,
 because the register block uses it directly as a synchronous reset. Every
 flip-flop other than the synchronizers' has a synchronous reset or none, so
@@ -136,17 +151,17 @@ and a partition 1%.
 =========================================  =========  =========  ============
 figure                                     VDD        VSS        run
 =========================================  =========  =========  ============
-partition, own drop, supply ideal at pins  0.80%      0.80%      P19
-top, at the partitions' pins               0.95%      1.33%      T22
-top, worst anywhere                        1.07%      1.33%      T22
-both levels at the worst partition         1.75%      2.14%      P19 and T22
+partition, own drop, supply ideal at pins  0.80%      0.80%      P20
+top, at the partitions' pins               0.95%      1.33%      T23
+top, worst anywhere                        1.07%      1.33%      T23
+both levels at the worst partition         1.75%      2.14%      P20 and T23
 =========================================  =========  =========  ============
 
 The top's figures are those of the project's own drop check, which draws each
 partition's current along its M6 pins in 2.7 um pieces, as the partition's
 own grid draws it. The sign-off's IR step draws a partition's whole current at
 the midpoints of its pin shapes, in one column at its centre, and reads 6.02%
-on VDD and 4.76% on VSS on the same grid (run T22). That step is listed as a
+on VDD and 4.76% on VSS on the same grid (run T23). That step is listed as a
 fault of the sign-off, with the own checks standing in for it. A chip-level
 analysis that models each partition in the same way will read the same excess.
 
@@ -155,10 +170,10 @@ The power at the workload, as the sign-off's power check reports it:
 ============================  ==============================  =====
 scope                         power                           run
 ============================  ==============================  =====
-one partition                 154.6 mW, 136.1 mW of it in     P19
+one partition                 154.6 mW, 136.1 mW of it in     P20
                               its macros, 0.22 A a rail
-the top's own cells           12.8 mW                         T22
-engine                        1,249.8 mW                      T22
+the top's own cells           12.8 mW                         T23
+engine                        1,249.8 mW                      T23
 ============================  ==============================  =====
 
 Layers and keep-outs
@@ -189,7 +204,7 @@ Timing views
 
 The sign-off times each level against the SS, TT and FF libraries of ASAP7,
 the functional mode at all three corners and the scan shift mode at SS and FF
-(as the report of run P8 lists them). The Liberty views of each level are
+(as the reports of runs P20 and T23 list them). The Liberty views of each level are
 written at the three corners, one corner per session, from the level's final
 constraints with the driving cells taken out. The chip's own drivers then set
 the input transitions.
@@ -227,7 +242,7 @@ chain               clock    contents                                  length
 partition, 0 to 3   clk_pix  the partition's flops                     2,174, 2,175, 2,175 and 2,175 flops
 ==================  =======  ========================================  ========================================
 
-The lengths are those of the final netlists of runs P19 and T22, as the scan
+The lengths are those of the final netlists of runs P20 and T23, as the scan
 shift (``make scan-LEVEL``) traces them.
 
 The SDFH cell has only an inverted output, so every flop of a chain inverts
@@ -265,11 +280,11 @@ port registers, like the top's.
 =====================================  ==============================  ============================================
 item                                   requirement                     layout
 =====================================  ==============================  ============================================
-outline                                at most 58,800 um2              261.080 x 223.570 um (run P19)
-``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    366.8 to 379.1 ps flat (runs P19 and
-                                       at its midpoint                 T22)
-clock tree inside the partition        at most 0.22 ns at SS           mean 201 ps, skew 31.7 ps (run P19)
-``rst_pix_n``, pin to synchronizer     0.20 ns                         117 ps (runs P13 and T14)
+outline                                at most 58,800 um2              261.080 x 223.570 um (run P20)
+``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    366.8 to 379.1 ps flat (runs P20 and
+                                       at its midpoint                 T23)
+clock tree inside the partition        at most 0.22 ns at SS           mean 201 ps, skew 31.7 ps (run P20)
+``rst_pix_n``, pin to synchronizer     0.20 ns                         160.7 ps at SS (run P20)
 signal pins                            spine edge, M5                  ``clk_pix`` at x = 130.5 um, inputs and
                                                                        ``in_ready`` from 115.4 um, outputs and
                                                                        ``out_ready`` up to 145.3 um
@@ -280,7 +295,7 @@ supply pins                            its M6 straps                   0.288 um 
 
 The signal pins stand every fourth M5 track (0.192 um) either side of
 ``clk_pix``, at the centre of the gap in the near row of memories, with x
-measured from the partition's own left edge (the final DEF of run P19). The top bounds ``rst_pix_n`` to each partition pin to the
+measured from the partition's own left edge (the final DEF of run P20). The top bounds ``rst_pix_n`` to each partition pin to the
 period less the partition's 0.20 ns, and the partition's timing views carry
 no arc for that pin, which would fold the partition's clock insertion into the
 check.
