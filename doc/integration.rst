@@ -58,7 +58,9 @@ clk_fab    0.153 ns    0.108 ns    0.082 ns
 =========  ==========  ==========  ==========
 
 The figures come from the sign-off of run T23 (commit 4d2ae69, release 1.0).
-Its skew at the port registers is 55.9 ps.
+Its skew at the port registers is 55.9 ps. The figures assume a
+BUFx2_ASAP7_75t_L driving each clock pin, as the constraints model every
+input.
 
 Flat timing of the assembled engine times every port against these figures,
 taken as the neighbour's clock edge with none of the engine's derates on it,
@@ -68,11 +70,10 @@ least margins are +12.1 ps of setup at ``pix_out_valid`` at SS and, at FF,
 ``ahb_*`` and +34.5 ps at ``pix_out_ready``. A neighbour clocked earlier than
 the figure by more than these hold margins fails hold: with every neighbour
 50 ps early, the flat check fails at ``pix_out_ready``, ``ahb_*``,
-``rst_fab_n``, ``scan_in`` and ``pix_in_data``, and ``pix_out_*`` misses setup.
-The top's own sign-off reads the same ports against a reference register's
+``rst_fab_n``, ``scan_in`` and ``pix_in_data``, and ``pix_out_*`` and
+``pix_in_ready`` miss setup. The top's own sign-off reads the same ports against a reference register's
 late or early arrival, 42 ps either side of the figure at SS (run record *Top
-ports in flat timing*). The figures assume a BUFx2_ASAP7_75t_L driving
-each clock pin, as the constraints model every input.
+ports in flat timing*).
 
 A ``pix_out_*`` pixel leaves a two-entry buffer beside the port, so
 ``pix_out_ready`` is sampled by three flops and a stall takes effect at the
