@@ -219,6 +219,9 @@ its row in ``signoff/pending`` gives the reason. ``make release`` summed up::
 
 ``make handoff RUN_dof_stripe=P20 RUN_dof_engine=T23`` then wrote both levels'
 hand-off sets from this run. Their manifests name commit 4d2ae69 and the runs,
-and the top's states that its sign-off run ended OPEN. ``make figures`` drew
+and the top's states that its sign-off run ended OPEN. The two manifests, as
+``make handoff`` wrote them, are committed as *Hand-off set of dof_stripe* and
+*Hand-off set of dof_engine*, with each file's content, corner and hash; the
+files themselves are not committed. ``make figures`` drew
 both layouts again, the same pixel for pixel as the pictures of runs P19 and
 T22, which stay committed.
