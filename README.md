@@ -18,49 +18,71 @@ The integration notes state what chip integration must provide, and the design
 review lists the review findings with the test or run that covers each. The
 routed top is in `runs/figures/dof_engine_final.png`.
 
-## Status
+## Status: release 1.0
 
-The design is not signed off. One `make signoff` from a clean checkout at
-commit 64d5dd4 rebuilt both levels to GDS and ran the full sign-off of each
-(runs P19 and T22) and every own check. The partition passes every check of
-its run (SIGNOFF PASS). The top passes every check but the static IR drop,
-which stands in `signoff/pending` as a fault of the sign-off's IR step (a
-hardened partition's current is drawn in one column of its supply pins), so
-its run ends SIGNOFF OPEN. The project's own drop check, which draws each
-partition's current along its pins, stands in for that step and passes. Every
-own check of the run passes. Flat timing reports without judging, and it shows
-one miss in the top's own logic (see the open items). The figures below come
-from that run unless a row names another. The synthesis, layout and simulation tools behind the flow are
-listed in `tools/`.
+Release 1.0 is commit 4d2ae69. The design is not signed off: the top's static
+IR drop step stays open, and only SIGNOFF PASS at both levels is a sign-off.
+
+One `make signoff` from a clean checkout at that commit rebuilt both levels to
+GDS, ran the full sign-off of each with `--record` (runs P20 and T23) and every
+own check, and `make release` then ran the sign-off's release bars on the same
+layouts. The final DEF and netlist of each level are byte for byte those of
+runs P19 and T22, and so is every sign-off figure but the simulation times.
+
+| level | sign-off (`make signoff`) | release bars (`make release`) |
+|---|---|---|
+| `dof_stripe` | SIGNOFF PASS, 28 checks passed (run P20) | SIGNOFF PASS, 29 checks passed, the record against `runs/signoff.csv` among them |
+| `dof_engine` | SIGNOFF OPEN, 28 checks passed, open: ir (run T23) | SIGNOFF FAIL, 29 checks passed, failed: ir alone (the listed tool row: the release bars allow nothing open) |
+
+The top passes every check but the static IR drop, which stands in
+`signoff/pending` as a fault of the sign-off's IR step (a hardened partition's
+current is drawn in one column of its supply pins), so its run ends SIGNOFF
+OPEN and its release bars, which allow nothing open, fail on that step alone.
+The project's own drop check, which draws each partition's current along its
+pins, stands in for that step and passes. All 18 steps of the sign-off run
+passed, with no listed miss. The figures below come from runs P20 and T23
+unless a row names another. The synthesis, layout and simulation tools behind
+the flow are listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P19, sign-off |
-| pixel clock, top, routed | 0.6667 ns | met: setup +11.9 ps at SS, hold +7.1 ps at FF | run T22, sign-off |
-| pixel clock, engine flat | 0.6667 ns | every copy and every boundary met at SS and FF in both modes (copies +20.9 ps setup, +12.7 ps hold); the top's own logic misses setup at SS by 14.4 ps on 2 endpoints at `pix_out_valid`, open | runs P19 and T22, flat timing |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T22) |
-| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P19 |
-| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T22 |
-| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P19 and T22, sign-off |
-| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P19 and T22, own check |
-| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P19 and T22, sign-off |
-| cells, as routed | about 345,000 | 377,231 (8 x 45,030 + 16,991), taps and fill left out | runs P19 and T22 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P19, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P19 and T22, clock tree measure |
-| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P19 and T22, clock tree measure |
-| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P19 and T22, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD (listed) | runs P19 and T22 |
-| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each; top none; no router violation at either level | runs P19 and T22 |
-| DRC and LVS | clean | clean at both levels; the sign-off reads a fifth of each die (125 of 621 windows in the partition, 1,078 of 5,390 in the top, and 1,078 more in a second draw of the top) | runs P19 and T22, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P19 and T22 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T22 |
-| engine bench, all runs | under 40 s | 26.5 s (the sign-off's RTL simulation time) | sign-off bench, run T22 |
-| equivalence, final netlist to RTL | proved | proved at both levels | runs P19 and T22, own check |
-| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P19 and T22, own check |
+| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P20, sign-off |
+| pixel clock, top, routed | 0.6667 ns | met: setup +11.9 ps at SS, hold +7.1 ps at FF | run T23, sign-off |
+| pixel clock, engine flat | 0.6667 ns | met at SS and FF in both modes by every copy (+20.9 ps setup, +12.7 ps hold), every boundary and the top's own logic (+12.1 ps setup at SS, +7.1 ps hold at FF) | runs P20 and T23, flat timing |
+| engine ports, flat, against the clock arrival that the integration notes state | every port group met at SS and FF in both modes | met: least setup +12.1 ps (`pix_out_valid`, SS), least hold +23.0 ps (`scan_in[11]`, FF) | runs P20 and T23, flat port check |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T23) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P20 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T23 |
+| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P20 and T23, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P20 and T23, own check |
+| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P20 and T23, sign-off |
+| cells, as routed | about 345,000 | 377,231 (8 x 45,030 + 16,991), taps and fill left out | runs P20 and T23 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P20, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P20 and T23, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P20 and T23, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P20 and T23, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD and 4.76% on VSS (listed, open) | runs P20 and T23 |
+| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each (open); top none; no router violation at either level | runs P20 and T23 |
+| DRC and LVS | clean | clean at both levels on what the sign-off reads, a fifth of each die: 125 of 621 windows in the partition, 1,078 of 5,390 in the top (and 1,078 more in a second draw of the same layout, run T22) | runs P20 and T23, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P20 and T23 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T23 |
+| engine bench, all runs | under 40 s | 33.5 s (the sign-off's RTL simulation time; 26.5 s in run T22) | sign-off bench, run T23 |
+| equivalence, final netlist to RTL | proved | proved at both levels | runs P20 and T23, own check |
+| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P20 and T23, own check |
 
-The layout pictures are those of runs P19 and T22. Short excerpts of the
-sign-off reports are in the run record *Closure sign-off*, and the figures of
-each level's last run are in `runs/signoff.csv`.
+What is closed: timing of both levels at every corner and mode, flat timing
+of the engine and of its ports against the integration notes, the clock tree
+(insertion, skew, pin window), the outlines, the SLVT share, crossings, LVS,
+the sampled DRC, equivalence, scan shift, the four-state check, coverage,
+mutants and the throughput goal. What is open is listed under *Open items*
+with its best figure and cause.
+
+The layout pictures were drawn from runs P19 and T22 and are the same pixel
+for pixel when drawn from runs P20 and T23. Short excerpts of the
+sign-off and release reports are in the run record *Closure sign-off*, the
+port timing in *Top ports in flat timing*, and the figures of each level's
+last run are in `runs/signoff.csv`. All figures in this README come from
+commit 4d2ae69 and its runs unless a row names another.
 
 ## Building and testing
 
@@ -73,15 +95,18 @@ runs, are listed in `tools/README.rst`.
     make test        # CI (scripts/ci.sh)
     make signoff     # the sign-off run (scripts/signoff.sh), outside CI
     make gds views-dof_stripe   # both levels to GDS, with the partition's views
+    make release     # after make signoff, in the same checkout: the release bars of both levels
     make handoff     # after make signoff: the hand-off set of each level, with a manifest
-    make flat-dof_engine clock-tree-dof_engine   # after the sign-off runs
+    make flat-dof_engine flat-ports-dof_engine clock-tree-dof_engine   # after the sign-off runs
     make cases       # regenerates tests/cases from the reference model
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
 with fixed core counts, and each leaves a log in `build/ci`. From a clean clone
-at commit 8d2c17b with an empty HOME, `.ci/run` passed all 14 steps in about
-16 minutes, most of it in the top's mutants. The sign-off's lock comparison
-printed N/A there, having nothing outside the clone to compare with.
+at the release commit 4d2ae69 with an empty HOME, `.ci/run` passed all 14 steps
+in 16 minutes, most of it in the top's mutants. The sign-off's lock comparison
+printed N/A there, having nothing outside the clone to compare with. Later
+commits change only run records, documents and the reason text of a row in
+`signoff/pending`.
 
 | step | check |
 |---|---|
@@ -111,7 +136,9 @@ checks follow:
 |---|---|
 | `scan_<level>` | scan shift through every chain of the final netlist |
 | `xcheck_<level>` | no control output unknown after reset |
-| `flat_dof_engine` | flat timing of the assembled engine |
+| `flat_dof_engine` | flat timing of the assembled engine: worst slack by copy and across each boundary; it reports and does not judge |
+| `flat_ports_dof_engine` | every port group flat at SS and FF in both modes against the clock arrival that the integration notes state (`scripts/check_flat_ports.py`); fails on a miss or on a reference more than 1 ps from the top's sign-off figure |
+| `port_terms_dof_engine` | the worst path of each port group, flat and in the top's own timing, term by term, for the run records |
 | `clock_tree_dof_engine` | insertion delay and skew of `clk_pix` over both levels |
 | `ir_sum_dof_engine` | static drop of the top added to the partitions' own (`scripts/ir_sum.py`) |
 | `check_<level>` | floorplan and scan targets, and the SLVT share |
@@ -122,6 +149,13 @@ summary of the steps, whose logs are in `build/signoff/steps`. Its first step
 fails if the checkout holds uncommitted changes. The run fails if a step
 fails that `signoff/pending` does not list. The design is signed off when one
 such run gives SIGNOFF PASS at both levels and every own check passes.
+
+`make release`, after `make signoff` in the same checkout, runs `signoff run
+--release` on each level (logs in `build/release/steps`, reports in
+`build/release/LEVEL`). Its first step fails on any change but the figures
+that `make signoff` has recorded in `runs/signoff.csv`, or if the partition's
+sign-off run did not pass. The top's release run stands in `signoff/pending`
+as an own miss (`release_dof_engine`) while its IR step is open.
 
 `build/` holds every result and is not committed. Run records are in `runs/`.
 A miss of the sign-off stands in `signoff/pending` under the sign-off's key
@@ -139,17 +173,18 @@ make from committed files:
 | the partition's GDS and abstract: LEF, and Liberty at SS, TT and FF, each corner written in a session of its own from constraints without a driving cell | `make views-dof_stripe`, in `build/dof_stripe/views` |
 | both versions of the partition constraint set | `constraints/dof_stripe_*.sdc` (version 2) and `constraints/v1/` (version 1, as it was), with each change, its reason and its flat figure in the plan's table of version 2 |
 | the top's GDS | `make gds-dof_engine`, `build/dof_engine/final.gds` |
-| flat slack per instance before and after the revision, at SS and FF in both modes | `runs/flat-before.csv` (runs P13 and T14) and `runs/flat-after.csv` (runs P19 and T22), as tables in the run record *Partition budget revision, flat timing* |
+| flat slack per instance before and after the revision, at SS and FF in both modes | `runs/flat-before.csv` (runs P13 and T14) and `runs/flat-after.csv` (runs P19 and T22, with the former port reference), as tables in the run record *Partition budget revision, flat timing* |
+| the engine's ports flat against the stated clock arrival, and each port group's worst path term by term | the run record *Top ports in flat timing*, with the generated *Port paths term by term* and the paths themselves (`runs/port-paths.txt`) |
 
 `make handoff`, after `make signoff`, puts for each level the GDS, LEF,
 Liberty at three corners, the sign-off's final netlist, the DEF, the sign-off's
 SPEF at SS and FF and the SDC of each mode (written out on the final netlist)
 into `build/handoff/LEVEL`, with a `MANIFEST.rst` that names each file's
 content and corner, the commit and the run (`make handoff
-RUN_dof_stripe=P19 RUN_dof_engine=T22`). It redoes no stage whose inputs are
-unchanged, and nothing it writes is committed. The set of runs P19 and T22 was
-built so; the top in it is not signed off (SIGNOFF OPEN on the listed IR
-step). What integration must provide and may assume is in the integration
+RUN_dof_stripe=P20 RUN_dof_engine=T23`). It redoes no stage whose inputs are
+unchanged, and nothing it writes is committed. The set of release 1.0 was built
+so from runs P20 and T23; the top in it is not signed off (SIGNOFF OPEN on the
+listed IR step). The manifests of that set are committed in `runs/handoff/`. What integration must provide and may assume is in the integration
 notes.
 
 ## RTL freeze
@@ -163,13 +198,14 @@ since:
 
 | commit | change | reason |
 |---|---|---|
-| 72346f0 | the assertions in `row_banks` wait for the first reset, outside synthesis | every engine bench run from a random start failed at the first edge (`runs/bench-resets.rst`); the synthesized netlist is unchanged |
-| df134fe, f264414 | a two-entry buffer (`port_fifo`) between the last merge stage and the pixel output port | `pix_out_ready` into the output skid buffer missed setup at SS by 32.9 ps (run T14, `runs/top-ports.rst`); output latency grows by one cycle, throughput is unchanged |
+| 72346f0 | the assertions in `row_banks` wait for the first reset, outside synthesis | every engine bench run from a random start failed at the first edge (run record *Engine bench: test mode and resets*); the synthesized netlist is unchanged |
+| df134fe, f264414 | a two-entry buffer (`port_fifo`) between the last merge stage and the pixel output port | `pix_out_ready` into the output skid buffer missed setup at SS by 32.9 ps (run T14, run record *Top port timing and the pixel reset*); output latency grows by one cycle, throughput is unchanged |
 
 ## Open items
 
 - The sign-off's IR step reads the top's drop as 6.02% on VDD and 4.76% on
-  VSS against 2% (run T22). It puts each partition's whole current on its
+  VSS against 2% (runs T22 and T23; signoff 1.6d, tried again in this
+  release). It puts each partition's whole current on its
   instance and draws it at the midpoints of the partition's 41 M6 supply pins,
   all in one column at its centre, where the partition's own grid draws it
   along every pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
@@ -179,7 +215,7 @@ since:
   `scripts/ir_sum.py` adds the partition's own 0.80% for 2.14% at most
   against 3%. Until that step is fixed the top can't reach SIGNOFF PASS.
 - The partition's global route ends with 8 gcell edges over capacity by one
-  track each (run P19), in the band above bank 3. Three changes took it from
+  track each (runs P19 and P20), in the band above bank 3. Three changes took it from
   990 edges (run P11): the banks numbered in a serpentine with the gaps
   between groups kept free and the placer's route target at 80% (16 edges in
   run P12, 59 with the later netlist and constraints of run P18), M3 straps
@@ -188,20 +224,26 @@ since:
   about 19.7 route crossings a gcell row against at most 24 there. Detailed
   routing ends with no violation. The run record *Partition clock tree, routing and GDS* has the
   trials.
-- Flat timing of the engine misses setup at SS by 14.4 ps from
-  `u_reset_out.stage1` to `pix_out_valid` (two endpoints), where the top's
-  own sign-off meets it. Flat, the port budgets count from a reference
-  register at the engine's mean arrival, inside a partition, which shares only
-  the trunk with the port registers, and the top's registers are clocked
-  23.8 ps after the partitions'. A trial that clocked the top's registers at
-  the partitions' mean made the flat miss larger (24.5 ps), so the derates on
-  the uncommon clock paths look like the cause; no fix has been found. Every
-  copy and every boundary meets (run records *Partition budget revision, flat
-  timing* and *Closure sign-off*).
+- The sign-off's timer reads a port's reference register on the data path's
+  side: at its late arrival for output setup and its early arrival for
+  output hold, with no common-path credit. Against the clock arrival that the
+  integration notes state, the top's own sign-off is thus 42 ps optimistic at
+  the outputs and 42 ps pessimistic at the inputs at SS (27 ps at FF); the
+  router's timer reads outputs the other way (`pix_out_valid` -6.45 ps
+  against +53.88 ps on the same netlist). The flat port check times every
+  port against the stated arrival and meets by 12.1 ps (setup) and 23.0 ps
+  (hold) at least, so the outputs rest on the own check there, not on the
+  sign-off (run record *Top ports in flat timing*). The two timers also
+  differ by 3.2 ps and 6.7 ps on one cell each of two port paths, which was
+  not traced; one of them makes the flat setup of `pix_in_ready` 3.2 ps more
+  optimistic than the top's own (flat +38.9 ps).
+- The top's release run fails on its IR step alone, which allows no open
+  item; it stands in `signoff/pending` as `release_dof_engine`.
 - The sign-off's DRC reads a fifth of each die. On the top it passed on the
   1,078 windows of its own draw (run T22) and on 1,078 more of a second draw
   (`--seed 2`, same layout); the two draws read at most 2,156 of the 5,390
-  windows, and the others were not read.
+  windows, and the others were not read. The release's run T23 drew its
+  windows as run T22 did, with the default seed.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
