@@ -103,8 +103,9 @@ reset* (T10 to T20), *Closure sign-off* (P18 to P20 and T21 to T23, release
 1.0 included), *Flat timing and clock tree* (the engine timed flat, and its
 clock tree, on P11 and T7), *Partition budget revision, flat timing* (P13 with
 T14, and the runs after the revision), *Top ports in flat timing* (P19 and T22,
-with the generated *Port paths term by term*) and *Engine bench: test mode and
-resets*. In T3 the setup column gives the ``clk_pix`` group; the
+with the generated *Port paths term by term*), *Engine bench: test mode and
+resets*, and the manifests *Hand-off set of dof_stripe* and *Hand-off set of
+dof_engine* (release 1.0, ``runs/handoff``). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the
 sign-off's worst at SS and hold its worst at FF, overflow is the gcell edges
 over capacity at the end of global route, and DRC the router's violations;
