@@ -13,7 +13,7 @@ flat_env = LIB_FILES="$(call flat_libs,$(1))" DESIGN=dof_engine PARTITION=dof_st
 	TOP_NETLIST=$(FLAT_INPUTS)/dof_engine/layout/final.v PARTITION_NETLIST=$(FLAT_INPUTS)/dof_stripe/layout/final.v \
 	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef PARTITION_SPEF=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
 	SDC_FILE=constraints/dof_engine_$(2).sdc CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2) \
-	FLAT_SDC_COPY=$(FLAT_DIR)/constraints_$(2)_$(1).sdc
+	PORT_REPORT=$(FLAT_INPUTS)/dof_engine/report.json
 
 # flat timing at corner $(1) in mode $(2)
 define flat_timing

@@ -73,11 +73,3 @@ define trunk_trial
 	LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(3)" ODB_FILE=$(1) SDC_FILE=$(2) PLATFORM_DIR=$(KIT_DIR) \
 	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/scripts/trunk_trial.tcl
 endef
-
-# constraints of level $(1) in mode $(2), written out as plain SDC on its final netlist at SS; $(3) adds libraries
-define write_sdc
-	LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(3)" NETLIST_FILE=$(HANDOFF_DIR)/$(1)/$(1).v DESIGN=$(1) \
-	SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1)_SS.spef \
-	SDC_FILE=constraints/$(1)_$(2).sdc SIGNOFF_MODE=$(2) OUT_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
-	$(PNR_EXE) -exit -no_init scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc.log
-endef
