@@ -212,7 +212,20 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
 # netlist and parasitics at SS and FF. Nothing here is rebuilt unless its inputs changed.
 # RUN_<level> names the run in the manifest (make handoff RUN_dof_stripe=P18).
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_LIBS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
+HANDOFF_LIBS_dof_engine_SS = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
+HANDOFF_LIBS_dof_engine_FF = $(PARTITION_ABSTRACT)/dof_stripe_fast.lib
+HANDOFF_LEFS_dof_engine = $(PARTITION_ABSTRACT)/dof_stripe.lef
+# constraints of level $(1) in mode $(2) at corner $(3), written out as plain SDC on the level's final
+# netlist and parasitics of that corner, one corner a session. A port delay that counts from the mean
+# clock arrival is a number for each corner, so each corner has its file. The session runs in the
+# sign-off's timer, so that the number is the sign-off's own measure.
+define write_sdc
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(HANDOFF_LEFS_$(1))" \
+	LIB_FILES="$(call flat_libs,$(3)) $(HANDOFF_LIBS_$(1)_$(3))" NETLIST_FILE=$(HANDOFF_DIR)/$(1)/$(1).v DESIGN=$(1) \
+	SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	SDC_FILE=constraints/$(1)_$(2).sdc SIGNOFF_MODE=$(2) OUT_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+	openroad -exit -no_init -no_splash scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc.log
+endef
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 handoff: $(addprefix handoff-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/views/$(level).lef))
@@ -224,8 +237,10 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	cp $(BUILD)/$*/final.def $(HANDOFF_DIR)/$*/$*.def
 	cp $(BUILD)/signoff/$*/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
 	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
-	$(call write_sdc,$*,func,$(HANDOFF_LIBS_$*))
-	$(call write_sdc,$*,shift,$(HANDOFF_LIBS_$*))
+	$(call write_sdc,$*,func,SS)
+	$(call write_sdc,$*,func,FF)
+	$(call write_sdc,$*,shift,SS)
+	$(call write_sdc,$*,shift,FF)
 	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json $(if $(RUN_$*),--run $(RUN_$*))
 
 # layout pictures of the final databases for the run records, scaled down
@@ -268,6 +283,36 @@ port-terms-dof_engine:
 	python3 scripts/port_terms.py --flat-ss $(FLAT_DIR)/ports_func_SS.rpt --flat-ff $(FLAT_DIR)/ports_func_FF.rpt \
 		--top-ss $(FLAT_DIR)/top_ports_func_SS.rpt --top-ff $(FLAT_DIR)/top_ports_func_FF.rpt \
 		--out $(FLAT_DIR)/port_terms.rst --paths $(FLAT_DIR)/port_paths.txt --runs "$(PORT_RUNS)"
+
+# the top's ports read from its hand-off set alone, as chip integration reads them: the netlist, the
+# parasitics and the written constraints of each mode and corner, the partition's hand-off timing view
+# and the kit's cell libraries, in the sign-off's timer. Fails unless every port group's worst setup
+# and hold slack equals the top's own timing on the sign-off's database. Run after make handoff.
+HANDOFF_PORTS_DIR = $(BUILD)/handoff-ports
+HANDOFF_VIEW_LIB_SS = $(HANDOFF_DIR)/dof_stripe/dof_stripe_slow.lib
+HANDOFF_VIEW_LIB_FF = $(HANDOFF_DIR)/dof_stripe/dof_stripe_fast.lib
+define handoff_ports
+	mkdir -p $(HANDOFF_PORTS_DIR)
+	VIEW=handoff LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_DIR)/dof_stripe/dof_stripe.lef" \
+	LIB_FILES="$(call flat_libs,$(1)) $(HANDOFF_VIEW_LIB_$(1))" \
+	NETLIST_FILE=$(HANDOFF_DIR)/dof_engine/dof_engine.v SPEF_FILE=$(HANDOFF_DIR)/dof_engine/dof_engine_$(1).spef \
+	SDC_FILE=$(HANDOFF_DIR)/dof_engine/dof_engine_$(2)_$(1).sdc CORNER=$(1) MODE=$(2) \
+	CSV_FILE=$(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).csv REPORT_FILE=$(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).rpt \
+	openroad -exit -no_init -no_splash -threads 4 scripts/port_paths.tcl 2>&1 | tee $(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).log
+endef
+.PHONY: handoff-ports-dof_engine
+handoff-ports-dof_engine:
+	test -f $(HANDOFF_DIR)/dof_engine/MANIFEST.rst || { echo "no hand-off set of dof_engine: run make handoff first"; exit 1; }
+	$(call top_ports,SS,func)
+	$(call top_ports,FF,func)
+	$(call top_ports,SS,shift)
+	$(call top_ports,FF,shift)
+	$(call handoff_ports,SS,func)
+	$(call handoff_ports,FF,func)
+	$(call handoff_ports,SS,shift)
+	$(call handoff_ports,FF,shift)
+	python3 scripts/check_handoff_ports.py --top-dir $(FLAT_DIR) --handoff-dir $(HANDOFF_PORTS_DIR) \
+		--out $(HANDOFF_PORTS_DIR)/handoff_ports.rst --runs "$(PORT_RUNS)" 2>&1 | tee $(HANDOFF_PORTS_DIR)/check_handoff_ports.log
 
 # insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
 clock-tree-dof_engine:

@@ -45,6 +45,36 @@ set_max_delay $shift_period -from [get_ports scan_in*]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# port reference
+# Every port budget counts from the mean clock arrival at the top's own registers, the figure that the
+# integration notes give the neighbours (plan, section "Clocks and budgets"). Each delay is written as
+# a number from the clock's ideal edge: an input's budget D becomes T + D and an output's D - T, where
+# T is that mean at the session's corner. It is a number and not a register's clock pin because the
+# neighbour's clock is not in this die: no derate, slew or common-path credit of the engine's tree
+# applies to it, and a timer reads a reference pin at its late arrival for one check and at its early
+# arrival for the other.
+# - one corner in the session (sign-off, the hand-off constraints): T is the mean that the sign-off's
+#   helper measures. The partitions are timing views there, so it averages the top's own registers.
+# - a session that holds more registers than the top's own (flat timing) states T in
+#   ::port_arrival(CLOCK), in ps, from the top's sign-off report.
+# - before the clock tree, T is 0, as for the ideal clock.
+# - several corners in one session (the layout flow): no one number is right at both corners, so the
+#   flow takes the register nearest the mean at every corner as its reference pin instead.
+foreach clock {clk_pix clk_fab} {
+    if {[info exists ::port_arrival($clock)]} {
+        set outside($clock) [list -clock $clock]
+        set arrival($clock) $::port_arrival($clock)
+    } elseif {![catch {mean_clock_arrival $clock} value]} {
+        set outside($clock) [list -clock $clock]
+        set arrival($clock) $value
+    } elseif {[string match "mean_clock_arrival: name one of the corners*" $value]} {
+        set outside($clock) [at_mean_arrival $clock]
+        set arrival($clock) 0.0
+    } else {
+        error $value
+    }
+}
+
 # pixel ports
 # the flow times them by its own extraction and its own choice of reference register, which has
 # read their hold up to 10 ps better and their setup up to 10 ps better than the sign-off (runs T11,
@@ -59,42 +89,40 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # pixel input from the depth unit
-set pix_outside [at_mean_arrival clk_pix]
-set_input_delay {*}$pix_outside -max [expr {270 + $port_setup_margin}] [get_ports {pix_in_valid pix_in_data*}]
-set_input_delay {*}$pix_outside -min [expr {0 - $port_hold_margin}] [get_ports {pix_in_valid pix_in_data*}]
-set_output_delay {*}$pix_outside -max [expr {270 + $port_setup_margin}] [get_ports pix_in_ready]
-set_output_delay {*}$pix_outside -min 0 [get_ports pix_in_ready]
+set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 270 + $port_setup_margin}] [get_ports {pix_in_valid pix_in_data*}]
+set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $port_hold_margin}] [get_ports {pix_in_valid pix_in_data*}]
+set_output_delay {*}$outside(clk_pix) -max [expr {270 + $port_setup_margin - $arrival(clk_pix)}] [get_ports pix_in_ready]
+set_output_delay {*}$outside(clk_pix) -min [expr {0 - $arrival(clk_pix)}] [get_ports pix_in_ready]
 
 # pixel output to the write DMA
-set_output_delay {*}$pix_outside -max [expr {330 + $port_setup_margin}] [get_ports {pix_out_valid pix_out_data*}]
-set_output_delay {*}$pix_outside -min 0 [get_ports {pix_out_valid pix_out_data*}]
-set_input_delay {*}$pix_outside -max [expr {330 + $port_setup_margin}] [get_ports pix_out_ready]
-set_input_delay {*}$pix_outside -min [expr {0 - $port_hold_margin}] [get_ports pix_out_ready]
+set_output_delay {*}$outside(clk_pix) -max [expr {330 + $port_setup_margin - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
+set_output_delay {*}$outside(clk_pix) -min [expr {0 - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
+set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 330 + $port_setup_margin}] [get_ports pix_out_ready]
+set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $port_hold_margin}] [get_ports pix_out_ready]
 
 # AHB-Lite slave and interrupt
 # rst_fab_n is HRESETn, which the bus releases synchronously to HCLK.
-set fab_outside [at_mean_arrival clk_fab]
 set fab_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}]
 set fab_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
-set_input_delay {*}$fab_outside -max 1100 $fab_inputs
-set_input_delay {*}$fab_outside -min 0 $fab_inputs
-set_output_delay {*}$fab_outside -max 1100 $fab_outputs
-set_output_delay {*}$fab_outside -min 0 $fab_outputs
+set_input_delay {*}$outside(clk_fab) -max [expr {$arrival(clk_fab) + 1100}] $fab_inputs
+set_input_delay {*}$outside(clk_fab) -min $arrival(clk_fab) $fab_inputs
+set_output_delay {*}$outside(clk_fab) -max [expr {1100 - $arrival(clk_fab)}] $fab_outputs
+set_output_delay {*}$outside(clk_fab) -min [expr {0 - $arrival(clk_fab)}] $fab_outputs
 
 # scan ports
 # chains 0 to 10 are on clk_pix and chain 11 on clk_fab. They carry no data in this mode and take
 # the budget of the pixel input, whose edge they share.
 set pix_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set pix_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$pix_outside 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$pix_outside -max 270 $pix_scan_inputs
-set_input_delay {*}$pix_outside -min 0 $pix_scan_inputs
-set_output_delay {*}$pix_outside -max 270 $pix_scan_outputs
-set_output_delay {*}$pix_outside -min 0 $pix_scan_outputs
-set_input_delay {*}$fab_outside -max 270 [get_ports {scan_in[11]}]
-set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$fab_outside -max 270 [get_ports {scan_out[11]}]
-set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[11]}]
+set_input_delay {*}$outside(clk_pix) $arrival(clk_pix) [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 270}] $pix_scan_inputs
+set_input_delay {*}$outside(clk_pix) -min $arrival(clk_pix) $pix_scan_inputs
+set_output_delay {*}$outside(clk_pix) -max [expr {270 - $arrival(clk_pix)}] $pix_scan_outputs
+set_output_delay {*}$outside(clk_pix) -min [expr {0 - $arrival(clk_pix)}] $pix_scan_outputs
+set_input_delay {*}$outside(clk_fab) -max [expr {$arrival(clk_fab) + 270}] [get_ports {scan_in[11]}]
+set_input_delay {*}$outside(clk_fab) -min $arrival(clk_fab) [get_ports {scan_in[11]}]
+set_output_delay {*}$outside(clk_fab) -max [expr {270 - $arrival(clk_fab)}] [get_ports {scan_out[11]}]
+set_output_delay {*}$outside(clk_fab) -min [expr {0 - $arrival(clk_fab)}] [get_ports {scan_out[11]}]
 # scan_out carries chain data that the tester reads only in shift mode, up to 1 mm from the chain's last flop.
 # in func mode it must only settle within one shift period.
 set_max_delay $shift_period -to [get_ports scan_out*]

@@ -5,7 +5,8 @@ Reads the port tables of the flat sessions (port_paths.tcl, VIEW = flat) at SS a
 and the top's sign-off report, whose clock_arrival figures are the mean arrival of the top's own
 registers that the integration notes give the neighbours. Fails:
 - on a missing table, corner, mode, port group, check or figure, or a line that does not parse;
-- where the flat session's reference arrival lies more than TOLERANCE_PS from the stated one;
+- where the reference that the flat session's constraints took, or the mean arrival of the top's own
+  registers measured in the flat session, lies more than TOLERANCE_PS from the stated arrival;
 - on any port group whose worst setup or hold slack is negative.
 """
 import argparse
@@ -75,13 +76,23 @@ def main():
                         problems.append(f"the top's sign-off report has no {key}")
                         continue
                     stated = 1000.0 * float(figures[key])
+                    try:
+                        measured = float(row["endpoint"])
+                    except (TypeError, ValueError):
+                        problems.append(f"{path}: no measured mean in {row}")
+                        continue
                     gap = value - stated
+                    measured_gap = measured - stated
                     print(f"{mode:6} {corner:6} {'ref ' + clock:14} {'':6} {value:9.2f}  "
-                          f"stated {stated:.2f} ps, gap {gap:+.2f} ps")
+                          f"stated {stated:.2f} ps, gap {gap:+.2f} ps; the top's registers flat "
+                          f"{measured:.2f} ps, gap {measured_gap:+.2f} ps")
                     seen[group] = True
                     if abs(gap) > TOLERANCE_PS:
                         problems.append(f"{mode} {corner}: the flat reference of {clock} is {value:.2f} ps, "
                                         f"{gap:+.2f} ps from the stated {stated:.2f} ps")
+                    if abs(measured_gap) > TOLERANCE_PS:
+                        problems.append(f"{mode} {corner}: the top's registers of {clock} arrive at "
+                                        f"{measured:.2f} ps flat, {measured_gap:+.2f} ps from the stated {stated:.2f} ps")
                     continue
                 seen[(group, row["check"])] = True
                 print(f"{mode:6} {corner:6} {group:14} {row['check']:6} {value:9.2f}  "

@@ -43,24 +43,46 @@ read_parasitics $partitions
 # constraints
 # at_mean_arrival in the constraints measures the registers' clock arrival only once clock_tree_built is set.
 set clock_tree_built 1
-# the constraints are read from a copy in which the port reference is the top's own registers' mean
-# arrival (flat_reference.tcl), sourced right after the sign-off's arrival helper, which it follows.
-set helper_line {source /opt/signoff/sdc.tcl}
-set handle [open $::env(SDC_FILE)]
-set lines [split [read $handle] \n]
-close $handle
-set at [lsearch -all -exact $lines $helper_line]
-if {[llength $at] != 1} { error "$::env(SDC_FILE) sources the arrival helper [llength $at] times, not once" }
-set lines [linsert $lines [expr {[lindex $at 0] + 1}] "source [file normalize [file join [file dirname [info script]] flat_reference.tcl]]"]
-if {![info exists ::env(FLAT_SDC_COPY)] || $::env(FLAT_SDC_COPY) eq ""} { error "FLAT_SDC_COPY is not set" }
-set handle [open $::env(FLAT_SDC_COPY) w]
-puts -nonewline $handle [join $lines \n]
-close $handle
-read_sdc $::env(FLAT_SDC_COPY)
-foreach clock {clk_pix clk_fab} {
-    if {![dict exists $::flat_reference::arrival $clock]} { error "the constraints set no port reference for $clock" }
+# Port budgets count from the mean clock arrival of the top's own registers, which the top's sign-off
+# reports and the integration notes state. The flat netlist holds every partition's registers too, so
+# the constraints take that figure from ::port_arrival instead of measuring it here.
+# FLAT_REFERENCE_OFFSET_PS moves it, only to show that the port check fails on a wrong reference.
+foreach name {PORT_REPORT MODE CORNER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
+set offset 0.0
+if {[info exists ::env(FLAT_REFERENCE_OFFSET_PS)] && $::env(FLAT_REFERENCE_OFFSET_PS) ne ""} {
+    set offset $::env(FLAT_REFERENCE_OFFSET_PS)
+}
+set stated [exec python3 [file join [file dirname [info script]] port_arrival.py] \
+    --report $::env(PORT_REPORT) --mode $::env(MODE) --corner $::env(CORNER)]
+foreach {clock value} $stated {
+    set ::port_arrival($clock) [expr {$value + $offset}]
+}
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# the reference against the flat layout: the mean arrival of the top's own registers, measured here
+# as the sign-off's helper measures each register (midway between early and late arrival).
+# ::flat_reference holds {clock {reference stated mean registers}} in ps.
+namespace eval ::flat_reference { variable arrival {} }
+if {[info commands ::clock_arrival::sinks] eq ""} { error "the constraints did not load the sign-off's arrival helper" }
+foreach {clock value} $stated {
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] != 1} { error "$clock: one corner must be loaded, found [dict size $sinks]" }
+    set sum 0.0
+    set count 0
+    dict for {pin time} [lindex $sinks 1] {
+        if {[scope [get_full_name $pin]] ne "top"} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    if {!$count} { error "no register of the top's own is clocked by $clock" }
+    set mean [expr {$sum / $count}]
+    dict set ::flat_reference::arrival $clock [list $::port_arrival($clock) $value $mean $count]
+    puts [format "flat reference of %s: %.2f ps; the top's sign-off states %.2f ps; the top's %d registers here %.2f ps" \
+        $clock $::port_arrival($clock) $value $count $mean]
+}
 # the SPEF is read again because those arrival queries fix each net's reduced model, which a later set_load misses.
 read_parasitics $partitions
 

@@ -17,8 +17,10 @@ DESCRIPTIONS = [
     ("{level}.def", "final placement and routing", "n/a"),
     ("{level}_SS.spef", "parasitics from the sign-off's extraction", "SS"),
     ("{level}_FF.spef", "parasitics from the sign-off's extraction", "FF"),
-    ("{level}_func.sdc", "constraints, functional mode, written out with budgets resolved", "all"),
-    ("{level}_shift.sdc", "constraints, scan shift mode, written out with budgets resolved", "all"),
+    ("{level}_func_SS.sdc", "constraints, functional mode, written out with budgets resolved", "SS"),
+    ("{level}_func_FF.sdc", "constraints, functional mode, written out with budgets resolved", "FF"),
+    ("{level}_shift_SS.sdc", "constraints, scan shift mode, written out with budgets resolved", "SS"),
+    ("{level}_shift_FF.sdc", "constraints, scan shift mode, written out with budgets resolved", "FF"),
 ]
 
 

@@ -2,10 +2,13 @@
 # worst path of each written out with its launch and capture clock paths, derates and common-path credit.
 #
 # VIEW = flat: the assembled engine, both netlists and every copy's parasitics (flat_design.tcl), with
-#   the port reference at the mean arrival of the top's own registers (flat_reference.tcl).
+#   the port reference at the mean arrival of the top's own registers that the top's sign-off reports.
 # VIEW = top: the top alone, with the partitions as their timing views, as the top's sign-off reads it,
 #   and the constraints as they stand.
-# Writes CSV_FILE (one row a group and check) and REPORT_FILE (the paths).
+# VIEW = handoff: only the files of the hand-off set (netlist, parasitics and written constraints of the
+#   corner and mode) and the partition's timing view, as chip integration reads them.
+# Writes CSV_FILE (one row a group and check, and a row for each clock's port reference where the
+# session knows it) and REPORT_FILE (the paths).
 
 foreach name {VIEW MODE CORNER CSV_FILE REPORT_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -33,8 +36,31 @@ if {$view eq "flat"} {
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
     set partitions {}
+    # the reference that the constraints took: the sign-off's helper, one corner loaded
+    namespace eval ::flat_reference { variable arrival {} }
+    foreach clock {clk_pix clk_fab} {
+        set mean [mean_clock_arrival $clock]
+        dict set ::flat_reference::arrival $clock [list $mean "" $mean ""]
+    }
+} elseif {$view eq "handoff"} {
+    foreach name {LEF_FILES LIB_FILES NETLIST_FILE SPEF_FILE SDC_FILE} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+        foreach path $::env($name) { if {![file readable $path]} { error "$name: $path is missing" } }
+    }
+    foreach lef $::env(LEF_FILES) { read_lef $lef }
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    with_output_to_variable units { report_units }
+    if {![regexp {time 1ps} $units]} { error "the libraries do not time in ps, which the constraints assume" }
+    read_verilog $::env(NETLIST_FILE)
+    link_design dof_engine
+    read_spef $::env(SPEF_FILE)
+    read_sdc $::env(SDC_FILE)
+    foreach clock [all_clocks] {
+        if {![$clock is_propagated]} { error "the hand-off constraints leave [get_name $clock] ideal" }
+    }
+    set partitions {}
 } else {
-    error "VIEW must be flat or top, not $view"
+    error "VIEW must be flat, top or handoff, not $view"
 }
 
 # port groups: name, direction, ports. Every port of the engine's pixel, bus and scan interfaces.
@@ -93,11 +119,18 @@ set csv [open $::env(CSV_FILE) w]
 puts $csv "view,mode,corner,group,direction,check,slack_ps,endpoints,failing,startpoint,endpoint"
 set report [open $::env(REPORT_FILE) w]
 puts $report "Port paths of dof_engine ($view), $mode mode, $corner corner"
-if {$view eq "flat"} {
+# reference rows: the arrival that the delays count from, the sign-off's figure and the mean measured
+# over the top's own registers in this session (flat only)
+if {[namespace exists ::flat_reference]} {
     dict for {clock entry} $::flat_reference::arrival {
-        lassign $entry reference mean count
-        puts $report [format "Port reference of %s: %.2f ps at the ideal clock edge; mean of the top's %d registers %.2f ps" $clock $reference $count $mean]
-        puts $csv [join [list $view $mode $corner reference:$clock "" "" [format %.2f $reference] $count "" "" [format %.2f $mean]] ,]
+        lassign $entry reference stated mean count
+        set line [format "Port reference of %s: %.2f ps at the ideal clock edge" $clock $reference]
+        if {$stated ne ""} { append line [format "; the top's sign-off states %.2f ps" $stated] }
+        if {$count ne ""} { append line [format "; the top's %d registers here %.2f ps" $count $mean] }
+        puts $report $line
+        set words [list $view $mode $corner reference:$clock "" "" [format %.2f $reference] $count ""]
+        lappend words [expr {$stated eq "" ? "" : [format %.2f $stated]}] [format %.2f $mean]
+        puts $csv [join $words ,]
     }
 }
 puts $report ""
