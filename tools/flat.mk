@@ -50,3 +50,15 @@ define top_ports
 	CSV_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).csv REPORT_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).rpt \
 	openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/top_ports_$(2)_$(1).log
 endef
+
+# the top's ports as the layout flow reads its final database: both corners in one session, the flow's
+# own extraction and the constraints that it wrote, with its port margins and reference register
+define flow_ports
+	mkdir -p $(FLAT_DIR)
+	VIEW=flow MODE=func CORNER=SS+FF SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(ROUTE_TIMING_LIBS_dof_engine)" \
+	FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(ROUTE_TIMING_FAST_LIBS_dof_engine)" \
+	FLOW_ODB=$(call ORFS_RESULTS,dof_engine)/6_final.odb FLOW_SPEF=$(call ORFS_RESULTS,dof_engine)/6_final.spef \
+	FLOW_SDC=$(call ORFS_RESULTS,dof_engine)/6_final.sdc \
+	CSV_FILE=$(FLAT_DIR)/flow_ports.csv REPORT_FILE=$(FLAT_DIR)/flow_ports.rpt \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/flow_ports.log
+endef
