@@ -73,6 +73,8 @@ foreach clock {clk_pix clk_fab} {
     } else {
         error $value
     }
+    # the arrival that the delays count from, for the session's reports
+    set ::port_reference_ps($clock) $arrival($clock)
 }
 
 # pixel ports

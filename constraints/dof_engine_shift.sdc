@@ -22,10 +22,6 @@ if {[llength $memories]} {
     set_timing_derate -late -cell_delay 1.10 $memories
 }
 
-# mode pins
-# shift mode: every scan flop takes SI, the clock gates are open and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -58,7 +54,17 @@ foreach clock {clk_pix clk_fab} {
     } else {
         error $value
     }
+    # the arrival that the delays count from, for the session's reports
+    set ::port_reference_ps($clock) $arrival($clock)
 }
+
+# mode pins
+# shift mode: every scan flop takes SI, the clock gates are open and the reset synchronizers are bypassed.
+# They are set after the port reference: with a clock gate's test enable held at 1, the timer passes
+# no edge through the gate, so the mean would leave out the 19 registers behind clk_fab's gates
+# (142.9 ps against 153.3 ps at SS on the layout of run T23), although the clock reaches them in this mode
+# as in func.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # scan ports
 # the tester drives and strobes the chains at 20% of the shift period.
