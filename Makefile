@@ -300,7 +300,7 @@ define handoff_ports
 	CSV_FILE=$(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).csv REPORT_FILE=$(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).rpt \
 	openroad -exit -no_init -no_splash -threads 4 scripts/port_paths.tcl 2>&1 | tee $(HANDOFF_PORTS_DIR)/handoff_ports_$(2)_$(1).log
 endef
-.PHONY: handoff-ports-dof_engine
+.PHONY: handoff-ports-dof_engine flow-ports-dof_engine cell-trace-dof_engine
 handoff-ports-dof_engine:
 	test -f $(HANDOFF_DIR)/dof_engine/MANIFEST.rst || { echo "no hand-off set of dof_engine: run make handoff first"; exit 1; }
 	$(call top_ports,SS,func)
@@ -313,6 +313,28 @@ handoff-ports-dof_engine:
 	$(call handoff_ports,FF,shift)
 	python3 scripts/check_handoff_ports.py --top-dir $(FLAT_DIR) --handoff-dir $(HANDOFF_PORTS_DIR) \
 		--out $(HANDOFF_PORTS_DIR)/handoff_ports.rst --runs "$(PORT_RUNS)" 2>&1 | tee $(HANDOFF_PORTS_DIR)/check_handoff_ports.log
+
+# the layout flow's port margins: its own reading of the top's ports beside the sign-off's, for the
+# run records; it reports and does not judge. Run after make signoff.
+flow-ports-dof_engine:
+	$(call flow_ports)
+	$(call top_ports,SS,func)
+	$(call top_ports,FF,func)
+	python3 scripts/flow_margins.py --flow $(FLAT_DIR)/flow_ports.csv --top-ss $(FLAT_DIR)/top_ports_func_SS.csv \
+		--top-ff $(FLAT_DIR)/top_ports_func_FF.csv --out $(FLAT_DIR)/flow_margins.rst --runs "$(PORT_RUNS)"
+
+# the two port-path cells where the flat and the top's own timing differ most, traced in both: the
+# delay calculation of each arc, the nets on its pins, and the two paths with pins, slews and loads,
+# written as FLAT_DIR/*.trace.txt. It reports and does not judge. Run after make signoff.
+TRACE_CELLS = rebuffer1317 _13536_ remap3694
+TRACE_PATHS = pix_in_ready setup pix_out_ready hold
+cell-trace-dof_engine: export TRACE_CELLS := $(TRACE_CELLS)
+cell-trace-dof_engine: export TRACE_PATHS := $(TRACE_PATHS)
+cell-trace-dof_engine:
+	$(call flat_ports,SS,func)
+	$(call flat_ports,FF,func)
+	$(call top_ports,SS,func)
+	$(call top_ports,FF,func)
 
 # insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
 clock-tree-dof_engine:

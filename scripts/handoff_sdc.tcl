@@ -19,5 +19,10 @@ source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(OUT_FILE)
 foreach clock [all_clocks] {
-  puts [format "mean clock arrival of %s: %.3f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  set name [get_name $clock]
+  if {[info exists ::port_reference_ps($name)]} {
+    puts [format "port reference of %s: %.3f ps, the number that the port delays count from" $name $::port_reference_ps($name)]
+  } else {
+    puts [format "mean clock arrival of %s: %.3f ps" $name [mean_clock_arrival $name]]
+  }
 }

@@ -5,6 +5,7 @@
 #   the port reference at the mean arrival of the top's own registers that the top's sign-off reports.
 # VIEW = top: the top alone, with the partitions as their timing views, as the top's sign-off reads it,
 #   and the constraints as they stand.
+# VIEW = flow: the layout flow's final database, extraction and written constraints, both corners at once.
 # VIEW = handoff: only the files of the hand-off set (netlist, parasitics and written constraints of the
 #   corner and mode) and the partition's timing view, as chip integration reads them.
 # Writes CSV_FILE (one row a group and check, and a row for each clock's port reference where the
@@ -36,11 +37,12 @@ if {$view eq "flat"} {
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
     set partitions {}
-    # the reference that the constraints took: the sign-off's helper, one corner loaded
+    # the reference that the constraints took (the sign-off's helper, one corner loaded)
     namespace eval ::flat_reference { variable arrival {} }
     foreach clock {clk_pix clk_fab} {
-        set mean [mean_clock_arrival $clock]
-        dict set ::flat_reference::arrival $clock [list $mean "" $mean ""]
+        if {![info exists ::port_reference_ps($clock)]} { error "the constraints state no port reference of $clock" }
+        set reference $::port_reference_ps($clock)
+        dict set ::flat_reference::arrival $clock [list $reference "" $reference ""]
     }
 } elseif {$view eq "handoff"} {
     foreach name {LEF_FILES LIB_FILES NETLIST_FILE SPEF_FILE SDC_FILE} {
@@ -59,8 +61,24 @@ if {$view eq "flat"} {
         if {![$clock is_propagated]} { error "the hand-off constraints leave [get_name $clock] ideal" }
     }
     set partitions {}
+} elseif {$view eq "flow"} {
+    # the layout flow's own reading of its final database: both corners in one session, its own
+    # extraction, and the constraints as the flow wrote them (its port margins, and the reference
+    # register's pin that a session with two corners takes); worst over both corners
+    foreach name {SLOW_LIB_FILES FAST_LIB_FILES FLOW_ODB FLOW_SPEF FLOW_SDC} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+        foreach path $::env($name) { if {![file readable $path]} { error "$name: $path is missing" } }
+    }
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+    read_db $::env(FLOW_ODB)
+    read_spef $::env(FLOW_SPEF)
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    set partitions {}
 } else {
-    error "VIEW must be flat, top or handoff, not $view"
+    error "VIEW must be flat, top, handoff or flow, not $view"
 }
 
 # port groups: name, direction, ports. Every port of the engine's pixel, bus and scan interfaces.
@@ -96,7 +114,7 @@ proc worst_paths {args} {
     foreach line [split $text \n] {
         if {[regexp {^(\S+) \([^)]*\)\s+(\S+) \([^)]*\)\s+(-?\d+\.\d+)$} $line -> from to slack]} {
             lappend paths [list $from $to $slack]
-        } elseif {[regexp {^\[WARNING } $line]} {
+        } elseif {[regexp {^\[(WARNING|INFO) } $line]} {
             puts $line
         } elseif {!([string trim $line] in {"" "No paths found."} || [regexp {^-+$} $line]
                     || [regexp {^Startpoint\s+Endpoint\s+Slack$} $line])} {
@@ -157,10 +175,57 @@ foreach {group direction patterns} $groups {
         } else {
             set select [list -through [object $from] -to [object $to]]
         }
+        dict set selects $group,$check $select
         set text [checks_text -path_delay $side_of($check) {*}$select -format full_clock_expanded -digits 2 -no_line_splits]
         puts $report $text
     }
 }
 close $csv
 close $report
+
+# TRACE_CELLS: the delay calculation of each named cell's arcs, with the nets on its pins, written
+# beside REPORT_FILE as NAME.trace.txt, to compare a cell between views and timers
+if {[info exists ::env(TRACE_CELLS)] && $::env(TRACE_CELLS) ne ""} {
+    set ::env(TRACE_FILE) [file rootname $::env(REPORT_FILE)].trace.txt
+    set trace [open $::env(TRACE_FILE) w]
+    foreach name $::env(TRACE_CELLS) {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} { error "TRACE_CELLS: no cell $name" }
+        puts $trace "=== $name ([get_property $cell ref_name]), $view, $mode, $corner"
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [concat $inputs $outputs] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set scratch $::env(TRACE_FILE).part
+            report_net -digits 3 [get_full_name $net] > $scratch
+            set handle [open $scratch]
+            puts $trace [read $handle]
+            close $handle
+        }
+        foreach from $inputs {
+            foreach to $outputs {
+                foreach side {max min} {
+                    set scratch $::env(TRACE_FILE).part
+                    report_dcalc -from $from -to $to -$side -digits 3 > $scratch
+                    set handle [open $scratch]
+                    puts $trace [read $handle]
+                    close $handle
+                }
+            }
+        }
+        file delete -force $::env(TRACE_FILE).part
+    }
+    # TRACE_PATHS: "group check" pairs whose worst path is written again with pins, slews and loads
+    if {[info exists ::env(TRACE_PATHS)]} {
+        foreach {group check} $::env(TRACE_PATHS) {
+            if {![dict exists $selects $group,$check]} { error "TRACE_PATHS: no $group $check path" }
+            puts $trace "=== $group $check, $view, $mode, $corner"
+            puts $trace [checks_text -path_delay $side_of($check) {*}[dict get $selects $group,$check] \
+                -fields {input_pin slew cap fanout} -digits 3 -no_line_splits]
+        }
+    }
+    close $trace
+    puts "cell trace $view $mode $corner: written to $::env(TRACE_FILE)"
+}
 puts "port paths $view $mode $corner: written to $::env(CSV_FILE) and $::env(REPORT_FILE)"
