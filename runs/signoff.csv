@@ -9,7 +9,7 @@ dof_engine,hold_slack_ns,0.007076
 dof_engine,max_delays_ns,11.1334
 dof_engine,period_ns,0.6667
 dof_engine,power_mw,1249.8
-dof_engine,setup_slack_ns,0.011888
+dof_engine,setup_slack_ns,0.011623
 dof_engine,synth_cells,12714
 dof_engine,timed_endpoints,16628
 dof_engine,wire_length_um,337071

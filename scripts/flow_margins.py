@@ -43,7 +43,7 @@ def main():
     args = parser.parse_args()
     flow = table(args.flow)
     top = {"setup": table(args.top_ss), "hold": table(args.top_ff)}
-    rule = "==============  =====  ==========  ======  ==============  ==========  ==========="
+    rule = "==============  =====  ==========  ======  ===============  ==========  ================"
     lines = [rule, "group           check  flow        margin  flow, no margin  sign-off    flow - sign-off", rule]
     for (group, check), margin in MARGINS.items():
         if (group, check) not in flow or (group, check) not in top[check]:
@@ -51,7 +51,7 @@ def main():
         reading = flow[(group, check)]
         bare = reading + margin
         signed = top[check][(group, check)]
-        lines.append(f"{group:14}  {check:5}  {reading:10.2f}  {margin:6d}  {bare:14.2f}  {signed:10.2f}  {bare - signed:+11.2f}")
+        lines.append(f"{group:14}  {check:5}  {reading:10.2f}  {margin:6d}  {bare:15.2f}  {signed:10.2f}  {bare - signed:+16.2f}")
     lines.append(rule)
     title = "Port margins of the layout flow"
     head = ["=" * len(title), title, "=" * len(title), "",
