@@ -225,3 +225,100 @@ and the top's states that its sign-off run ended OPEN. The two manifests, as
 files themselves are not committed. ``make figures`` drew
 both layouts again, the same pixel for pixel as the pictures of runs P19 and
 T22, which stay committed.
+
+Release 1.1, commit 60fedbc: runs P21 and T24
+==============================================
+
+The release commit gives the top's port delays as numbers from the ideal edge
+plus the mean clock arrival of its own registers (run record *Top ports in
+flat timing*), writes the hand-off constraints for each mode and corner, and
+adds the hand-off reading. It changes nothing that the layout reads but the
+text of the top's constraints, whose layout branch still takes a reference
+register. ``make signoff`` from a clean checkout rebuilt both levels, and the
+final DEF of each came out the same as those of runs P19, P20, T22 and T23,
+byte for byte, at the same thread count. Its summary::
+
+  PASS  signoff_dof_stripe (636 s), SIGNOFF PASS
+  PASS  signoff_dof_engine (2686 s), SIGNOFF OPEN
+  PASS  flat_dof_engine (77 s)
+  PASS  flat_ports_dof_engine (54 s)
+  PASS  port_terms_dof_engine (48 s)
+  PASS  clock_tree_dof_engine (15 s)
+  PASS  ir_sum_dof_engine (228 s)
+  18 passed, 0 listed misses, 0 failed
+  the design is not signed off
+
+The top's run, its IR step tried again with signoff 1.6d::
+
+  OPEN  ir           0 of 2 items passed, 785 s
+        fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
+        fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
+  PASS  sdc          21 of 21 items passed, 152 s
+  PASS  drc          3 of 3 items passed, 2683 s
+        note: the deck ran on 1078 of the die's 5390 windows; --seed draws others
+  figures: ... setup_slack_ns=0.011623 hold_slack_ns=0.007076 ...
+  SIGNOFF OPEN dof_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+One figure of the top changed: its worst setup is now +11.6 ps at
+``pix_out_valid``, where run T23 read +11.9 ps at ``pix_in_valid``; the
+outputs lost 42.3 ps and the inputs gained as much. ``--record`` wrote it into
+``runs/signoff.csv``, the only line that changed there. Every other figure of
+both reports equals run T23's and P20's but the RTL simulation times (6.0 s and
+21.3 s). The partition's report is P20's. The flat port check passed with the
+reported arrivals (591.80 ps and 413.14 ps for ``clk_pix``) and the top's own
+registers measured flat 0.17 ps and 0.15 ps from them; the top's row of flat
+timing reads +12.3 ps setup and +22.6 ps hold at SS, +132.3 ps setup and
++7.1 ps hold at FF. The clock tree measure (604.7 ps insertion, skew 30.6 and
+56.0 ps), the IR sum (2.135% at most), the scan shift, the four-state check
+and equivalence gave the figures of release 1.0.
+
+``make release`` then ran ``signoff run --release`` on each level's layout of
+this run, side by side (4 and 10 cores). The partition, as it printed (the
+first line, four of its checks and the verdict)::
+
+  signoff 1.6d: dof_stripe (block, asap7); logs in /var/cache/khondalite/rel11/release/dof_stripe
+  PASS  ir           2 of 2 items passed, 774 s
+  PASS  drc          3 of 3 items passed, 2036 s
+  PASS  mutants      2 of 2 items passed, 2091 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dof_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top, as it printed (the first line, the failed step, three of its checks
+and the verdict)::
+
+  signoff 1.6d: dof_engine (block, asap7); logs in /var/cache/khondalite/rel11/release/dof_engine
+  FAIL  ir           0 of 2 items passed, 819 s
+        fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
+        fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 3907 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL dof_engine (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+``make release`` summed up::
+
+  PASS  release_dof_stripe (2099 s), SIGNOFF PASS
+  MISS  release_dof_engine (3911 s), listed: the top's release bars allow no open item, ...
+  2 passed, 1 listed misses, 0 failed
+
+``make handoff RUN_dof_stripe=P21 RUN_dof_engine=T24`` then wrote both levels'
+hand-off sets, each with its constraints of each mode at SS and at FF. Their
+manifests, committed as *Hand-off set of dof_stripe* and *Hand-off set of
+dof_engine*, name commit 60fedbc with the recorded ``runs/signoff.csv`` as its
+one uncommitted change, and the top's states that its sign-off run ended OPEN.
+The DEF, netlist, LEF and Liberty views hash as in release 1.0; the GDS and
+SPEF files differ in the dates in their headers. The top's written constraints
+hold the numbers of each corner (``pix_out_valid``: -261.7958 ps at SS and
+-83.1443 ps at FF for setup). ``make handoff-ports-dof_engine`` read the top's
+ports from that set alone and found every group equal to the top's own timing
+to 0.01 ps (generated record *Top ports from the hand-off set*); with FF timed
+from the SS files it failed on 40 group checks, ``pix_out`` hold reading
+-135.09 ps against +43.56 ps. ``make port-terms-dof_engine``, ``make
+flow-ports-dof_engine`` and ``make cell-trace-dof_engine`` wrote the records
+*Port paths term by term* and *Port margins of the layout flow* and the cell
+traces of *Top ports in flat timing*; the flat check with the reference 50 ps
+early failed with 20 problems, as that record shows. ``make figures`` drew both
+layouts again, the same pixel for pixel as the committed pictures.
+
+CI (``.ci/run``) passed all 14 steps in 16 minutes in a clean clone at commit
+60fedbc with an empty HOME; the lock comparison printed N/A there.
