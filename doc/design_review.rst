@@ -212,13 +212,15 @@ Second review
        routed engine (run T7) the input ports missed setup at SS by up to
        46 ps. With the new trunk, the output port buffer and the flow's port
        margins, run T22 meets setup by 11.9 ps at SS and hold by 7.1 ps at
-       FF. Flat timing times every port against the arrival that the
-       integration notes state (the top's own registers' mean, at the ideal
-       edge) and meets at SS and FF in both modes: +12.1 ps of setup at
-       ``pix_out_valid``, +23.0 ps of hold at ``scan_in[11]`` (runs P20 and
-       T23, ``make flat-ports-dof_engine``, which fails with the reference
-       50 ps early). Its former miss of 14.4 ps came from a reference register
-       inside a partition (run record *Top ports in flat timing*).
+       FF. Since release 1.1 the top's constraints give every port delay as a
+       number from the ideal edge plus the stated arrival, so its own
+       sign-off, flat timing and the hand-off set read the ports alike: least
+       setup +11.6 ps at ``pix_out_valid`` (SS), least hold +23.0 ps at
+       ``scan_in[11]`` (FF), in the top's own sign-off and flat (runs P21 and
+       T24; ``make flat-ports-dof_engine``, which fails with the reference
+       50 ps early, and ``make handoff-ports-dof_engine``). Release 1.0's
+       reference register had made the top's own outputs 42 ps better than
+       the contract at SS (run record *Top ports in flat timing*).
    * - 6
      - A pixel reset clears the frame-done toggle, and the fabric counts a
        frame and raises irq for the dropped frame.

@@ -57,23 +57,34 @@ clk_pix    0.592 ns    0.476 ns    0.413 ns
 clk_fab    0.153 ns    0.108 ns    0.082 ns
 =========  ==========  ==========  ==========
 
-The figures come from the sign-off of run T23 (commit 4d2ae69, release 1.0).
-Its skew at the port registers is 55.9 ps. The figures assume a
-BUFx2_ASAP7_75t_L driving each clock pin, as the constraints model every
-input.
+The figures come from the sign-off of run T24 (release 1.1), the same as
+release 1.0's (run T23), whose layout is unchanged. The mean is over the top's
+own registers, each at the midway of its early and late arrival. Its skew at
+the port registers is 55.9 ps. The figures assume a BUFx2_ASAP7_75t_L driving
+each clock pin, as the constraints model every input.
 
-Flat timing of the assembled engine times every port against these figures,
-taken as the neighbour's clock edge with none of the engine's derates on it,
-and every port group meets at SS and FF in both modes (runs P20 and T23). The
-least margins are +12.1 ps of setup at ``pix_out_valid`` at SS and, at FF,
+How the constraints carry them: every port delay in the hand-off SDC is a
+number from the clock's ideal edge at the pin, the budget plus the arrival for
+an input (``pix_in_*`` at SS: 0.270 + 0.592 = 0.862 ns) and the budget less
+the arrival for an output (``pix_out_*`` at SS: 0.330 - 0.592 = -0.262 ns;
+a hold minimum of 0 becomes -0.592 ns). No neighbour register stands in the
+SDC, so a chip timer applies none of the engine's derates or clock slews to
+the neighbour's clock. The numbers differ between corners, so the hand-off set
+holds each mode's constraints at SS and at FF in files of their own
+(``dof_engine_func_SS.sdc`` and so on); timing FF with the SS file reads hold
+up to 180 ps wrong. Read from the hand-off set alone (its netlist, parasitics
+and constraints, with the partition's timing views), every port group's worst
+slack equals the top's own sign-off to 0.01 ps at SS and FF in both modes
+(run record *Top ports from the hand-off set*).
+
+The least port margins, in the top's own sign-off and flat alike (runs P21 and
+T24): +11.6 ps of setup at ``pix_out_valid`` at SS (+12.3 ps flat) and, at FF,
 +23.0 ps of hold at ``scan_in[11]``, +23.6 ps at ``rst_fab_n``, +27.5 ps at
-``ahb_*`` and +34.5 ps at ``pix_out_ready``. A neighbour clocked earlier than
-the figure by more than these hold margins fails hold: with every neighbour
-50 ps early, the flat check fails at ``pix_out_ready``, ``ahb_*``,
-``rst_fab_n``, ``scan_in`` and ``pix_in_data``, and ``pix_out_*`` and
-``pix_in_ready`` miss setup. The top's own sign-off reads the same ports against a reference register's
-late or early arrival, 42 ps either side of the figure at SS (run record *Top
-ports in flat timing*).
+``ahb_*``, +41.3 ps at ``pix_out_ready`` (+34.6 ps flat) and +49.4 ps at
+``pix_in_data``. A neighbour clocked earlier than the figure by more than
+these hold margins fails hold: with every neighbour 50 ps early, the flat
+check fails at ``pix_out_ready``, ``ahb_*``, ``rst_fab_n``, ``scan_in`` and
+``pix_in_data``, and ``pix_out_*`` and ``pix_in_ready`` miss setup.
 
 A ``pix_out_*`` pixel leaves a two-entry buffer beside the port, so
 ``pix_out_ready`` is sampled by three flops and a stall takes effect at the
@@ -205,7 +216,7 @@ Timing views
 
 The sign-off times each level against the SS, TT and FF libraries of ASAP7,
 the functional mode at all three corners and the scan shift mode at SS and FF
-(as the reports of runs P20 and T23 list them). The Liberty views of each level are
+(as the reports of runs P21 and T24 list them). The Liberty views of each level are
 written at the three corners, one corner per session, from the level's final
 constraints with the driving cells taken out. The chip's own drivers then set
 the input transitions.

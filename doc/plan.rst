@@ -503,31 +503,56 @@ a partition leaves 0.02 ns of the engine's 0.12 ns skew limit in reserve
 registers' mean arrival, so that paths between the levels see little skew.
 
 The engine's pixel port budgets (270 ps at ``pix_in``, 330 ps at ``pix_out``)
-count from the mean clock arrival at the engine's own port registers, not from
-the clock pin, and both neighbours must clock their registers at that arrival
-(*Khondalite-DOF interface*). The 5% derates on the full insertion delay are
-not shared between a port register and the reference register, so at SS about
-0.06 ns of each port path goes to them, and at FF about 0.04 ns of hold. The
-layout works to port budgets 10 ps tighter on both sides than the sign-off
-judges, since its own extraction and its own pick of reference register have
-read port paths up to 10 ps apart from the sign-off's.
+and its AHB-Lite budget of 1.1 ns count from the mean clock arrival at the
+engine's own registers, not from the clock pin, and the neighbours must clock
+their registers at that arrival (*Khondalite-DOF interface*). The top's
+constraints give each port delay as a number from the clock's ideal edge: an
+input's budget D as T + D and an output's as D - T, where T is that mean.
 
-Flat timing of the assembled engine times every port against the arrival that
-*Integration notes* (section "Clocks") states: the mean clock
-arrival over the top's own registers, at each corner, taken as a number at the
-ideal clock edge. Two other references were not used. The sign-off's budget
-procedure, run flat, averages every register of the engine, partitions
-included, which lies about 24 ps before the top's registers at SS, a time that
-no neighbour is told to clock at. A reference register's clock pin, as in the
-top's own sign-off, brings the engine's own derates and slews onto the
-neighbour's clock, which is not in this die: the sign-off's timer reads that
-pin at its late arrival for input setup and output setup and at its early
-arrival for input and output hold, 42 ps either side of the mean at SS and
-27 ps at FF. Against the stated arrival the top's own sign-off is therefore
-pessimistic at the inputs and optimistic at the outputs by that much, and the
-flat check (``make flat-ports-dof_engine``) is what holds the outputs to the
-contract. It fails on any port group that misses, and on a flat reference more
-than 1 ps from the figure in the top's sign-off report.
+- What is averaged: every register of the top's own that the clock reaches on
+  a rising edge, each at its sign-off measure, midway between its early and
+  late arrival. The partitions are timing views in the top's sign-off, so the
+  sign-off's helper averages the top's registers alone there. Flat timing,
+  whose netlist holds the partitions' registers too, takes T from the top's
+  sign-off report instead of measuring it.
+- At which corner: at each, in a session of its own. T is 591.8 ps at SS and
+  413.1 ps at FF for ``clk_pix`` and 153.3 ps and 82.2 ps for ``clk_fab``
+  (release 1.1, run T24), so the hand-off set holds the constraints of each
+  mode at SS and at FF in files of their own: one number can't serve both.
+- Why a number and not a register's clock pin: the neighbour's clock is not
+  in this die, so none of the engine's derates, slews or common-path credit
+  belong on it. Release 1.0 named the register nearest the mean as reference
+  pin, and the sign-off's timer read that pin at its late arrival for setup and
+  its early arrival for hold, with no common-path credit. Against T that made
+  every output 42.3 ps better and every input 42.3 ps worse at SS (27 ps at
+  FF) in the top's own sign-off and in the hand-off constraints. With the
+  number, the top's own timing, flat timing and the hand-off set read every
+  port group alike (run records *Top ports in flat timing* and *Top ports
+  from the hand-off set*).
+
+The 5% derates therefore fall on the engine's side of a port path only: the
+port register's clock is read at its late arrival for output setup and at its
+early arrival for input setup, about 0.03 ns from its midway arrival at SS.
+
+The layout flow times both corners in one session, where no one number is
+right at both, so it keeps the register nearest the mean at every corner as
+its reference pin, and works to pixel budgets 10 ps tighter than the sign-off
+on setup at every pixel port and on hold at the pixel inputs. On release 1.1
+(run record *Port margins of the layout flow*) the flow reads the outputs'
+setup within 5 ps of the sign-off without its margin (``pix_in_ready`` 0.9 ps
+better, ``pix_out`` 4.8 ps worse), so the 10 ps margin keeps the layout's
+outputs inside the contract; the layout ended ``pix_out`` 3.2 ps short of its
+own margin, at +11.6 ps in the sign-off. It reads the inputs 30 to 42 ps worse than the
+sign-off, so the inputs' margin adds nothing there; it was kept, since removing
+it changes the layout for no gain in the contract. The flow reads output hold
+up to 18.3 ps better than the sign-off (``pix_in_ready``), with no margin
+there; the sign-off's output hold is 43.6 ps or more at FF.
+
+Flat timing of the assembled engine times every port against the same T,
+from the top's sign-off report, at SS and FF in both modes
+(``make flat-ports-dof_engine``). It fails on any port group that misses, on a
+reference more than 1 ps from the reported figure, and where the top's own
+registers, measured flat, arrive more than 1 ps from it.
 
 Clock trunk
 -----------
