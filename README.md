@@ -18,21 +18,29 @@ The integration notes state what chip integration must provide, and the design
 review lists the review findings with the test or run that covers each. The
 routed top is in `runs/figures/dof_engine_final.png`.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 4d2ae69. The design is not signed off: the top's static
+Release 1.1 is commit 60fedbc. The design is not signed off: the top's static
 IR drop step stays open, and only SIGNOFF PASS at both levels is a sign-off.
 
-One `make signoff` from a clean checkout at that commit rebuilt both levels to
-GDS, ran the full sign-off of each with `--record` (runs P20 and T23) and every
-own check, and `make release` then ran the sign-off's release bars on the same
-layouts. The final DEF and netlist of each level are byte for byte those of
-runs P19 and T22, and so is every sign-off figure but the simulation times.
+| release | commit | what changed | why | `dof_stripe` | `dof_engine` |
+|---|---|---|---|---|---|
+| 1.0 | 4d2ae69 | first release: both levels to GDS, full sign-off, flat timing and flat port check, hand-off sets | | SIGNOFF PASS; release bars PASS (run P20) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T23) |
+| 1.1 | 60fedbc | the top's port delays are numbers from the ideal edge plus the mean clock arrival of its own registers, in its sign-off, flat timing and the hand-off constraints (one file for each mode and corner); the hand-off set is read back alone | release 1.0's reference register made the top's own outputs 42 ps better, and its inputs 42 ps worse, than the contract at SS, in its sign-off and in the hand-off set | SIGNOFF PASS; release bars PASS (run P21) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T24) |
+
+Release 1.1 changes constraints, checks and hand-off files only: the final DEF
+and netlist of each level are byte for byte those of release 1.0 (runs P20 and
+T23). One `make signoff` from a clean checkout at commit 60fedbc rebuilt both
+levels to GDS, ran the full sign-off of each with `--record` (runs P21 and T24)
+and every own check, `make release` ran the sign-off's release bars on the same
+layouts, `make handoff` wrote both hand-off sets and `make
+handoff-ports-dof_engine` read the top's ports back from its hand-off set
+alone. Release 1.0 stays buildable from its commit.
 
 | level | sign-off (`make signoff`) | release bars (`make release`) |
 |---|---|---|
-| `dof_stripe` | SIGNOFF PASS, 28 checks passed (run P20) | SIGNOFF PASS, 29 checks passed, the record against `runs/signoff.csv` among them |
-| `dof_engine` | SIGNOFF OPEN, 28 checks passed, open: ir (run T23) | SIGNOFF FAIL, 29 checks passed, failed: ir alone (the listed tool row: the release bars allow nothing open) |
+| `dof_stripe` | SIGNOFF PASS, 28 checks passed (run P21) | SIGNOFF PASS, 29 checks passed, the record against `runs/signoff.csv` among them |
+| `dof_engine` | SIGNOFF OPEN, 28 checks passed, open: ir (run T24) | SIGNOFF FAIL, 29 checks passed, failed: ir alone (the listed tool row: the release bars allow nothing open) |
 
 The top passes every check but the static IR drop, which stands in
 `signoff/pending` as a fault of the sign-off's IR step (a hardened partition's
@@ -40,49 +48,50 @@ current is drawn in one column of its supply pins), so its run ends SIGNOFF
 OPEN and its release bars, which allow nothing open, fail on that step alone.
 The project's own drop check, which draws each partition's current along its
 pins, stands in for that step and passes. All 18 steps of the sign-off run
-passed, with no listed miss. The figures below come from runs P20 and T23
+passed, with no listed miss. The figures below come from runs P21 and T24
 unless a row names another. The synthesis, layout and simulation tools behind
 the flow are listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P20, sign-off |
-| pixel clock, top, routed | 0.6667 ns | met: setup +11.9 ps at SS, hold +7.1 ps at FF | run T23, sign-off |
-| pixel clock, engine flat | 0.6667 ns | met at SS and FF in both modes by every copy (+20.9 ps setup, +12.7 ps hold), every boundary and the top's own logic (+12.1 ps setup at SS, +7.1 ps hold at FF) | runs P20 and T23, flat timing |
-| engine ports, flat, against the clock arrival that the integration notes state | every port group met at SS and FF in both modes | met: least setup +12.1 ps (`pix_out_valid`, SS), least hold +23.0 ps (`scan_in[11]`, FF) | runs P20 and T23, flat port check |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T23) |
-| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P20 |
-| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T23 |
-| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P20 and T23, sign-off |
-| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P20 and T23, own check |
-| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P20 and T23, sign-off |
-| cells, as routed | about 345,000 | 377,231 (8 x 45,030 + 16,991), taps and fill left out | runs P20 and T23 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P20, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P20 and T23, clock tree measure |
-| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P20 and T23, clock tree measure |
-| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P20 and T23, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD and 4.76% on VSS (listed, open) | runs P20 and T23 |
-| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each (open); top none; no router violation at either level | runs P20 and T23 |
-| DRC and LVS | clean | clean at both levels on what the sign-off reads, a fifth of each die: 125 of 621 windows in the partition, 1,078 of 5,390 in the top (and 1,078 more in a second draw of the same layout, run T22) | runs P20 and T23, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P20 and T23 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T23 |
-| engine bench, all runs | under 40 s | 33.5 s (the sign-off's RTL simulation time; 26.5 s in run T22) | sign-off bench, run T23 |
-| equivalence, final netlist to RTL | proved | proved at both levels | runs P20 and T23, own check |
-| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P20 and T23, own check |
+| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P21, sign-off |
+| pixel clock, top, routed | 0.6667 ns | met: setup +11.6 ps at SS (`pix_out_valid`, against the stated arrival; +11.9 ps at `pix_in_valid` in release 1.0), hold +7.1 ps at FF | run T24, sign-off |
+| pixel clock, engine flat | 0.6667 ns | met at SS and FF in both modes by every copy (+20.9 ps setup, +12.7 ps hold), every boundary and the top's own logic (+12.3 ps setup at SS, +7.1 ps hold at FF) | runs P21 and T24, flat timing |
+| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met: least setup +11.6 ps own and +12.3 ps flat (`pix_out_valid`, SS), least hold +23.0 ps (`scan_in[11]`, FF) in both; the hand-off set reads every group as the top's own sign-off, to 0.01 ps | runs P21 and T24: sign-off, flat port check, hand-off reading |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T24) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P21 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T24 |
+| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P21 and T24, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P21 and T24, own check |
+| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P21 and T24, sign-off |
+| cells, as routed | about 345,000 | 377,231 (8 x 45,030 + 16,991), taps and fill left out | runs P21 and T24 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P21, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P21 and T24, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P21 and T24, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P21 and T24, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD and 4.76% on VSS (listed, open) | runs P21 and T24 |
+| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each (open); top none; no router violation at either level | runs P21 and T24 |
+| DRC and LVS | clean | clean at both levels on what the sign-off reads, a fifth of each die: 125 of 621 windows in the partition, 1,078 of 5,390 in the top (and 1,078 more in a second draw of the same layout, run T22) | runs P21 and T24, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P21 and T24 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T24 |
+| engine bench, all runs | under 40 s | 21.3 s (the sign-off's RTL simulation time; 33.5 s in run T23, 26.5 s in run T22, on the same RTL) | sign-off bench, run T24 |
+| equivalence, final netlist to RTL | proved | proved at both levels | runs P21 and T24, own check |
+| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains | runs P21 and T24, own check |
 
-What is closed: timing of both levels at every corner and mode, flat timing
-of the engine and of its ports against the integration notes, the clock tree
-(insertion, skew, pin window), the outlines, the SLVT share, crossings, LVS,
-the sampled DRC, equivalence, scan shift, the four-state check, coverage,
-mutants and the throughput goal. What is open is listed under *Open items*
-with its best figure and cause.
+What is closed: timing of both levels at every corner and mode, the engine's
+ports against the clock arrival that the integration notes state in the top's
+own sign-off, flat and from the hand-off set alike, flat timing of the engine,
+the clock tree (insertion, skew, pin window), the outlines, the SLVT share,
+crossings, LVS, the sampled DRC, equivalence, scan shift, the four-state
+check, coverage, mutants and the throughput goal. What is open is listed under
+*Open items* with its best figure and cause.
 
 The layout pictures were drawn from runs P19 and T22 and are the same pixel
-for pixel when drawn from runs P20 and T23. Short excerpts of the
-sign-off and release reports are in the run record *Closure sign-off*, the
-port timing in *Top ports in flat timing*, and the figures of each level's
-last run are in `runs/signoff.csv`. All figures in this README come from
-commit 4d2ae69 and its runs unless a row names another.
+for pixel when drawn from runs P21 and T24. Short excerpts of the sign-off and
+release reports are in the run record *Closure sign-off*, the port timing in
+*Top ports in flat timing* and *Top ports from the hand-off set*, and the
+figures of each level's last run are in `runs/signoff.csv`. All figures in
+this README come from commit 60fedbc and its runs unless a row names another.
 
 ## Building and testing
 
@@ -97,12 +106,14 @@ runs, are listed in `tools/README.rst`.
     make gds views-dof_stripe   # both levels to GDS, with the partition's views
     make release     # after make signoff, in the same checkout: the release bars of both levels
     make handoff     # after make signoff: the hand-off set of each level, with a manifest
+    make handoff-ports-dof_engine   # after make handoff: the top's ports read from its hand-off set alone
     make flat-dof_engine flat-ports-dof_engine clock-tree-dof_engine   # after the sign-off runs
+    make flow-ports-dof_engine cell-trace-dof_engine   # after the sign-off runs: the flow's port margins, and the two cells where the timers differ
     make cases       # regenerates tests/cases from the reference model
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
 with fixed core counts, and each leaves a log in `build/ci`. From a clean clone
-at the release commit 4d2ae69 with an empty HOME, `.ci/run` passed all 14 steps
+at the release commit 60fedbc with an empty HOME, `.ci/run` passed all 14 steps
 in 16 minutes, most of it in the top's mutants. The sign-off's lock comparison
 printed N/A there, having nothing outside the clone to compare with. Later
 commits change only run records, documents and the reason text of a row in
@@ -137,7 +148,7 @@ checks follow:
 | `scan_<level>` | scan shift through every chain of the final netlist |
 | `xcheck_<level>` | no control output unknown after reset |
 | `flat_dof_engine` | flat timing of the assembled engine: worst slack by copy and across each boundary; it reports and does not judge |
-| `flat_ports_dof_engine` | every port group flat at SS and FF in both modes against the clock arrival that the integration notes state (`scripts/check_flat_ports.py`); fails on a miss or on a reference more than 1 ps from the top's sign-off figure |
+| `flat_ports_dof_engine` | every port group flat at SS and FF in both modes against the clock arrival that the integration notes state, which the flat session takes from the top's sign-off report (`scripts/check_flat_ports.py`); fails on a miss, on a reference more than 1 ps from that figure, or where the top's own registers measured flat lie more than 1 ps from it |
 | `port_terms_dof_engine` | the worst path of each port group, flat and in the top's own timing, term by term, for the run records |
 | `clock_tree_dof_engine` | insertion delay and skew of `clk_pix` over both levels |
 | `ir_sum_dof_engine` | static drop of the top added to the partitions' own (`scripts/ir_sum.py`) |
@@ -174,18 +185,26 @@ make from committed files:
 | both versions of the partition constraint set | `constraints/dof_stripe_*.sdc` (version 2) and `constraints/v1/` (version 1, as it was), with each change, its reason and its flat figure in the plan's table of version 2 |
 | the top's GDS | `make gds-dof_engine`, `build/dof_engine/final.gds` |
 | flat slack per instance before and after the revision, at SS and FF in both modes | `runs/flat-before.csv` (runs P13 and T14) and `runs/flat-after.csv` (runs P19 and T22, with the former port reference), as tables in the run record *Partition budget revision, flat timing* |
-| the engine's ports flat against the stated clock arrival, and each port group's worst path term by term | the run record *Top ports in flat timing*, with the generated *Port paths term by term* and the paths themselves (`runs/port-paths.txt`) |
+| the engine's ports against the stated clock arrival, in the top's own sign-off and flat, and each port group's worst path term by term | the run record *Top ports in flat timing*, with the generated *Port paths term by term* and the paths themselves (`runs/port-paths.txt`) |
+| the top's ports read from its hand-off set alone | `make handoff-ports-dof_engine` after `make handoff`, and the generated run record *Top ports from the hand-off set* |
 
 `make handoff`, after `make signoff`, puts for each level the GDS, LEF,
 Liberty at three corners, the sign-off's final netlist, the DEF, the sign-off's
-SPEF at SS and FF and the SDC of each mode (written out on the final netlist)
-into `build/handoff/LEVEL`, with a `MANIFEST.rst` that names each file's
-content and corner, the commit and the run (`make handoff
-RUN_dof_stripe=P20 RUN_dof_engine=T23`). It redoes no stage whose inputs are
-unchanged, and nothing it writes is committed. The set of release 1.0 was built
-so from runs P20 and T23; the top in it is not signed off (SIGNOFF OPEN on the
-listed IR step). The manifests of that set are committed in `runs/handoff/`. What integration must provide and may assume is in the integration
-notes.
+SPEF at SS and FF, and the SDC of each mode at SS and at FF (written out on the
+final netlist and that corner's parasitics, one corner a session, so that each
+port delay holds that corner's number) into `build/handoff/LEVEL`, with a
+`MANIFEST.rst` that names each file's content and corner, the commit and the
+run (`make handoff RUN_dof_stripe=P21 RUN_dof_engine=T24`). It redoes no stage
+whose inputs are unchanged, and nothing it writes is committed. `make
+handoff-ports-dof_engine` then times the top's ports at SS and FF in both modes
+from the hand-off set alone (its netlist, parasitics and written constraints,
+the partition's hand-off Liberty and the kit's cell libraries) and fails unless
+every port group equals the top's own timing on the sign-off's database within
+0.05 ps; it was seen to fail when FF was timed with the SS constraints. The
+sets of releases 1.0 and 1.1 were built so from runs P20 and T23, and P21 and
+T24; the top in them is not signed off (SIGNOFF OPEN on the listed IR step).
+The manifests of the release 1.1 set are committed in `runs/handoff/`. What
+integration must provide and may assume is in the integration notes.
 
 ## RTL freeze
 
@@ -204,8 +223,8 @@ since:
 ## Open items
 
 - The sign-off's IR step reads the top's drop as 6.02% on VDD and 4.76% on
-  VSS against 2% (runs T22 and T23; signoff 1.6d, tried again in this
-  release). It puts each partition's whole current on its
+  VSS against 2% (runs T22 to T24; signoff 1.6d, tried again in release
+  1.1). It puts each partition's whole current on its
   instance and draws it at the midpoints of the partition's 41 M6 supply pins,
   all in one column at its centre, where the partition's own grid draws it
   along every pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
@@ -224,19 +243,26 @@ since:
   about 19.7 route crossings a gcell row against at most 24 there. Detailed
   routing ends with no violation. The run record *Partition clock tree, routing and GDS* has the
   trials.
-- The sign-off's timer reads a port's reference register on the data path's
-  side: at its late arrival for output setup and its early arrival for
-  output hold, with no common-path credit. Against the clock arrival that the
-  integration notes state, the top's own sign-off is thus 42 ps optimistic at
-  the outputs and 42 ps pessimistic at the inputs at SS (27 ps at FF); the
-  router's timer reads outputs the other way (`pix_out_valid` -6.45 ps
-  against +53.88 ps on the same netlist). The flat port check times every
-  port against the stated arrival and meets by 12.1 ps (setup) and 23.0 ps
-  (hold) at least, so the outputs rest on the own check there, not on the
-  sign-off (run record *Top ports in flat timing*). The two timers also
-  differ by 3.2 ps and 6.7 ps on one cell each of two port paths, which was
-  not traced; one of them makes the flat setup of `pix_in_ready` 3.2 ps more
-  optimistic than the top's own (flat +38.9 ps).
+- Two cells of the port paths read differently in the flat check's timer (the
+  router's) and the sign-off's, traced in the run record *Top ports in flat
+  timing*: at `rebuffer1317` the sign-off's timer gives a NAND2's output the
+  slower slew of its two inputs and the router's the path's own, so the flat
+  setup of `pix_in_ready` reads 3.4 ps better than the sign-off (+39.0 ps
+  against +35.6 ps); at `remap3694` slew, load and parasitics are equal, and
+  the router's path takes 3.97 ps for an arc whose every table gives 10.6 ps
+  or more after derate, which makes flat hold at `pix_out_ready` 6.6 ps more
+  pessimistic. The cause inside the router's timer was not found.
+- The layout flow times both corners in one session and so keeps a reference
+  register for the ports. Against the sign-off it reads the inputs 30 to 42 ps
+  worse, so its 10 ps input margins add nothing and cost hold buffers, and it
+  reads output hold up to 18.3 ps better (`pix_in_ready`), with no margin
+  there (run record *Port margins of the layout flow*). The margins were kept,
+  since the layout meets and a change would move it for no gain in the
+  contract.
+- The partition's own constraints still take a reference register, which the
+  sign-off's timer reads at its late or early arrival. Its ports are inside
+  the engine and are judged flat, where every boundary meets (run record
+  *Partition budget revision, flat timing*).
 - The top's release run fails on its IR step alone, which allows no open
   item; it stands in `signoff/pending` as `release_dof_engine`.
 - The sign-off's DRC reads a fifth of each die. On the top it passed on the
