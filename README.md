@@ -234,7 +234,7 @@ since:
   `scripts/ir_sum.py` adds the partition's own 0.80% for 2.14% at most
   against 3%. Until that step is fixed the top can't reach SIGNOFF PASS.
 - The partition's global route ends with 8 gcell edges over capacity by one
-  track each (runs P19 and P20), in the band above bank 3. Three changes took it from
+  track each (runs P19 to P21), in the band above bank 3. Three changes took it from
   990 edges (run P11): the banks numbered in a serpentine with the gaps
   between groups kept free and the placer's route target at 80% (16 edges in
   run P12, 59 with the later netlist and constraints of run P18), M3 straps
@@ -268,8 +268,8 @@ since:
 - The sign-off's DRC reads a fifth of each die. On the top it passed on the
   1,078 windows of its own draw (run T22) and on 1,078 more of a second draw
   (`--seed 2`, same layout); the two draws read at most 2,156 of the 5,390
-  windows, and the others were not read. The release's run T23 drew its
-  windows as run T22 did, with the default seed.
+  windows, and the others were not read. The releases' runs T23 and T24 drew
+  their windows as run T22 did, with the default seed.
 - A commit made while the pixel side is in reset is sent twice (at the release
   and again as the resend), so the first frame after a pixel reset waits for a
   drain. This meets the interface document but costs a drain.
