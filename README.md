@@ -25,7 +25,7 @@ IR drop step stays open, and only SIGNOFF PASS at both levels is a sign-off.
 
 | release | commit | what changed | why | `dof_stripe` | `dof_engine` |
 |---|---|---|---|---|---|
-| 1.0 | 4d2ae69 | first release: both levels to GDS, full sign-off, flat timing and flat port check, hand-off sets | | SIGNOFF PASS; release bars PASS (run P20) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T23) |
+| 1.0 | 4d2ae69 | first release: both levels to GDS, full sign-off, flat timing and flat port check, hand-off sets | a build of both levels that rebuilds from one commit, with every check run and every miss listed | SIGNOFF PASS; release bars PASS (run P20) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T23) |
 | 1.1 | 60fedbc | the top's port delays are numbers from the ideal edge plus the mean clock arrival of its own registers, in its sign-off, flat timing and the hand-off constraints (one file for each mode and corner); the hand-off set is read back alone | release 1.0's reference register made the top's own outputs 42 ps better, and its inputs 42 ps worse, than the contract at SS, in its sign-off and in the hand-off set | SIGNOFF PASS; release bars PASS (run P21) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T24) |
 
 Release 1.1 changes constraints, checks and hand-off files only: the final DEF
