@@ -19,11 +19,12 @@ define equiv
 		$(BUILD)/$(1)/synth/stages $(NUM_CORES) 2>&1 | tee $(BUILD)/$(1)/equiv.log
 endef
 
-# four-state simulation: no control output is unknown after reset
+# four-state simulation: no control output is unknown after reset. $(2) is the folder above the
+# RTL's (empty for rtl/) and $(3) the run's name, where these differ from the level's
 define xcheck
-	mkdir -p $(BUILD)/xcheck/$(1)
-	cd $(BUILD)/xcheck/$(1) && poppy sim $(addprefix $(CURDIR)/,$(filter-out rtl/sram_% rtl/clock_gate.sv,$(call DESIGN_FILES,$(1))) \
-		rtl/sram_256x128.sv rtl/sram_256x32.sv rtl/clock_gate.sv $(SIM_MODELS) tests/xcheck/$(1)_xcheck_tb.sv) \
-		--top $(1)_xcheck_tb 2>&1 | tee $(CURDIR)/$(BUILD)/xcheck/$(1).log
-	grep -q "XCHECK PASS" $(BUILD)/xcheck/$(1).log
+	mkdir -p $(BUILD)/xcheck/$(or $(3),$(1))
+	cd $(BUILD)/xcheck/$(or $(3),$(1)) && poppy sim $(addprefix $(CURDIR)/,$(filter-out $(2)rtl/sram_% $(2)rtl/clock_gate.sv,$(call DESIGN_FILES,$(or $(3),$(1)))) \
+		$(2)rtl/sram_256x128.sv $(2)rtl/sram_256x32.sv $(2)rtl/clock_gate.sv $(SIM_MODELS) tests/xcheck/$(1)_xcheck_tb.sv) \
+		--top $(1)_xcheck_tb 2>&1 | tee $(CURDIR)/$(BUILD)/xcheck/$(or $(3),$(1)).log
+	grep -q "XCHECK PASS" $(BUILD)/xcheck/$(or $(3),$(1)).log
 endef

@@ -10,10 +10,10 @@ flat_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS)) $(MEMORY_LIBS)
 # the engine at corner $(1) with the constraints of mode $(2), one corner a session
 # SIGNOFF_MODE sends the constraints down their sign-off branch, which holds scan_en at 0.
 flat_env = LIB_FILES="$(call flat_libs,$(1))" DESIGN=dof_engine PARTITION=dof_stripe \
-	TOP_NETLIST=$(FLAT_INPUTS)/dof_engine/layout/final.v PARTITION_NETLIST=$(FLAT_INPUTS)/dof_stripe/layout/final.v \
-	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef PARTITION_SPEF=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
+	TOP_NETLIST=$(FLAT_INPUTS)/$(TOP_RUN)/layout/final.v PARTITION_NETLIST=$(FLAT_INPUTS)/dof_stripe/layout/final.v \
+	TOP_SPEF=$(FLAT_INPUTS)/$(TOP_RUN)/parasitics/$(1).spef PARTITION_SPEF=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
 	SDC_FILE=constraints/dof_engine_$(2).sdc CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2) \
-	PORT_REPORT=$(FLAT_INPUTS)/dof_engine/report.json
+	PORT_REPORT=$(FLAT_INPUTS)/$(TOP_RUN)/report.json
 
 # flat timing at corner $(1) in mode $(2)
 define flat_timing
@@ -44,8 +44,8 @@ TOP_VIEW_LIB_SS = $(PARTITION_ABSTRACT)/dof_stripe_slow.lib
 TOP_VIEW_LIB_FF = $(PARTITION_ABSTRACT)/dof_stripe_fast.lib
 define top_ports
 	mkdir -p $(FLAT_DIR)
-	VIEW=top LIB_FILES="$(call flat_libs,$(1)) $(TOP_VIEW_LIB_$(1))" TOP_ODB=$(FLAT_INPUTS)/dof_engine/layout/final.odb \
-	TOP_SPEF=$(FLAT_INPUTS)/dof_engine/parasitics/$(1).spef SDC_FILE=constraints/dof_engine_$(2).sdc \
+	VIEW=top LIB_FILES="$(call flat_libs,$(1)) $(TOP_VIEW_LIB_$(1))" TOP_ODB=$(FLAT_INPUTS)/$(TOP_RUN)/layout/final.odb \
+	TOP_SPEF=$(FLAT_INPUTS)/$(TOP_RUN)/parasitics/$(1).spef SDC_FILE=constraints/dof_engine_$(2).sdc \
 	CORNER=$(1) MODE=$(2) SIGNOFF_MODE=$(2) \
 	CSV_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).csv REPORT_FILE=$(FLAT_DIR)/top_ports_$(2)_$(1).rpt \
 	openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/top_ports_$(2)_$(1).log

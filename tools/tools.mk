@@ -8,16 +8,16 @@ PICTURE_EXE = openroad
 
 NUM_CORES ?= 8
 
-# synthesis of level $(1) into $(BUILD)/$(1)/synth
+# synthesis of level $(1) into $(BUILD)/$(1)/synth; TOP_$(1) names its top where that is another
 define synthesize
 	mkdir -p $(BUILD)/$(1)/synth
-	DESIGN_NAME=$(1) \
+	DESIGN_NAME=$(or $(TOP_$(1)),$(1)) \
 	SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \
 	SYNTH_RTL_FILES="$(call DESIGN_FILES,$(1))" \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_$(1))" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SDC=constraints/$(or $(TOP_$(1)),$(1))_func.sdc \
 	SYNTH_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(SYNTH_EXTRA_LIBS_$(1))" \
 	SYNTH_LEF_FILES="$(CELL_LEFS) $(MEMORY_LEFS) $(SYNTH_EXTRA_LEFS_$(1))" \
 	TECH_LEF=$(TECH_LEF) \
@@ -43,11 +43,12 @@ define orfs
 		$(2)
 endef
 
-# slack of the final database of level $(1) at both corners; $(2) and $(3) add slow and fast libraries
+# slack of the final database of level $(1) at both corners; $(2) and $(3) add slow and fast libraries,
+# and $(4) names another results folder than the level's
 define route_timing
 	SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(2)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(3)" \
-	ODB_FILE=$(call ORFS_RESULTS,$(1))/6_final.odb SDC_FILE=constraints/$(1)_func.sdc \
-	SPEF_FILE=$(call ORFS_RESULTS,$(1))/6_final.spef \
+	ODB_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.odb SDC_FILE=constraints/$(1)_func.sdc \
+	SPEF_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.spef \
 	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) scripts/route_timing.tcl
 endef
 
