@@ -6,6 +6,11 @@ BUILD ?= build
 LEVELS = dof_stripe dof_engine
 # levels whose routed database gets a timing ECO before the final stage
 ECO_LEVELS = dof_engine
+# the top as released: the functional ECO of the routed top, whose layout, sign-off run and own
+# checks go by this name (dof_engine for the top as the RTL in rtl/ builds it)
+TOP_RUN ?= dof_engine_eco
+level_run = $(if $(filter dof_engine,$(1)),$(TOP_RUN),$(1))
+level_dir = $(BUILD)/$(call level_run,$(1))
 
 include flow/asap7.mk
 
@@ -158,17 +163,23 @@ route-check-$(1): $(BUILD)/$(1)/route_timing.rpt
 # a hardened block's abstract and timing views, each corner in a session of its own
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.gds
-	mkdir -p $(BUILD)/$(1)/views
-	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(call ORFS_RESULTS,$(1))/6_views.odb
-	(grep -v '^set_driving_cell' $$(call ORFS_RESULTS,$(1))/6_final.sdc; echo '$(VIEW_SDC_$(1))') > $$(call ORFS_RESULTS,$(1))/6_views.sdc
-	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
-	cp $$(call ORFS_RESULTS,$(1))/$(1)_slow.lib $(BUILD)/$(1)/views/
-	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
-	cp $$(call ORFS_RESULTS,$(1))/$(1)_fast.lib $(BUILD)/$(1)/views/
-	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typical)
-	cp $$(call ORFS_RESULTS,$(1))/$(1)_typical.lib $(BUILD)/$(1)/views/
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
-	cp $$(call ORFS_RESULTS,$(1))/$(1).lef $$@
+	$$(call write_views,$(1),$$(call ORFS_RESULTS,$(1)),$(BUILD)/$(1))
+endef
+
+# views of level $(1) from the final database in results folder $(2), into $(3)/views, with the
+# stock flow's variant $(4) if given
+define write_views
+	mkdir -p $(3)/views
+	cp $(2)/6_final.odb $(2)/6_views.odb
+	(grep -v '^set_driving_cell' $(2)/6_final.sdc; echo '$(VIEW_SDC_$(1))') > $(2)/6_views.sdc
+	$(call orfs,$(1),do-generate_abstract $(if $(4),FLOW_VARIANT=$(4)) ABSTRACT_SOURCE=6_views CORNERS=slow)
+	cp $(2)/$(1)_slow.lib $(3)/views/
+	$(call orfs,$(1),do-generate_abstract $(if $(4),FLOW_VARIANT=$(4)) ABSTRACT_SOURCE=6_views CORNERS=fast)
+	cp $(2)/$(1)_fast.lib $(3)/views/
+	$(call orfs,$(1),do-generate_abstract $(if $(4),FLOW_VARIANT=$(4)) ABSTRACT_SOURCE=6_views CORNERS=typical)
+	cp $(2)/$(1)_typical.lib $(3)/views/
+	cp $(3)/final.gds $(3)/views/$(1).gds
+	cp $(2)/$(1).lef $(3)/views/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -191,6 +202,92 @@ $(addprefix $(BUILD)/,$(addsuffix /eco.def,$(ECO_LEVELS))): $(BUILD)/%/eco.def: 
 	test -f $(call ORFS_RESULTS,$*)/5_route.odb
 	$(call odb_to_def,$(call ORFS_RESULTS,$*)/5_route.odb,$@)
 
+# Functional ECO of the routed top. The RTL and scripts above stay those of the release that the
+# ECO starts from, so that make rebuilds its database. The patches in eco/ make a revised copy of
+# the RTL and testbench in $(ECO_SRC), which the ECO's sign-off configuration reads, and a script
+# changes the routed top to match it, as the stock flow's variant "eco".
+ECO_SRC = $(BUILD)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DIR = $(BUILD)/dof_engine_eco
+ECO_RESULTS = $(abspath $(BUILD))/dof_engine/orfs/results/asap7/dof_engine/eco
+TOP_dof_engine_eco = dof_engine
+SYNTH_BLACKBOXES_dof_engine_eco = $(SYNTH_BLACKBOXES_dof_engine)
+SYNTH_EXTRA_LIBS_dof_engine_eco = $(SYNTH_EXTRA_LIBS_dof_engine)
+SYNTH_EXTRA_LEFS_dof_engine_eco = $(SYNTH_EXTRA_LEFS_dof_engine)
+
+$(eval $(call stamp_rule,eco_src,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)))
+$(ECO_SRC)/patched: $(BUILD)/stamps/eco_src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(call DESIGN_FILES,dof_engine_eco): $(ECO_SRC)/patched ;
+$(eval $(call stamp_rule,dof_engine_eco_synth,$(call DESIGN_FILES,dof_engine_eco) constraints/dof_engine_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_dof_engine)))
+$(ECO_DIR)/synth/dof_engine.v: $(BUILD)/stamps/dof_engine_eco_synth.sha
+	$(call synthesize,dof_engine_eco)
+
+# the ECO on the release's final database, then the stock final report and GDS on its result
+$(BUILD)/dof_engine/final.def: $(BUILD)/dof_engine/final.gds ;
+$(eval $(call stamp_rule,dof_engine_eco_layout,$(BUILD)/dof_engine/final.def flow/scripts/eco_fix.tcl flow/dof_engine/config.mk flow/dof_engine/route.mk $(FINAL_SCRIPTS_dof_engine)))
+.PHONY: eco-dof_engine eco-src synth-dof_engine_eco
+eco-src: $(ECO_SRC)/patched
+synth-dof_engine_eco: $(ECO_DIR)/synth/dof_engine.v
+eco-dof_engine: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+$(ECO_DIR)/final.gds: $(BUILD)/stamps/dof_engine_eco_layout.sha
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	cp $(call ORFS_RESULTS,dof_engine)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,dof_engine,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco)
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,dof_engine,do-6_final.sdc do-6_report FLOW_VARIANT=eco)
+	$(call orfs,dof_engine,do-gds FLOW_VARIANT=eco)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $@
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds flow/scripts/picture.tcl
+	$(call picture,$(ECO_DIR)/final.def,$@,$(PICTURE_LEFS_dof_engine))
+
+views-dof_engine_eco: $(ECO_DIR)/views/dof_engine.lef
+$(ECO_DIR)/views/dof_engine.lef: $(ECO_DIR)/final.gds
+	$(call write_views,dof_engine,$(ECO_RESULTS),$(ECO_DIR),eco)
+
+# the ECO's routing violations, supply connections and slack on the flow's extraction
+ECO_LOGS = $(abspath $(BUILD))/dof_engine/orfs/logs/asap7/dof_engine/eco
+.PHONY: eco-check-dof_engine
+$(ECO_DIR)/route_timing.rpt: $(ECO_DIR)/final.gds scripts/route_timing.tcl
+	$(call route_timing,dof_engine,$(ROUTE_TIMING_LIBS_dof_engine),$(ROUTE_TIMING_FAST_LIBS_dof_engine),$(ECO_RESULTS)) 2>&1 | tee $@
+eco-check-dof_engine: $(ECO_DIR)/route_timing.rpt
+	python3 scripts/check_slack.py dof_engine_eco --eco $(ECO_LOGS)/6_0_eco.log --final $(ECO_LOGS)/6_report.log \
+		--timing $< 2>&1 | tee $(ECO_DIR)/route_check.log
+
+# every instance and net that the ECO added, removed or reconnected, and the count of other instances
+# moved, from the two final DEFs; it reports and does not judge (the sign-off's frozen check does)
+.PHONY: eco-diff-dof_engine
+eco-diff-dof_engine: $(ECO_DIR)/final.gds
+	python3 scripts/def_diff.py $(BUILD)/dof_engine/final.def $(ECO_DIR)/final.def --out $(ECO_DIR)/eco_changes.rst \
+		--title "Changes of the top's ECO" > $(ECO_DIR)/eco_changes.log
+
+# the release's top must be the base: its final DEF is the one of release 1.1
+.PHONY: eco-base
+eco-base: $(BUILD)/dof_engine/final.gds
+	sha256sum -c eco/base.sha256
+
+# the ECO's netlist against the revised RTL, its four-state check, and the floorplan, scan and SLVT
+# checks of its layout
+.PHONY: equiv-dof_engine_eco xcheck-dof_engine_eco check-dof_engine_eco
+equiv-dof_engine_eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/dof_engine.v
+	tools/equiv.sh dof_engine $(ECO_DIR)/final.v $(ECO_DIR)/equiv "$(SLOW_LIBS) $(MEMORY_LIBS) $(EQUIV_LIBS_dof_engine)" \
+		"$(call DESIGN_FILES,dof_engine_eco)" "$(EQUIV_BOXES_dof_engine)" "$(EQUIV_CLOCKS_dof_engine)" \
+		$(ECO_DIR)/synth/stages $(NUM_CORES) 2>&1 | tee $(ECO_DIR)/equiv.log
+xcheck-dof_engine_eco: $(ECO_SRC)/patched
+	$(call xcheck,dof_engine,$(ECO_SRC)/,dof_engine_eco)
+check-dof_engine_eco: $(ECO_DIR)/final.gds
+	tclsh scripts/check_slvt.tcl $(ECO_DIR)/final.def 2>&1 | tee $(ECO_DIR)/check_slvt_final.log
+	$(call floorplan_check,dof_engine,$(ECO_DIR)/final.def)
+
 # equivalence of the final netlist with the RTL, and the four-state check
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/final.gds
@@ -202,11 +299,12 @@ $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 SCAN_PARTITIONS_dof_engine = $(BUILD)/dof_stripe/final.v
 .PHONY: $(addprefix scan-,$(LEVELS))
 scan-dof_engine: $(BUILD)/dof_stripe/final.gds
-$(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/final.gds
+$(foreach level,$(LEVELS),$(eval scan-$(level): $(call level_dir,$(level))/final.gds))
+$(addprefix scan-,$(LEVELS)): scan-%:
 	mkdir -p $(BUILD)/scan
-	python3 scripts/scan_shift.py $* $(BUILD)/$*/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
+	python3 scripts/scan_shift.py $* $(call level_dir,$*)/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
 		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
-	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
+	$(call scan_shift,$*,$(call level_dir,$*)/final.v $(SCAN_PARTITIONS_$*))
 
 # hand-off set of each level, after make signoff: the flow's layout and views, and the sign-off's
 # netlist and parasitics at SS and FF. Nothing here is rebuilt unless its inputs changed.
@@ -228,26 +326,26 @@ define write_sdc
 endef
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 handoff: $(addprefix handoff-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/views/$(level).lef))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(call level_dir,$(level))/views/$(level).lef))
 $(addprefix handoff-,$(LEVELS)): handoff-%:
-	test -f $(BUILD)/signoff/$*/report.json || { echo "no sign-off run of $*: run make signoff first"; exit 1; }
+	test -f $(BUILD)/signoff/$(call level_run,$*)/report.json || { echo "no sign-off run of $(call level_run,$*): run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
-	cp $(addprefix $(BUILD)/$*/views/$*,.gds .lef _slow.lib _fast.lib _typical.lib) $(HANDOFF_DIR)/$*/
-	cp $(BUILD)/signoff/$*/layout/final.v $(HANDOFF_DIR)/$*/$*.v
-	cp $(BUILD)/$*/final.def $(HANDOFF_DIR)/$*/$*.def
-	cp $(BUILD)/signoff/$*/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
-	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
+	cp $(addprefix $(call level_dir,$*)/views/$*,.gds .lef _slow.lib _fast.lib _typical.lib) $(HANDOFF_DIR)/$*/
+	cp $(BUILD)/signoff/$(call level_run,$*)/layout/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(call level_dir,$*)/final.def $(HANDOFF_DIR)/$*/$*.def
+	cp $(BUILD)/signoff/$(call level_run,$*)/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
+	cp $(BUILD)/signoff/$(call level_run,$*)/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
 	$(call write_sdc,$*,func,SS)
 	$(call write_sdc,$*,func,FF)
 	$(call write_sdc,$*,shift,SS)
 	$(call write_sdc,$*,shift,FF)
-	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json $(if $(RUN_$*),--run $(RUN_$*))
+	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$(call level_run,$*)/report.json $(if $(RUN_$*),--run $(RUN_$*))
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures
-figures: $(BUILD)/dof_stripe/final.png $(BUILD)/dof_engine/final.png
+figures: $(BUILD)/dof_stripe/final.png $(call level_dir,dof_engine)/final.png
 	convert $(BUILD)/dof_stripe/final.png -resize 900x -colors 64 runs/figures/dof_stripe_final.png
-	convert $(BUILD)/dof_engine/final.png -resize 1600x -colors 64 runs/figures/dof_engine_final.png
+	convert $(call level_dir,dof_engine)/final.png -resize 1600x -colors 64 runs/figures/dof_engine_final.png
 
 # flat timing of the assembled engine from both levels' sign-off netlists and parasitics, each
 # partition copy by its path: worst slack per copy and across each boundary, at SS and FF in
@@ -271,7 +369,7 @@ flat-ports-dof_engine:
 	$(call flat_ports,FF,func)
 	$(call flat_ports,SS,shift)
 	$(call flat_ports,FF,shift)
-	python3 scripts/check_flat_ports.py --report $(FLAT_INPUTS)/dof_engine/report.json --dir $(FLAT_DIR) \
+	python3 scripts/check_flat_ports.py --report $(FLAT_INPUTS)/$(TOP_RUN)/report.json --dir $(FLAT_DIR) \
 		2>&1 | tee $(FLAT_DIR)/check_flat_ports.log
 
 # the worst path of each port group at SS setup and FF hold, flat and in the top's own timing, term by
@@ -346,14 +444,14 @@ SIGNOFF_DIR = $(BUILD)/signoff
 .PHONY: ir-dof_engine ir-sum-dof_engine
 ir-dof_engine:
 	mkdir -p $(BUILD)/ir
-	python3 scripts/partition_ir.py --def $(SIGNOFF_DIR)/dof_engine/layout/final.def \
+	python3 scripts/partition_ir.py --def $(SIGNOFF_DIR)/$(TOP_RUN)/layout/final.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PARTITION_ABSTRACT)/dof_stripe.lef \
-		--sources signoff/dof_engine.power.toml --cells $(SIGNOFF_DIR)/dof_engine/power/instances.tsv \
-		--partition-report $(SIGNOFF_DIR)/dof_stripe/report.json --out $(BUILD)/ir/dof_engine \
-		2>&1 | tee $(BUILD)/ir/dof_engine.log
+		--sources signoff/dof_engine.power.toml --cells $(SIGNOFF_DIR)/$(TOP_RUN)/power/instances.tsv \
+		--partition-report $(SIGNOFF_DIR)/dof_stripe/report.json --out $(BUILD)/ir/$(TOP_RUN) \
+		2>&1 | tee $(BUILD)/ir/$(TOP_RUN).log
 ir-sum-dof_engine: ir-dof_engine
-	python3 scripts/ir_sum.py --top-pins $(BUILD)/ir/dof_engine/pins.csv --partition $(SIGNOFF_DIR)/dof_stripe \
-		2>&1 | tee $(BUILD)/ir/dof_engine_sum.log
+	python3 scripts/ir_sum.py --top-pins $(BUILD)/ir/$(TOP_RUN)/pins.csv --partition $(SIGNOFF_DIR)/dof_stripe \
+		2>&1 | tee $(BUILD)/ir/$(TOP_RUN)_sum.log
 
 # what CI runs, and the sign-off: both levels rebuilt to GDS, the sign-off of each, then the own checks
 .PHONY: test ci signoff release cases

@@ -292,3 +292,36 @@ requirements and the changed plan.
      - Flat timing of the engine after the revision (runs P19 and T22,
        every copy and boundary met), and the clock tree measure (pins at
        366.8 to 379.1 ps).
+
+After release 1.1
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A commit while the pixel side is in reset raises the request, which
+       the receiver takes as soon as it leaves reset. When the synchronized
+       alive signal then rises, the register block sends the same copy again.
+       The first frame after the reset waits for both copies, or the second
+       copy arrives during frame 0 and drains the engine before frame 1. A
+       copy in transfer or held when the pixel reset asserts is sent twice
+       alike.
+     - medium
+     - The receiver takes a request only once alive has risen, so that the
+       fabric side sees alive before any acknowledgment after a pixel reset.
+       The register block sends the last copy again when it sees alive only
+       if no copy is in transfer or held. Applied in release 1.2 as a
+       functional ECO on the routed top (integration notes, section on the
+       ECO).
+     - ``dof_engine_tb +test=copies``, which counts the copies that the
+       pixel side receives and applies for each case of the interface
+       document's section on resets, with the reset point swept over a
+       transfer. It fails on release 1.1's RTL and passes on the revised
+       RTL (record *Functional ECO of the top*).

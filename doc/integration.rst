@@ -277,6 +277,53 @@ capture         1              0            not timed by any constraint set     
                                                                                     the synchronizers unchanged
 ==============  =============  ===========  ======================================  ===============================
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is release 1.1's routed top with a functional ECO, so that a
+pixel reset sends the committed copy once (*Khondalite-DOF interface*,
+section *Resets*). The RTL and scripts of release 1.1 stay as they are, and
+make rebuilds its database byte for byte (``make eco-base`` compares the
+final DEF with release 1.1's). The revised RTL and testbench are patches in
+``eco/``, which make applies to a copy in ``build/eco``. The script
+``flow/scripts/eco_fix.tcl`` changes the final database: it finds the pins
+by query from the registers' RTL names, checks them against the ones that it
+names, adds two gates on space held only by filler and decap cells, moves
+three input pins, routes the changed nets and fills the gaps again.
+
+========================  ===================  =============================================
+change                    cell or net          what it does
+========================  ===================  =============================================
+gate added                ``eco_req_gate``     OR2x2 of the request synchronizer's and
+                                               ``alive``'s inverted outputs: the receiver
+                                               takes a request only while alive
+gate added                ``eco_resend_gate``  AND3x1 of ``copy_valid``, ``!pending`` and
+                                               ``!cfg_req`` into the resend term of
+                                               ``pending``'s next state
+net added, pins moved     ``eco_req_live_n``   ``_19255_/B`` and ``_22084_/A`` (the capture
+                                               term and ``cfg_ack``'s next state)
+net added, pin moved      ``eco_copy_idle``    ``_21965_/A2`` (the resend term)
+cells removed             two decap cells      ``FILLER_876_159``, ``FILLER_898_246``, under
+                                               the new gates
+cells added               three spacers        the gaps beside the new gates
+========================  ===================  =============================================
+
+No other instance moved, no port, pin, clock tree cell or outline changed,
+and the partitions are untouched. The ECO adds no flip-flop, so every scan
+chain keeps its cells, order and length. The LEF and pins of the top are
+those of release 1.1. Its timing views differ in the cell area (293,593.920
+against 293,593.745 um2) and, in the typical view alone, in one entry of the
+arc of ``ahb_hrdata[0]`` by 0.01 ps (its read path starts at the
+``pending`` and ``cfg_req`` flops, which the new gate loads). The hand-off set changes in its
+netlist, DEF, GDS and parasitics.
+
+The top has no spare cells, so this ECO changes the base layers. A
+metal-only ECO of this block would need spare gates placed at the floorplan
+near the register block and the receiver (at least an OR2 and an AND3, or
+NAND and NOR gates that make them), with their inputs tied and
+``dont_touch`` set, and decap space left beside them; the change would then
+only rewire them on M1 to M7.
+
 Partition
 =========
 

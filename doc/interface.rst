@@ -136,10 +136,10 @@ Each clock domain can be reset alone.
 A pixel reset (``rst_pix_n`` low) is asserted asynchronously and released
 synchronously inside the engine. It drops every pixel in flight, clears the
 partitions and returns the pixel side to disabled. No frame-done event is
-raised for the dropped frame. When the pixel side leaves reset, the fabric side
-sends its last committed copy again, if there has been a commit since the
-fabric reset, and the engine takes the next input pixel as the first of a new
-frame. ``STATUS[1]`` shows the pixel side in reset. It stays set for 32
+raised for the dropped frame. After the pixel side leaves reset, it receives
+the last committed copy exactly once, if there has been a commit since the
+fabric reset, and never an older copy after a newer one. The engine takes the
+next input pixel as the first of a new frame. ``STATUS[1]`` shows the pixel side in reset. It stays set for 32
 ``clk_pix`` cycles after the synchronized reset is released, so that the fabric
 sees even a pixel reset shorter than one ``clk_fab`` cycle. Register values, ``FRAMES``
 and ``IRQ_STATUS`` are unchanged.
@@ -154,6 +154,30 @@ from zero. The register block takes an AHB transfer in the first cycle after
 While ``rst_pix_n`` is low, or the engine is disabled, no input pixel is taken.
 A pixel offered in the first cycle after ``rst_pix_n`` rises waits until a copy
 with the enable set is applied.
+
+The pixel side takes a copy only once it shows itself alive again, 32
+``clk_pix`` cycles after the synchronized reset is released, when the source of
+``STATUS[1]`` falls. A copy in transfer when the pixel reset asserts stays in
+transfer and is taken then. The fabric side sends the last copy again when it
+sees the pixel side alive, unless a copy is in transfer or held at that moment.
+The outcome of each point at which a pixel reset can meet the handshake:
+
+=====================================================  ==========================================
+case                                                   outcome after the pixel reset
+=====================================================  ==========================================
+commit while the pixel side is in reset                that copy, once
+copy sent and not acknowledged when the reset          that copy, once, then a copy committed
+asserts                                                after it, if any
+acknowledgment in flight when the reset asserts        the same copy again, once
+commit in the ``clk_fab`` cycle in which               the new copy, once, and no resend of the
+``STATUS[1]`` falls, or a few cycles before or after   older one
+second commit while the first copy waits for the       the first copy, then the second, each once
+pixel side
+pixel reset shorter than one ``clk_fab`` cycle         as for a long one
+fabric reset during a pixel reset, or just after it    nothing is sent until the next commit; a
+                                                       copy in transfer arrives whole and once,
+                                                       or not at all
+=====================================================  ==========================================
 
 Partition ``dof_stripe``
 ========================
@@ -216,7 +240,8 @@ staged field written during a frame                    no effect until a commit
 commit during a frame                                  the copy is applied after the frame drains
 second commit before the first is applied              the newest copy is applied; the older one
                                                        is never applied if the newer arrives first
-commit while the pixel side is in reset                sent when the pixel side leaves reset
+commit while the pixel side is in reset                received once, when the pixel side shows
+                                                       itself alive (see Resets)
 AHB transfer in the first cycle after ``rst_fab_n``    taken
 rises
 AHB write and a frame completion on ``IRQ_STATUS`` in  the bit stays set

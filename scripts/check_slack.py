@@ -6,7 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="router violations, supply connections and slack of a routed level")
 parser.add_argument("level")
-parser.add_argument("--route", required=True, help="metrics of the detailed route stage (JSON)")
+parser.add_argument("--route", help="metrics of the detailed route stage (JSON), where the level routes from its start")
 parser.add_argument("--eco", help="log of the routed timing ECO, where the level has one")
 parser.add_argument("--final", required=True, help="log of the final report stage")
 parser.add_argument("--timing", required=True, help="timing report of the routed database")
@@ -39,7 +39,9 @@ def one(text, pattern, path):
 
 
 # router violations
-route = read(args.route, "detailed route metrics")
+if not args.route and not args.eco:
+    fail("neither the detailed route metrics nor an ECO log was given")
+route = read(args.route, "detailed route metrics") if args.route else None
 if route is not None:
     count = one(route, r'"detailedroute__route__drc_errors":\s*(\d+)', args.route)
     if count is not None:

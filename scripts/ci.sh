@@ -12,9 +12,13 @@ function_jobs_engine=3
 flow_cores=5
 check_cores=2
 
-# the sign-off's function checks on the RTL and benches, at each level
+# the sign-off's function checks on the RTL and benches, at each level; the top's are those of the
+# revised copy that the ECO's patches make
 function_checks() {
   local level=$1 jobs=$2
+  if [ "$level" = dof_engine_eco ]; then
+    make eco-src || return 1
+  fi
   signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/$level.function
 }
 
@@ -49,12 +53,16 @@ flow() {
   after flow_dof_stripe flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine
   level_checks dof_engine
   after flow_dof_engine power_sources power_sources &
+  after flow_dof_engine eco_base make eco-base &
+  after flow_dof_engine eco_dof_engine make NUM_CORES=$flow_cores eco-dof_engine synth-dof_engine_eco
+  after eco_dof_engine eco_route_dof_engine make eco-check-dof_engine &
+  after eco_dof_engine equiv_dof_engine_eco make NUM_CORES=$check_cores equiv-dof_engine_eco &
   wait
 }
 
 step model python3 -m unittest discover -s model &
 step function_dof_stripe function_checks dof_stripe $function_jobs_stripe &
-step function_dof_engine function_checks dof_engine $function_jobs_engine &
+step function_dof_engine_eco function_checks dof_engine_eco $function_jobs_engine &
 flow &
 wait
 
