@@ -134,8 +134,9 @@ Term by term
 The generated record *Port paths term by term* holds, for the worst path of
 ``pix_in``, ``pix_in_ready``, ``pix_out``, ``pix_out_ready``, ``ahb_in`` and
 ``ahb_out`` at SS setup and FF hold, each term in both views, and the
-generated excerpt *Port paths of runs P21 and T24* the paths themselves. In
-release 1.1 the reference terms agree: both views count the external delay
+generated excerpt *Port paths of runs P22 and T25* the paths themselves
+(release 1.2, whose terms are release 1.1's within 0.01 ps). In release 1.1
+the reference terms agree: both views count the external delay
 from the ideal edge plus the same T (861.80 ps for ``pix_in`` at SS,
 413.14 ps at FF; an output's -261.80 ps or -321.80 ps read as the required
 time's term), and both give zero common-path credit, since a number shares no
