@@ -309,7 +309,7 @@ cells added               three spacers        the gaps beside the new gates
 ========================  ===================  =============================================
 
 No other instance moved, no port, pin, clock tree cell or outline changed,
-and the partitions are untouched. The ECO adds no flip-flop, so every scan
+and the partitions are untouched (run T25 against release 1.1's T24). The ECO adds no flip-flop, so every scan
 chain keeps its cells, order and length. The LEF and pins of the top are
 those of release 1.1. Its timing views differ in the cell area (293,593.920
 against 293,593.745 um2) and, in the typical view alone, in one entry of the

@@ -194,3 +194,17 @@ own timing (largest difference 0.00 ps). The top's LEF is release 1.1's; its
 Liberty views differ in the area and in one entry of the typical
 ``ahb_hrdata[0]`` arc by 0.01 ps. The partition's final DEF and netlist are
 run P21's byte for byte; its GDS and SPEF differ only in their time stamps.
+
+``make release`` on the same checkout and layouts::
+
+  PASS  release_dof_stripe (1825 s), SIGNOFF PASS
+  MISS  release_dof_engine_eco (3360 s), listed: the top's release bars allow no open item, and its ir step stays open on the row dof_engine_eco:ir above (a tool row); the release run is still made and recorded
+  2 passed, 1 listed misses, 0 failed
+
+The partition's release run passed 29 checks, the record against
+``runs/signoff.csv`` among them. The ECO's ended ``SIGNOFF FAIL dof_engine_eco
+(not signed off): 30 passed; failed: ir``, on the listed tool row alone. ``make
+handoff RUN_dof_stripe=P22 RUN_dof_engine=T25`` wrote both sets (manifests in
+``runs/handoff``), and ``make handoff-ports-dof_engine`` passed. CI
+(``.ci/run``) passed its 18 steps in 20 minutes in a clean clone at fac0cae
+with an empty HOME.
