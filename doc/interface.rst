@@ -170,7 +170,9 @@ copy sent and not acknowledged when the reset          that copy, once, then a c
 asserts                                                after it, if any
 acknowledgment in flight when the reset asserts        the same copy again, once
 commit in the ``clk_fab`` cycle in which               the new copy, once, and no resend of the
-``STATUS[1]`` falls, or a few cycles before or after   older one
+``STATUS[1]`` falls, or in a cycle before it           older one
+commit in a cycle after the fall of ``STATUS[1]``      the older copy (the resend), then the new
+                                                       one, each once
 second commit while the first copy waits for the       the first copy, then the second, each once
 pixel side
 pixel reset shorter than one ``clk_fab`` cycle         as for a long one
