@@ -51,14 +51,17 @@ define top_ports
 	openroad -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/top_ports_$(2)_$(1).log
 endef
 
+# the flow's results folder of the released top: TOP_RESULTS where the Makefile names one
+FLOW_TOP_RESULTS = $(or $(TOP_RESULTS),$(call ORFS_RESULTS,dof_engine))
+
 # the top's ports as the layout flow reads its final database: both corners in one session, the flow's
 # own extraction and the constraints that it wrote, with its port margins and reference register
 define flow_ports
 	mkdir -p $(FLAT_DIR)
 	VIEW=flow MODE=func CORNER=SS+FF SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(ROUTE_TIMING_LIBS_dof_engine)" \
 	FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(ROUTE_TIMING_FAST_LIBS_dof_engine)" \
-	FLOW_ODB=$(call ORFS_RESULTS,dof_engine)/6_final.odb FLOW_SPEF=$(call ORFS_RESULTS,dof_engine)/6_final.spef \
-	FLOW_SDC=$(call ORFS_RESULTS,dof_engine)/6_final.sdc \
+	FLOW_ODB=$(FLOW_TOP_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_TOP_RESULTS)/6_final.spef \
+	FLOW_SDC=$(FLOW_TOP_RESULTS)/6_final.sdc \
 	CSV_FILE=$(FLAT_DIR)/flow_ports.csv REPORT_FILE=$(FLAT_DIR)/flow_ports.rpt \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/flow_ports.log
 endef
