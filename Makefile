@@ -6,16 +6,27 @@ BUILD ?= build
 LEVELS = dof_stripe dof_engine
 # levels whose routed database gets a timing ECO before the final stage
 ECO_LEVELS = dof_engine
-# the top as released: the functional ECO of the routed top, whose layout, sign-off run and own
-# checks go by this name (dof_engine for the top as the RTL in rtl/ builds it)
-TOP_RUN ?= dof_engine_eco
-level_run = $(if $(filter dof_engine,$(1)),$(TOP_RUN),$(1))
-level_dir = $(BUILD)/$(call level_run,$(1))
+# the top's sign-off run, which the flat, port and IR checks read
+TOP_RUN = dof_engine
 
 include flow/asap7.mk
 
-# the RTL of a level, as its design file lists it
-DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+# the RTL of a level, as its design file lists it, or as DESIGN_FILES_<level> gives it
+DESIGN_FILES = $(or $(DESIGN_FILES_$(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))"))
+
+# The top is released as a functional ECO of release 1.1's routed top, the base. The base is an
+# intermediate: make builds it from a copy of rtl/ in $(BASE_SRC) with the change in eco/base_rtl.patch,
+# which puts back release 1.1's two terms, into $(BUILD)/dof_engine_base (its netlist and final
+# layout; its stages up to routing are the top's, in $(BUILD)/dof_engine). The ECO then changes the
+# base's final database to match rtl/, into $(BUILD)/dof_engine, the top as released.
+BASE_SRC = $(BUILD)/dof_engine_base/src
+BASE_DIR = $(BUILD)/dof_engine_base
+DESIGN_FILES_dof_engine_base = $(addprefix $(BASE_SRC)/,$(call DESIGN_FILES,dof_engine))
+# the netlist that each level's layout flow reads, and the folder and target name of its final stage
+FLOW_NETLIST_dof_stripe = $(BUILD)/dof_stripe/synth/dof_stripe.v
+FLOW_NETLIST_dof_engine = $(BASE_DIR)/synth/dof_engine.v
+FINAL_NAME_dof_stripe = dof_stripe
+FINAL_NAME_dof_engine = dof_engine_base
 
 include tools/tools.mk
 include tools/check.mk
@@ -77,7 +88,7 @@ FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
 VIEW_SDC_dof_stripe = set_false_path -from [get_ports rst_pix_n]
 
 define level_rules
-.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) check-$(1) route-check-$(1)
+.PHONY: timing-$(1) abstract-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) check-$(1)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/stamps/$(1)_synth.sha
@@ -117,8 +128,9 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.def
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typical)
 	cp $$(addprefix $$(call ORFS_RESULTS,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib) $(BUILD)/$(1)/abstract/
 
+# the released layout's: at the top, that of the ECO on the base
 check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/final.gds
-	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/synth/$(1).v 2>&1 | tee $(BUILD)/$(1)/check_slvt_synth.log
+	tclsh scripts/check_slvt.tcl $(FLOW_NETLIST_$(1)) 2>&1 | tee $(BUILD)/$(1)/check_slvt_synth.log
 	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/place.def 2>&1 | tee $(BUILD)/$(1)/check_slvt_place.log
 	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/final.def 2>&1 | tee $(BUILD)/$(1)/check_slvt_final.log
 	$$(call floorplan_check,$(1),$(BUILD)/$(1)/floorplan.def)
@@ -136,35 +148,41 @@ $(BUILD)/$(1)/route.def: $(BUILD)/stamps/$(1)_route.sha
 	rm -f $$(call ORFS_RESULTS,$(1))/5_*
 	$$(call orfs,$(1),do-route)
 	$$(call odb_to_def,$$(call ORFS_RESULTS,$(1))/5_route.odb,$$@)
+endef
 
-# the final database, its netlist and the GDS with the memories (and at the top the partitions) merged
-final-$(1): $(BUILD)/$(1)/final.gds
-gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
-$(BUILD)/$(1)/final.gds: $(BUILD)/stamps/$(1)_final.sha
+# the final stage of level $(1) into $(BUILD)/$(2), with targets named after $(2): the final database,
+# its netlist and the GDS with the memories (and at the top the partitions) merged
+define final_rules
+.PHONY: final-$(2) gds-$(2) route-check-$(2)
+final-$(2): $(BUILD)/$(2)/final.gds
+gds-$(2): $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.png
+$(BUILD)/$(2)/final.gds: $(BUILD)/stamps/$(1)_final.sha
 	rm -f $$(call ORFS_RESULTS,$(1))/6_*
+	mkdir -p $(BUILD)/$(2)
 	$$(call orfs,$(1),do-finish)
 	$$(call orfs,$(1),do-gds)
-	cp $$(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(1)/final.def
-	cp $$(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $$(call ORFS_RESULTS,$(1))/6_final.def $(BUILD)/$(2)/final.def
+	cp $$(call ORFS_RESULTS,$(1))/6_final.v $(BUILD)/$(2)/final.v
 	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$@
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.gds flow/scripts/picture.tcl
-	$$(call picture,$(BUILD)/$(1)/final.def,$$@,$(PICTURE_LEFS_$(1)))
+$(BUILD)/$(2)/final.png: $(BUILD)/$(2)/final.gds flow/scripts/picture.tcl
+	$$(call picture,$(BUILD)/$(2)/final.def,$$@,$(PICTURE_LEFS_$(1)))
 
 # setup and hold of the final database on the flow's own extraction, at the slow and fast corners
-$(BUILD)/$(1)/route_timing.rpt: $(BUILD)/$(1)/final.gds scripts/route_timing.tcl
+$(BUILD)/$(2)/route_timing.rpt: $(BUILD)/$(2)/final.gds scripts/route_timing.tcl
 	$$(call route_timing,$(1),$(ROUTE_TIMING_LIBS_$(1)),$(ROUTE_TIMING_FAST_LIBS_$(1))) 2>&1 | tee $$@
 
 # the router's violations, the supply connections and that slack, against signoff/pending
-route-check-$(1): $(BUILD)/$(1)/route_timing.rpt
-	python3 scripts/check_slack.py $(1) --route $$(call ORFS_LOGS,$(1))/5_2_route.json \
+route-check-$(2): $(BUILD)/$(2)/route_timing.rpt
+	python3 scripts/check_slack.py $(2) --route $$(call ORFS_LOGS,$(1))/5_2_route.json \
 		$(if $(filter $(1),$(ECO_LEVELS)),--eco $$(call ORFS_LOGS,$(1))/5_4_eco.log) \
-		--final $$(call ORFS_LOGS,$(1))/6_report.log --timing $$< 2>&1 | tee $(BUILD)/$(1)/route_check.log
+		--final $$(call ORFS_LOGS,$(1))/6_report.log --timing $$< 2>&1 | tee $(BUILD)/$(2)/route_check.log
+endef
 
 # a hardened block's abstract and timing views, each corner in a session of its own
-views-$(1): $(BUILD)/$(1)/views/$(1).lef
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.gds
-	$$(call write_views,$(1),$$(call ORFS_RESULTS,$(1)),$(BUILD)/$(1))
-endef
+.PHONY: views-dof_stripe
+views-dof_stripe: $(BUILD)/dof_stripe/views/dof_stripe.lef
+$(BUILD)/dof_stripe/views/dof_stripe.lef: $(BUILD)/dof_stripe/final.gds
+	$(call write_views,dof_stripe,$(call ORFS_RESULTS,dof_stripe),$(BUILD)/dof_stripe)
 
 # views of level $(1) from the final database in results folder $(2), into $(3)/views, with the
 # stock flow's variant $(4) if given
@@ -182,9 +200,10 @@ define write_views
 	cp $(2)/$(1).lef $(3)/views/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level),$(FINAL_NAME_$(level)))))
 
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_synth,$(call DESIGN_FILES,$(level)) constraints/$(level)_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_$(level)))))
-$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(BUILD)/$(level)/synth/$(level).v flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS_$(level)) constraints/$(level)_func.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_floorplan,$(FLOW_NETLIST_$(level)) flow/$(level)/config.mk flow/asap7.mk $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS_$(level)) constraints/$(level)_func.sdc)))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_place,$(BUILD)/$(level)/floorplan.def flow/$(level)/config.mk constraints/$(level)_func.sdc $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_cts,$(BUILD)/$(level)/place.def constraints/$(level)_func.sdc flow/$(level)/route.mk $(CTS_SCRIPTS) $(CTS_SCRIPTS_$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)_route,$(BUILD)/$(level)/cts.def constraints/$(level)_func.sdc $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$(level)))))
@@ -202,40 +221,54 @@ $(addprefix $(BUILD)/,$(addsuffix /eco.def,$(ECO_LEVELS))): $(BUILD)/%/eco.def: 
 	test -f $(call ORFS_RESULTS,$*)/5_route.odb
 	$(call odb_to_def,$(call ORFS_RESULTS,$*)/5_route.odb,$@)
 
-# Functional ECO of the routed top. The RTL and scripts above stay those of the release that the
-# ECO starts from, so that make rebuilds its database. The patches in eco/ make a revised copy of
-# the RTL and testbench in $(ECO_SRC), which the ECO's sign-off configuration reads, and a script
-# changes the routed top to match it, as the stock flow's variant "eco".
-ECO_SRC = $(BUILD)/eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_DIR = $(BUILD)/dof_engine_eco
-ECO_RESULTS = $(abspath $(BUILD))/dof_engine/orfs/results/asap7/dof_engine/eco
-TOP_dof_engine_eco = dof_engine
-SYNTH_BLACKBOXES_dof_engine_eco = $(SYNTH_BLACKBOXES_dof_engine)
-SYNTH_EXTRA_LIBS_dof_engine_eco = $(SYNTH_EXTRA_LIBS_dof_engine)
-SYNTH_EXTRA_LEFS_dof_engine_eco = $(SYNTH_EXTRA_LEFS_dof_engine)
+# The base of the top's functional ECO: release 1.1's RTL, derived from rtl/ by eco/base_rtl.patch in a
+# copy, and its netlist, which the top's layout flow reads up to its final stage (final-dof_engine_base)
+TOP_dof_engine_base = dof_engine
+SYNTH_BLACKBOXES_dof_engine_base = $(SYNTH_BLACKBOXES_dof_engine)
+SYNTH_EXTRA_LIBS_dof_engine_base = $(SYNTH_EXTRA_LIBS_dof_engine)
+SYNTH_EXTRA_LEFS_dof_engine_base = $(SYNTH_EXTRA_LEFS_dof_engine)
 
-$(eval $(call stamp_rule,eco_src,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)))
-$(ECO_SRC)/patched: $(BUILD)/stamps/eco_src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+$(eval $(call stamp_rule,base_src,$(RTL_FILES) eco/base_rtl.patch))
+$(BASE_SRC)/patched: $(BUILD)/stamps/base_src.sha
+	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	cp -r rtl $(BASE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(BASE_SRC) < eco/base_rtl.patch
 	touch $@
 
-$(call DESIGN_FILES,dof_engine_eco): $(ECO_SRC)/patched ;
-$(eval $(call stamp_rule,dof_engine_eco_synth,$(call DESIGN_FILES,dof_engine_eco) constraints/dof_engine_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_dof_engine)))
-$(ECO_DIR)/synth/dof_engine.v: $(BUILD)/stamps/dof_engine_eco_synth.sha
-	$(call synthesize,dof_engine_eco)
+$(call DESIGN_FILES,dof_engine_base): $(BASE_SRC)/patched ;
+$(eval $(call stamp_rule,dof_engine_base_synth,$(call DESIGN_FILES,dof_engine_base) constraints/dof_engine_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_dof_engine)))
+.PHONY: synth-dof_engine_base
+synth-dof_engine_base: $(BASE_DIR)/synth/dof_engine.v
+$(BASE_DIR)/synth/dof_engine.v: $(BUILD)/stamps/dof_engine_base_synth.sha
+	$(call synthesize,dof_engine_base)
 
-# the ECO on the release's final database, then the stock final report and GDS on its result
-$(BUILD)/dof_engine/final.def: $(BUILD)/dof_engine/final.gds ;
-$(eval $(call stamp_rule,dof_engine_eco_layout,$(BUILD)/dof_engine/final.def flow/scripts/eco_fix.tcl flow/dof_engine/config.mk flow/dof_engine/route.mk $(FINAL_SCRIPTS_dof_engine)))
-.PHONY: eco-dof_engine eco-src synth-dof_engine_eco
-eco-src: $(ECO_SRC)/patched
-synth-dof_engine_eco: $(ECO_DIR)/synth/dof_engine.v
-eco-dof_engine: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-$(ECO_DIR)/final.gds: $(BUILD)/stamps/dof_engine_eco_layout.sha
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+# the base must be release 1.1's: its RTL copy and its final DEF match the checksums of release 1.1
+.PHONY: eco-base
+eco-base: $(BASE_DIR)/final.gds
+	sha256sum -c eco/base.sha256
+
+# the base's netlist against its RTL, release 1.1's, with scan held off
+.PHONY: equiv-dof_engine_base
+equiv-dof_engine_base: $(BASE_DIR)/final.gds $(BASE_DIR)/synth/dof_engine.v
+	tools/equiv.sh dof_engine $(BASE_DIR)/final.v $(BASE_DIR)/equiv "$(SLOW_LIBS) $(MEMORY_LIBS) $(EQUIV_LIBS_dof_engine)" \
+		"$(call DESIGN_FILES,dof_engine_base)" "$(EQUIV_BOXES_dof_engine)" "$(EQUIV_CLOCKS_dof_engine)" \
+		$(BASE_DIR)/synth/stages $(NUM_CORES) 2>&1 | tee $(BASE_DIR)/equiv.log
+
+# The top as released: flow/scripts/eco_fix.tcl changes the base's final database to match rtl/, as the
+# stock flow's variant "eco", and the stock final report and GDS follow on its result. The top's
+# final, gds, views, check, route-check, equiv, scan and handoff targets all take this layout.
+TOP_DIR = $(BUILD)/dof_engine
+ECO_RESULTS = $(abspath $(BUILD))/dof_engine/orfs/results/asap7/dof_engine/eco
+ECO_LOGS = $(abspath $(BUILD))/dof_engine/orfs/logs/asap7/dof_engine/eco
+TOP_RESULTS = $(ECO_RESULTS)
+
+$(BASE_DIR)/final.def: $(BASE_DIR)/final.gds ;
+$(eval $(call stamp_rule,dof_engine_eco_layout,$(BASE_DIR)/final.def flow/scripts/eco_fix.tcl flow/dof_engine/config.mk flow/dof_engine/route.mk $(FINAL_SCRIPTS_dof_engine)))
+.PHONY: final-dof_engine gds-dof_engine views-dof_engine route-check-dof_engine
+final-dof_engine: $(TOP_DIR)/final.gds
+gds-dof_engine: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+$(TOP_DIR)/final.gds: $(BUILD)/stamps/dof_engine_eco_layout.sha
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(TOP_DIR)
 	cp $(call ORFS_RESULTS,dof_engine)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
@@ -244,54 +277,41 @@ $(ECO_DIR)/final.gds: $(BUILD)/stamps/dof_engine_eco_layout.sha
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(call orfs,dof_engine,do-6_final.sdc do-6_report FLOW_VARIANT=eco)
 	$(call orfs,dof_engine,do-gds FLOW_VARIANT=eco)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.def $(TOP_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(TOP_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.gds $@
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds flow/scripts/picture.tcl
-	$(call picture,$(ECO_DIR)/final.def,$@,$(PICTURE_LEFS_dof_engine))
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.gds flow/scripts/picture.tcl
+	$(call picture,$(TOP_DIR)/final.def,$@,$(PICTURE_LEFS_dof_engine))
 
-views-dof_engine_eco: $(ECO_DIR)/views/dof_engine.lef
-$(ECO_DIR)/views/dof_engine.lef: $(ECO_DIR)/final.gds
-	$(call write_views,dof_engine,$(ECO_RESULTS),$(ECO_DIR),eco)
+views-dof_engine: $(TOP_DIR)/views/dof_engine.lef
+$(TOP_DIR)/views/dof_engine.lef: $(TOP_DIR)/final.gds
+	$(call write_views,dof_engine,$(ECO_RESULTS),$(TOP_DIR),eco)
 
 # the ECO's routing violations, supply connections and slack on the flow's extraction
-ECO_LOGS = $(abspath $(BUILD))/dof_engine/orfs/logs/asap7/dof_engine/eco
-.PHONY: eco-check-dof_engine
-$(ECO_DIR)/route_timing.rpt: $(ECO_DIR)/final.gds scripts/route_timing.tcl
+$(TOP_DIR)/route_timing.rpt: $(TOP_DIR)/final.gds scripts/route_timing.tcl
 	$(call route_timing,dof_engine,$(ROUTE_TIMING_LIBS_dof_engine),$(ROUTE_TIMING_FAST_LIBS_dof_engine),$(ECO_RESULTS)) 2>&1 | tee $@
-eco-check-dof_engine: $(ECO_DIR)/route_timing.rpt
-	python3 scripts/check_slack.py dof_engine_eco --eco $(ECO_LOGS)/6_0_eco.log --final $(ECO_LOGS)/6_report.log \
-		--timing $< 2>&1 | tee $(ECO_DIR)/route_check.log
+route-check-dof_engine: $(TOP_DIR)/route_timing.rpt
+	python3 scripts/check_slack.py dof_engine --eco $(ECO_LOGS)/6_0_eco.log --final $(ECO_LOGS)/6_report.log \
+		--timing $< 2>&1 | tee $(TOP_DIR)/route_check.log
 
 # every instance and net that the ECO added, removed or reconnected, and the count of other instances
 # moved, from the two final DEFs; it reports and does not judge (the sign-off's frozen check does)
 .PHONY: eco-diff-dof_engine
-eco-diff-dof_engine: $(ECO_DIR)/final.gds
-	python3 scripts/def_diff.py $(BUILD)/dof_engine/final.def $(ECO_DIR)/final.def --out $(ECO_DIR)/eco_changes.rst \
-		--title "Changes of the top's ECO" > $(ECO_DIR)/eco_changes.log
+eco-diff-dof_engine: $(TOP_DIR)/final.gds
+	python3 scripts/def_diff.py $(BASE_DIR)/final.def $(TOP_DIR)/final.def --out $(TOP_DIR)/eco_changes.rst \
+		--title "Changes of the top's ECO" > $(TOP_DIR)/eco_changes.log
 
-# the release's top must be the base: its final DEF is the one of release 1.1
-.PHONY: eco-base
-eco-base: $(BUILD)/dof_engine/final.gds
-	sha256sum -c eco/base.sha256
-
-# the ECO's netlist against the revised RTL, its four-state check, and the floorplan, scan and SLVT
-# checks of its layout
-.PHONY: equiv-dof_engine_eco xcheck-dof_engine_eco check-dof_engine_eco
-equiv-dof_engine_eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth/dof_engine.v
-	tools/equiv.sh dof_engine $(ECO_DIR)/final.v $(ECO_DIR)/equiv "$(SLOW_LIBS) $(MEMORY_LIBS) $(EQUIV_LIBS_dof_engine)" \
-		"$(call DESIGN_FILES,dof_engine_eco)" "$(EQUIV_BOXES_dof_engine)" "$(EQUIV_CLOCKS_dof_engine)" \
-		$(ECO_DIR)/synth/stages $(NUM_CORES) 2>&1 | tee $(ECO_DIR)/equiv.log
-xcheck-dof_engine_eco: $(ECO_SRC)/patched
-	$(call xcheck,dof_engine,$(ECO_SRC)/,dof_engine_eco)
-check-dof_engine_eco: $(ECO_DIR)/final.gds
-	tclsh scripts/check_slvt.tcl $(ECO_DIR)/final.def 2>&1 | tee $(ECO_DIR)/check_slvt_final.log
-	$(call floorplan_check,dof_engine,$(ECO_DIR)/final.def)
+# the released top's final DEF is release 1.2's
+.PHONY: eco-final
+eco-final: $(TOP_DIR)/final.gds
+	sha256sum -c eco/final.sha256
 
 # equivalence of the final netlist with the RTL, and the four-state check
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/final.gds
 	$(call equiv,$*,$(BUILD)/$*/final.v)
+# the top's synthesis of rtl/ gives the stages that its proof reads
+equiv-dof_engine: $(BUILD)/dof_engine/synth/dof_engine.v
 $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 	$(call xcheck,$*)
 
@@ -299,12 +319,12 @@ $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 SCAN_PARTITIONS_dof_engine = $(BUILD)/dof_stripe/final.v
 .PHONY: $(addprefix scan-,$(LEVELS))
 scan-dof_engine: $(BUILD)/dof_stripe/final.gds
-$(foreach level,$(LEVELS),$(eval scan-$(level): $(call level_dir,$(level))/final.gds))
+$(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/final.gds))
 $(addprefix scan-,$(LEVELS)): scan-%:
 	mkdir -p $(BUILD)/scan
-	python3 scripts/scan_shift.py $* $(call level_dir,$*)/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
+	python3 scripts/scan_shift.py $* $(BUILD)/$*/final.v $(addprefix --partition ,$(SCAN_PARTITIONS_$*)) \
 		--lef $(CELL_LEFS) $(MEMORY_LEFS) --out $(BUILD)/scan/$* 2>&1 | tee $(BUILD)/scan/$*.log
-	$(call scan_shift,$*,$(call level_dir,$*)/final.v $(SCAN_PARTITIONS_$*))
+	$(call scan_shift,$*,$(BUILD)/$*/final.v $(SCAN_PARTITIONS_$*))
 
 # hand-off set of each level, after make signoff: the flow's layout and views, and the sign-off's
 # netlist and parasitics at SS and FF. Nothing here is rebuilt unless its inputs changed.
@@ -326,26 +346,26 @@ define write_sdc
 endef
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 handoff: $(addprefix handoff-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval handoff-$(level): $(call level_dir,$(level))/views/$(level).lef))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/views/$(level).lef))
 $(addprefix handoff-,$(LEVELS)): handoff-%:
-	test -f $(BUILD)/signoff/$(call level_run,$*)/report.json || { echo "no sign-off run of $(call level_run,$*): run make signoff first"; exit 1; }
+	test -f $(BUILD)/signoff/$*/report.json || { echo "no sign-off run of $*: run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
-	cp $(addprefix $(call level_dir,$*)/views/$*,.gds .lef _slow.lib _fast.lib _typical.lib) $(HANDOFF_DIR)/$*/
-	cp $(BUILD)/signoff/$(call level_run,$*)/layout/final.v $(HANDOFF_DIR)/$*/$*.v
-	cp $(call level_dir,$*)/final.def $(HANDOFF_DIR)/$*/$*.def
-	cp $(BUILD)/signoff/$(call level_run,$*)/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
-	cp $(BUILD)/signoff/$(call level_run,$*)/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
+	cp $(addprefix $(BUILD)/$*/views/$*,.gds .lef _slow.lib _fast.lib _typical.lib) $(HANDOFF_DIR)/$*/
+	cp $(BUILD)/signoff/$*/layout/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD)/$*/final.def $(HANDOFF_DIR)/$*/$*.def
+	cp $(BUILD)/signoff/$*/parasitics/SS.spef $(HANDOFF_DIR)/$*/$*_SS.spef
+	cp $(BUILD)/signoff/$*/parasitics/FF.spef $(HANDOFF_DIR)/$*/$*_FF.spef
 	$(call write_sdc,$*,func,SS)
 	$(call write_sdc,$*,func,FF)
 	$(call write_sdc,$*,shift,SS)
 	$(call write_sdc,$*,shift,FF)
-	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$(call level_run,$*)/report.json $(if $(RUN_$*),--run $(RUN_$*))
+	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json $(if $(RUN_$*),--run $(RUN_$*))
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures
-figures: $(BUILD)/dof_stripe/final.png $(call level_dir,dof_engine)/final.png
+figures: $(BUILD)/dof_stripe/final.png $(BUILD)/dof_engine/final.png
 	convert $(BUILD)/dof_stripe/final.png -resize 900x -colors 64 runs/figures/dof_stripe_final.png
-	convert $(call level_dir,dof_engine)/final.png -resize 1600x -colors 64 runs/figures/dof_engine_final.png
+	convert $(BUILD)/dof_engine/final.png -resize 1600x -colors 64 runs/figures/dof_engine_final.png
 
 # flat timing of the assembled engine from both levels' sign-off netlists and parasitics, each
 # partition copy by its path: worst slack per copy and across each boundary, at SS and FF in

@@ -46,7 +46,8 @@
       "+test=resets",
       "+test=uneven +seed=2",
       "+test=workload",
-      "+test=engine_tile_columns"
+      "+test=engine_tile_columns",
+      "+test=copies"
     ]
   },
   "spec": "doc/plan.rst",

@@ -140,7 +140,9 @@ module ahb_regs (
   logic        launch;
 
   assign commit = write_select[COMMIT] && hwdata[0];
-  assign resend = alive_seen && !alive_before && copy_valid;
+  // after a pixel reset the last copy goes again only if none is in transfer or held, since the pixel
+  // side takes a request only once it shows alive, and so that request is taken after the reset
+  assign resend = alive_seen && !alive_before && copy_valid && !pending && !cfg_req;
   assign launch = pending && !cfg_req && !ack_seen;
 
   sync_2ff u_ack_sync (

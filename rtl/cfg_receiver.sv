@@ -19,6 +19,7 @@ module cfg_receiver (
 
   // handshake
   logic        req_seen;
+  logic        req_live;
   logic        capture;
   logic [17:0] received;
   logic        received_enable;
@@ -29,14 +30,17 @@ module cfg_receiver (
     .q   (req_seen)
   );
 
-  assign capture = req_seen && !cfg_ack;
+  // a request is taken only once alive has risen, so that the fabric sees alive before any
+  // acknowledgment after a pixel reset and knows that the copy arrived after it
+  assign req_live = req_seen && alive;
+  assign capture = req_live && !cfg_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_ack <= 1'b0;
     end else if (capture) begin
       cfg_ack <= 1'b1;
-    end else if (!req_seen) begin
+    end else if (!req_live) begin
       cfg_ack <= 1'b0;
     end
   end

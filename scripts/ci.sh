@@ -12,13 +12,9 @@ function_jobs_engine=3
 flow_cores=5
 check_cores=2
 
-# the sign-off's function checks on the RTL and benches, at each level; the top's are those of the
-# revised copy that the ECO's patches make
+# the sign-off's function checks on the RTL and benches, at each level
 function_checks() {
   local level=$1 jobs=$2
-  if [ "$level" = dof_engine_eco ]; then
-    make eco-src || return 1
-  fi
   signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/$level.function
 }
 
@@ -47,22 +43,25 @@ level_checks() {
 # The top reads the partition's final LEF and Liberty views, which come from its final database.
 # Its final stage and GDS take under a minute more than routing, and views written from the routed
 # database would differ from the ones that the sign-off reads, so the partition is built to its views.
+# The top is built as its base, release 1.1's top from rtl/ with eco/base_rtl.patch, to its final
+# stage, and then the functional ECO on the base's final database gives the top as released.
 flow() {
   step flow_dof_stripe make NUM_CORES=$flow_cores views-dof_stripe
   level_checks dof_stripe
-  after flow_dof_stripe flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine
+  after flow_dof_stripe flow_dof_engine_base make NUM_CORES=$flow_cores final-dof_engine_base
+  after flow_dof_engine_base route_dof_engine_base make NUM_CORES=$check_cores route-check-dof_engine_base &
+  after flow_dof_engine_base power_sources power_sources &
+  after flow_dof_engine_base eco_base make eco-base &
+  after flow_dof_engine_base equiv_dof_engine_base make NUM_CORES=$check_cores equiv-dof_engine_base &
+  after flow_dof_engine_base flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine synth-dof_engine
+  after flow_dof_engine eco_final make eco-final &
   level_checks dof_engine
-  after flow_dof_engine power_sources power_sources &
-  after flow_dof_engine eco_base make eco-base &
-  after flow_dof_engine eco_dof_engine make NUM_CORES=$flow_cores eco-dof_engine synth-dof_engine_eco
-  after eco_dof_engine eco_route_dof_engine make eco-check-dof_engine &
-  after eco_dof_engine equiv_dof_engine_eco make NUM_CORES=$check_cores equiv-dof_engine_eco &
   wait
 }
 
 step model python3 -m unittest discover -s model &
 step function_dof_stripe function_checks dof_stripe $function_jobs_stripe &
-step function_dof_engine_eco function_checks dof_engine_eco $function_jobs_engine &
+step function_dof_engine function_checks dof_engine $function_jobs_engine &
 flow &
 wait
 

@@ -27,11 +27,11 @@ release() {
 step checkout ready
 if passed checkout; then
   step release_dof_stripe release dof_stripe $cores_stripe &
-  step release_dof_engine_eco release dof_engine_eco $cores_engine &
+  step release_dof_engine release dof_engine $cores_engine &
   wait
 else
   not_run release_dof_stripe checkout
-  not_run release_dof_engine_eco checkout
+  not_run release_dof_engine checkout
 fi
 
 summary

@@ -24,24 +24,27 @@ full_signoff() {
 
 step checkout clean_checkout
 
-# both levels to GDS, the partition's views before the top, then the functional ECO on the top's
-# final database, which must be that of release 1.1
+# both levels to GDS, the partition's views before the top. The top is built as its base, release
+# 1.1's top, whose RTL copy and final DEF must be release 1.1's, and then the functional ECO on the
+# base's final database, whose final DEF must be release 1.2's; with the synthesis of rtl/, which the
+# top's sign-off and proof read
 step flow_dof_stripe make NUM_CORES=$flow_cores gds-dof_stripe views-dof_stripe
-step flow_dof_engine make NUM_CORES=$flow_cores gds-dof_engine
+step flow_dof_engine_base make NUM_CORES=$flow_cores final-dof_engine_base
 step eco_base make eco-base
-step eco_dof_engine make NUM_CORES=$flow_cores eco-dof_engine synth-dof_engine_eco
+step flow_dof_engine make NUM_CORES=$flow_cores gds-dof_engine synth-dof_engine
+step eco_final make eco-final
 step eco_diff_dof_engine make eco-diff-dof_engine
 
-# one level at a time, since the top's run reads the partition's report. The top is signed off as
-# the ECO left it.
+# one level at a time, since the top's run reads the partition's report. The base is not signed off
+# here: its sign-off is release 1.1's.
 step signoff_dof_stripe full_signoff dof_stripe
-step signoff_dof_engine_eco full_signoff dof_engine_eco
+step signoff_dof_engine full_signoff dof_engine
 
 # own checks
 for level in dof_stripe dof_engine; do
   step scan_$level make scan-$level
 done
-for level in dof_stripe dof_engine_eco; do
+for level in dof_stripe dof_engine; do
   step xcheck_$level make xcheck-$level
 done
 step flat_dof_engine make flat-dof_engine
@@ -49,19 +52,19 @@ step flat_ports_dof_engine make flat-ports-dof_engine
 after flat_ports_dof_engine port_terms_dof_engine make port-terms-dof_engine
 step clock_tree_dof_engine make clock-tree-dof_engine
 step ir_sum_dof_engine make ir-sum-dof_engine
-for level in dof_stripe dof_engine dof_engine_eco; do
+for level in dof_stripe dof_engine; do
   step check_$level make check-$level
 done
 
-# the base's netlist against the RTL in rtl/, and the ECO's against the revised copy
-for level in dof_stripe dof_engine dof_engine_eco; do
+# each final netlist against rtl/, and the base's against its RTL, release 1.1's
+for level in dof_stripe dof_engine_base dof_engine; do
   step equiv_$level make NUM_CORES=$cores equiv-$level
 done
 
 summary
 result=$?
 if [ "$result" -eq 0 ] && [ "$listed_misses" -eq 0 ] &&
-  grep -q '^SIGNOFF PASS' "$logs/signoff_dof_stripe.log" && grep -q '^SIGNOFF PASS' "$logs/signoff_dof_engine_eco.log"; then
+  grep -q '^SIGNOFF PASS' "$logs/signoff_dof_stripe.log" && grep -q '^SIGNOFF PASS' "$logs/signoff_dof_engine.log"; then
   echo "the design is signed off"
 else
   echo "the design is not signed off"

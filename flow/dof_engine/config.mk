@@ -6,7 +6,7 @@ include $(PROJECT_ROOT)/flow/asap7.mk
 export ASAP7_USE_VT
 
 # synthesis
-export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_engine/synth/dof_engine.v
+export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_engine_base/synth/dof_engine.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 
 # the routed partition as a hardened block
