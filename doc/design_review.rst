@@ -319,9 +319,12 @@ After release 1.1
        The register block sends the last copy again when it sees alive only
        if no copy is in transfer or held. Applied in release 1.2 as a
        functional ECO on the routed top (integration notes, section on the
-       ECO).
+       ECO), and put into ``rtl/`` and the testbench at commit a0b6632
+       (release 1.3); the ECO's base is since built from a copy of ``rtl/``
+       with release 1.1's terms put back.
      - ``dof_engine_tb +test=copies``, which counts the copies that the
        pixel side receives and applies for each case of the interface
        document's section on resets, with the reset point swept over a
        transfer. It fails on release 1.1's RTL and passes on the revised
-       RTL (record *Functional ECO of the top*).
+       RTL (record *Functional ECO of the top*); from release 1.3 it runs on
+       ``rtl/`` in CI and in the sign-off.

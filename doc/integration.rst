@@ -282,11 +282,23 @@ Release 1.2 ECO
 
 Release 1.2 is release 1.1's routed top with a functional ECO, so that a
 pixel reset sends the committed copy once (*Khondalite-DOF interface*,
-section *Resets*). The RTL and scripts of release 1.1 stay as they are, and
-make rebuilds its database byte for byte (``make eco-base`` compares the
-final DEF with release 1.1's). The revised RTL and testbench are patches in
-``eco/``, which make applies to a copy in ``build/eco``. The script
-``flow/scripts/eco_fix.tcl`` changes the final database: it finds the pins
+section *Resets*). From release 1.3 the revised RTL and testbench are the
+source, in ``rtl/`` and ``tb/``, and the released top is built at head in two
+steps:
+
+- The base, release 1.1's top, is an intermediate. ``make
+  final-dof_engine_base`` copies ``rtl/`` to ``build/dof_engine_base/src``,
+  puts release 1.1's two terms back with ``eco/base_rtl.patch``, synthesizes
+  that copy and runs the top's layout flow to its final stage, into
+  ``build/dof_engine_base``. ``make eco-base`` compares the copy's RTL and the
+  base's final DEF with release 1.1's checksums (``eco/base.sha256``).
+- ``make final-dof_engine`` runs the ECO on the base's final database, into
+  ``build/dof_engine``, which is the top that is signed off
+  (``signoff/dof_engine.toml``, with the base as its frozen start) and handed
+  over. ``make eco-final`` compares its final DEF with release 1.2's
+  (``eco/final.sha256``).
+
+The script ``flow/scripts/eco_fix.tcl`` changes the final database: it finds the pins
 by query from the registers' RTL names, checks them against the ones that it
 names, adds two gates on space held only by filler and decap cells, moves
 three input pins, routes the changed nets and fills the gaps again.

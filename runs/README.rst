@@ -50,6 +50,9 @@ P21    dof_stripe  sign-off    4         +18.9        0         +12.6     8     
 P22    dof_stripe  sign-off    4         +18.9        0         +12.6     8         0      45,030  58,370 um2     commit fac0cae, release 1.2; the
                                                                                                    65.2%          layout of P19; SIGNOFF PASS, and
                                                                                                                   PASS at the release bars
+P23    dof_stripe  sign-off    4         +18.9        0         +12.6     8         0      45,030  58,370 um2     commit a0b6632, release 1.3; the
+                                                                                                   65.2%          layout of P19; SIGNOFF PASS, and
+                                                                                                                  PASS at the release bars
 T1     dof_engine  placement   3         -728.3       -716.1    -0.5      n/a       n/a    11,366  526,007 um2    unregistered paths through the merge
                                                                                                                   chain and the input ready
 T2     dof_engine  trial tree  3         n/a          n/a       n/a       n/a       n/a    n/a     not recorded   trunk to the partition pins, mean
@@ -105,11 +108,17 @@ T24    dof_engine  sign-off    4         +11.6        0         +7.1      0     
                                                                                                                   listed IR step, and FAIL at the
                                                                                                                   release bars on that step alone
 T25    dof_engine  sign-off    4         +11.6        0         +7.1      0         0      16,993  535,036 um2    commit fac0cae, release 1.2: the
-       ECO                                                                                 88.5%          functional ECO on T24's layout (2
-                                                                                                          gates, 7 nets rerouted); SIGNOFF
-                                                                                                          OPEN on the listed IR step, and
-                                                                                                          FAIL at the release bars on that
-                                                                                                          step alone
+       ECO                                                                                         88.5%          functional ECO on T24's layout (2
+                                                                                                                  gates, 7 nets rerouted); SIGNOFF
+                                                                                                                  OPEN on the listed IR step, and
+                                                                                                                  FAIL at the release bars on that
+                                                                                                                  step alone
+T26    dof_engine  sign-off    4         +11.6        0         +7.1      0         0      16,993  535,036 um2    commit a0b6632, release 1.3: T25's
+                                                                                                   88.5%          layout, built at head from rtl/ by
+                                                                                                                  the ECO on its derived base; signed
+                                                                                                                  off as dof_engine; SIGNOFF OPEN on
+                                                                                                                  the listed IR step, and FAIL at the
+                                                                                                                  release bars on that step alone
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
 Records: *Partition placement and choice of G* (P1 to P4 and the choice of
@@ -117,13 +126,13 @@ Records: *Partition placement and choice of G* (P1 to P4 and the choice of
 placement* (T1 to T3), *Top clock trunk and routing* (T4 to T7), *Clock trunk*
 (T9), *Top power grid and static IR drop* (T9b), *Top port timing and the pixel
 reset* (T10 to T20), *Closure sign-off* (P18 to P21 and T21 to T24, releases
-1.0 and 1.1 included), *Functional ECO of the top* (P22 and T25, release 1.2), *Flat timing and clock tree* (the engine timed flat, and
+1.0 and 1.1 included), *Functional ECO of the top* (P22 and T25, release 1.2; P23 and T26, release 1.3), *Flat timing and clock tree* (the engine timed flat, and
 its clock tree, on P11 and T7), *Partition budget revision, flat timing* (P13
 with T14, and the runs after the revision), *Top ports in flat timing* (P19 to
 P21 and T22 to T24), the generated *Port paths term by term* and *Top ports
-from the hand-off set* (P22 and T25), the generated *Port margins of the
+from the hand-off set* (P23 and T26), the generated *Port margins of the
 layout flow* (P21 and T24), *Engine bench: test mode and resets*, and the manifests
-*Hand-off set of dof_stripe* and *Hand-off set of dof_engine* (release 1.2,
+*Hand-off set of dof_stripe* and *Hand-off set of dof_engine* (release 1.3,
 ``runs/handoff``). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the
 sign-off's worst at SS and hold its worst at FF, overflow is the gcell edges

@@ -187,9 +187,10 @@ equivalence gave the figures of runs P19 and T22.
 
 ``make release`` then ran ``signoff run --release`` on each level's layout of
 this run, side by side (4 and 10 cores). The partition, as it printed (the
-first line, four of its checks and the verdict)::
+first line, four of its checks and the verdict; the log folder is given
+relative to the checkout)::
 
-  signoff 1.6d: dof_stripe (block, asap7); logs in /var/cache/khondalite/rel1/release/dof_stripe
+  signoff 1.6d: dof_stripe (block, asap7); logs in build/release/dof_stripe
   PASS  ir           2 of 2 items passed, 810 s
   PASS  drc          3 of 3 items passed, 2015 s
   PASS  mutants      2 of 2 items passed, 2052 s
@@ -197,9 +198,9 @@ first line, four of its checks and the verdict)::
   SIGNOFF PASS dof_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top, as it printed (the first line, the failed step, three of its checks
-and the verdict)::
+and the verdict; the log folder is given relative to the checkout)::
 
-  signoff 1.6d: dof_engine (block, asap7); logs in /var/cache/khondalite/rel1/release/dof_engine
+  signoff 1.6d: dof_engine (block, asap7); logs in build/release/dof_engine
   FAIL  ir           0 of 2 items passed, 905 s
         fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
         fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]
@@ -274,9 +275,10 @@ and equivalence gave the figures of release 1.0.
 
 ``make release`` then ran ``signoff run --release`` on each level's layout of
 this run, side by side (4 and 10 cores). The partition, as it printed (the
-first line, four of its checks and the verdict)::
+first line, four of its checks and the verdict; the log folder is given
+relative to the checkout)::
 
-  signoff 1.6d: dof_stripe (block, asap7); logs in /var/cache/khondalite/rel11/release/dof_stripe
+  signoff 1.6d: dof_stripe (block, asap7); logs in build/release/dof_stripe
   PASS  ir           2 of 2 items passed, 774 s
   PASS  drc          3 of 3 items passed, 2036 s
   PASS  mutants      2 of 2 items passed, 2091 s
@@ -284,9 +286,9 @@ first line, four of its checks and the verdict)::
   SIGNOFF PASS dof_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The top, as it printed (the first line, the failed step, three of its checks
-and the verdict)::
+and the verdict; the log folder is given relative to the checkout)::
 
-  signoff 1.6d: dof_engine (block, asap7); logs in /var/cache/khondalite/rel11/release/dof_engine
+  signoff 1.6d: dof_engine (block, asap7); logs in build/release/dof_engine
   FAIL  ir           0 of 2 items passed, 819 s
         fail drop/VDD: 6.0209 % (at most 2), 42.1 mV at u_stripe0 (142.518, 114.977) [open: tool: ...]
         fail drop/VSS: 4.7597 % (at most 2), 33.3 mV at u_stripe4 (684.678, 114.593) [open: tool: ...]

@@ -30,10 +30,10 @@ runs again alone with frames streaming, where a second copy shows as a drain
 after the first frame, and every reset is followed by a bus access in its first
 cycle. The uneven run lost its allowance for the second copy.
 
-On release 1.1's RTL, with only the testbench patch applied (``make eco-src
-ECO_PATCHES=eco/bench_copies.patch``, then ``signoff run
-signoff/dof_engine_eco.toml --only design,bench``), the bench check failed with
-8 of 10 items. The copies run stopped at its limit of 20 errors, all in the
+On release 1.1's RTL, with only the testbench patch applied (at commit
+fac0cae: ``make eco-src ECO_PATCHES=eco/bench_copies.patch``, then ``signoff
+run signoff/dof_engine_eco.toml --only design,bench``), the bench check failed
+with 8 of 10 items. The copies run stopped at its limit of 20 errors, all in the
 sweep, for reset points from 3 cycles before the commit to cycle 1 of the
 transfer::
 
@@ -58,7 +58,8 @@ fabric sees alive before any acknowledgment after a reset (alive rises a
 synchronizers). The register block then resends the last copy at the rise of
 alive only if no copy is in transfer or held: a request still up at that
 moment is taken after the reset, once. The change is two terms
-(``eco/resend_once.patch``):
+(in release 1.2 the patch ``eco/resend_once.patch``; in ``rtl/`` from release
+1.3):
 
 - ``cfg_receiver``: ``req_live = req_seen && alive`` takes the place of
   ``req_seen`` in the capture term and in the acknowledgment's fall.
@@ -208,3 +209,123 @@ handoff RUN_dof_stripe=P22 RUN_dof_engine=T25`` wrote both sets (manifests in
 ``runs/handoff``), and ``make handoff-ports-dof_engine`` passed. CI
 (``.ci/run``) passed its 18 steps in 20 minutes in a clean clone at fac0cae
 with an empty HOME.
+
+Release 1.3: the revised design in the source
+=============================================
+
+Release 1.3 (commit a0b6632) changes no cell and no wire. ``rtl/`` and ``tb/``
+take the two terms and the run ``copies`` above, so that the top as released
+equals the RTL and bench as committed, and the patches of the revised design
+go. The ECO's base is now derived from ``rtl/``:
+
+- ``eco/base_rtl.patch`` puts release 1.1's two terms back. make copies
+  ``rtl/`` to ``build/dof_engine_base/src``, applies the patch there,
+  synthesizes the copy and runs the top's layout flow on it to its final
+  stage, into ``build/dof_engine_base`` (``make final-dof_engine_base``).
+  ``make eco-base`` compares the copy's 24 RTL files and the base's final DEF
+  with the checksums of release 1.1 (``eco/base.sha256``); given ``rtl/``
+  unpatched as the copy, it failed on ``ahb_regs.sv`` and
+  ``cfg_receiver.sv``.
+- ``make final-dof_engine`` runs ``flow/scripts/eco_fix.tcl`` on the base's
+  final database as before, into ``build/dof_engine``, the top that is signed
+  off and handed over. ``make eco-final`` compares its final DEF with release
+  1.2's (``eco/final.sha256``); given the base's DEF in its place, it failed.
+- ``signoff/dof_engine.toml`` signs that layout off with ``rtl/``, ``tb/`` and
+  the frozen table against the base; the configuration under the ECO's name
+  is gone, and the base is not signed off at head (its sign-off is release
+  1.1's, run T24).
+
+To rebuild the released top at head: ``make gds-dof_engine views-dof_engine``
+(the partition and its views, the base and the ECO), then ``make eco-base
+eco-final eco-diff-dof_engine``.
+
+``make signoff`` at commit a0b6632, from a clean checkout (runs P23 and T26),
+passed all 23 steps with no listed miss::
+
+  PASS  flow_dof_engine_base (267 s)
+  PASS  eco_base (1 s)
+  PASS  flow_dof_engine (58 s)
+  PASS  eco_final (1 s)
+  PASS  signoff_dof_stripe (809 s), SIGNOFF PASS
+  PASS  signoff_dof_engine (3268 s), SIGNOFF OPEN
+  PASS  equiv_dof_engine_base (5 s)
+  PASS  equiv_dof_engine (4 s)
+  23 passed, 0 listed misses, 0 failed
+  the design is not signed off
+
+The verdicts as printed::
+
+  SIGNOFF PASS dof_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN dof_engine (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The top's IR step, tried again with signoff 1.6d, read 6.0209% on VDD and
+4.7597% on VSS as in runs T21 to T25 (the tool row ``dof_engine:ir``). The
+lock check of each configuration, run alone with ``-v`` on the same checkout
+(the top's as printed, the partition's alike)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+          pass files: 0 of 2 locked files are missing or changed
+          pass limits: 0 locked limits files of this name are not included
+
+Equivalence: in the sign-off, ``equiv`` and ``rtl`` passed on the top's final
+netlist against the synthesis of ``rtl/`` and against ``rtl/`` itself; in the
+own checks, eqcheck proved the top's final netlist equal to ``rtl/`` and the
+base's final netlist equal to its copy with release 1.1's terms, with
+``scan_en`` and ``test_mode`` at 0.
+
+What was compared with release 1.2's build (commit fac0cae, runs P22 and T25):
+
+======================================  ================================================
+item                                    result
+======================================  ================================================
+final DEF, partition and top            equal byte for byte (the top's to the
+                                        checksum in ``eco/final.sha256``)
+final DEF of the base                   equal to release 1.1's (``eco/base.sha256``)
+final netlists, both levels and base    equal byte for byte
+synthesized netlists                    the base's equals release 1.1's, the top's
+                                        equals release 1.2's revised copy's
+GDS, both levels and base               equal record by record once the time stamps
+                                        of the library and structure headers are
+                                        blanked (a comparison run for this record,
+                                        which reported the first differing record
+                                        when given the base's GDS against the top's)
+sign-off reports, both levels           every figure and item equal but the log paths,
+                                        the top's new lock item ``limits`` and the
+                                        RTL simulation time (below)
+flat timing, flat ports, IR sum         equal files; the clock tree report differs
+                                        only in the names of the files it read
+======================================  ================================================
+
+The one figure that moved is a wall-clock time: the sign-off's RTL
+simulation of the engine bench read 39.5 s in run T26 against 29.0 s in run
+T25, and the partition's 3.9 s against 3.8 s. In run T26 CI ran on the same
+machine beside the sign-off for its first 20 minutes, the bench included. The
+release run read 31.7 s with the partition's release run beside it, and
+``signoff run signoff/dof_engine.toml --only bench`` alone on the idle
+machine, on the same checkout after the release, read 30.7 s (bench 10 of 10
+items passed), against the bench's bound of 40 s.
+
+``make release`` on the same checkout and layouts (the release bars, side by
+side on 4 and 10 cores)::
+
+  PASS  release_dof_stripe (1900 s), SIGNOFF PASS
+  MISS  release_dof_engine (3387 s), listed: the top's release bars allow no open item, and its ir step stays open on the row dof_engine:ir above (a tool row); the release run is still made and recorded
+  2 passed, 1 listed misses, 0 failed
+
+Each level's verdict, as printed::
+
+  SIGNOFF PASS dof_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL dof_engine (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The record check passed at both levels against ``runs/signoff.csv``, whose
+top rows now stand under ``dof_engine`` (the rows under the ECO's former name
+are gone; their values were the same). ``make handoff RUN_dof_stripe=P23
+RUN_dof_engine=T26`` wrote both sets: every file equals release 1.2's set
+(run P22 and T25) byte for byte, the netlists, DEFs, LEFs, Liberty views and
+constraints included, but the GDS files (equal but for the time stamps, as
+above), the SPEF files (their ``*DATE`` line alone) and the manifests (commit,
+run, and the GDS and SPEF checksums). ``make handoff-ports-dof_engine`` read
+every port group from the set alone as the top's own timing does (largest
+difference 0.00 ps). CI (``.ci/run``) passed its 19 steps in 20 minutes in a
+clean clone at a0b6632 with an empty HOME, the engine bench's run ``copies``
+on ``rtl/`` among them.

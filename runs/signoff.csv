@@ -1,6 +1,6 @@
 name,figure,value
 dof_engine,bench_cycles_per_pixel,2.844
-dof_engine,cell_area_um2,2627.21
+dof_engine,cell_area_um2,2627.39
 dof_engine,core_area_um2,531543
 dof_engine,die_area_um2,535036
 dof_engine,excepted_endpoints,184
@@ -8,25 +8,11 @@ dof_engine,exceptions,20
 dof_engine,hold_slack_ns,0.007076
 dof_engine,max_delays_ns,11.1334
 dof_engine,period_ns,0.6667
-dof_engine,power_mw,1249.8
-dof_engine,setup_slack_ns,0.011623
-dof_engine,synth_cells,12714
+dof_engine,power_mw,1249.82
+dof_engine,setup_slack_ns,0.011624
+dof_engine,synth_cells,12769
 dof_engine,timed_endpoints,16628
-dof_engine,wire_length_um,337071
-dof_engine_eco,bench_cycles_per_pixel,2.844
-dof_engine_eco,cell_area_um2,2627.39
-dof_engine_eco,core_area_um2,531543
-dof_engine_eco,die_area_um2,535036
-dof_engine_eco,excepted_endpoints,184
-dof_engine_eco,exceptions,20
-dof_engine_eco,hold_slack_ns,0.007076
-dof_engine_eco,max_delays_ns,11.1334
-dof_engine_eco,period_ns,0.6667
-dof_engine_eco,power_mw,1249.82
-dof_engine_eco,setup_slack_ns,0.011624
-dof_engine_eco,synth_cells,12769
-dof_engine_eco,timed_endpoints,16628
-dof_engine_eco,wire_length_um,337196
+dof_engine,wire_length_um,337196
 dof_stripe,cell_area_um2,7132.07
 dof_stripe,core_area_um2,57315.1
 dof_stripe,die_area_um2,58369.7
