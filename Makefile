@@ -485,6 +485,11 @@ release:
 cases:
 	python3 model/gen_cases.py
 
+# the surviving mutants of the sign-off's draw proved equal at their module's ports
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/prove_mutants.py --out $(BUILD)/mutants
+
 # the top waits for the partition's views
 $(addprefix $(PARTITION_ABSTRACT)/dof_stripe_,slow.lib fast.lib typical.lib): $(PARTITION_ABSTRACT)/dof_stripe.lef ;
 $(BUILD)/dof_engine/floorplan.def: $(PARTITION_ABSTRACT)/dof_stripe.lef $(PARTITION_ABSTRACT)/dof_stripe_fast.lib

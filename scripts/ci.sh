@@ -61,7 +61,8 @@ flow() {
 
 step model python3 -m unittest discover -s model &
 step function_dof_stripe function_checks dof_stripe $function_jobs_stripe &
-step function_dof_engine function_checks dof_engine $function_jobs_engine &
+# the proofs run once the engine's bench has been timed, whatever its result
+{ step function_dof_engine function_checks dof_engine $function_jobs_engine; step mutant_proofs make mutant-proofs; } &
 flow &
 wait
 

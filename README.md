@@ -133,7 +133,8 @@ runs unless a row names another.
 
 The project needs the machine's `signoff` command (the sign-off), the
 OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-KLayout, Verilator and Python 3. The synthesis, layout, simulation and
+KLayout, Verilator, Python 3, and Yosys with SymbiYosys and Yices for the
+mutant proofs. The synthesis, layout, simulation and
 equivalence tools that the flow calls, with their versions and the step each
 runs, are listed in `tools/README.rst`.
 
@@ -148,6 +149,7 @@ runs, are listed in `tools/README.rst`.
     make flat-dof_engine flat-ports-dof_engine clock-tree-dof_engine   # after the sign-off runs
     make flow-ports-dof_engine cell-trace-dof_engine   # after the sign-off runs: the flow's port margins, and the two cells where the timers differ
     make cases       # regenerates tests/cases from the reference model
+    make mutant-proofs   # the surviving mutants proved equal at their module's ports, two caught ones refuted
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
 with fixed core counts, and each leaves a log in `build/ci`. From a clean clone
@@ -155,12 +157,19 @@ at the release commit a0b6632 with an empty HOME, `.ci/run` passed all 19 steps
 in 20 minutes, most of it in the top's mutants, beside the release's own runs;
 its function step ran the engine bench's run `copies` on `rtl/` and `tb/`.
 The sign-off's lock comparison printed N/A there, having nothing outside the
-clone to compare with. Later commits change only run records and documents.
+clone to compare with. Later commits change run records and documents, and
+add the proofs of the surviving mutants with their make target and CI step;
+no RTL, bench, constraint or layout file changed. CI on the landing of 32294b1 stopped
+after 137 s when the machine's disk was full ("No space left on device" in
+the flow and bench steps), before any check had run to its end. With space
+freed, `.ci/run` passed all 19 steps in 16.5 minutes in a clean clone of
+32294b1 with an empty HOME; the engine bench read 29.6 s there.
 
 | step | check |
 |---|---|
 | `model` | unit tests of the reference model |
 | `function_<level>` | `signoff run --only lock,design,bench,mutants,coverage`, on `rtl/` and `tb/` |
+| `mutant_proofs` | the mutants that survive the benches proved to change no output of their module, and two caught mutants refuted by the same set-up (after `function_dof_engine`) |
 | `flow_dof_stripe` | the partition at full size through routing to its final database, GDS and views |
 | `flow_dof_engine_base` | the ECO's base: release 1.1's top, from `rtl/` with `eco/base_rtl.patch`, at full size on those views, through routing, the routed timing ECO and its final stage |
 | `flow_dof_engine` | the functional ECO on the base's final database, its final stage and GDS (the top as released), and synthesis of `rtl/` |
@@ -278,7 +287,9 @@ release 1.3:
 
 - The sign-off's IR step reads the top's drop as 6.02% on VDD and 4.76% on
   VSS against 2% (runs T22 to T26; signoff 1.6d, tried again in releases
-  1.1, 1.2 and 1.3, on the ECO's layout in runs T25 and T26). It puts each partition's whole current on its
+  1.1, 1.2 and 1.3, on the ECO's layout in runs T25 and T26, and once more
+  after release 1.3, as the IR step alone on run T26's layout, with the same
+  figures and a current file equal to T26's byte for byte). It puts each partition's whole current on its
   instance and draws it at the midpoints of the partition's 41 M6 supply pins,
   all in one column at its centre, where the partition's own grid draws it
   along every pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
@@ -350,9 +361,15 @@ release 1.3:
   start (run record *Engine bench: test mode and resets*).
 - Surviving mutants: in the partition, an inverted clock at one tile's clock
   gate, a reciprocal digit stuck at 0 and a tile load without the segment end;
-  at the top, a write-data bit inverted on both halves of a word pair and the
-  same tile load. Each was shown by reasoning to change no output in the
-  functional mode, and none has a test that tells it apart.
+  at the top, bit 28 of the write-data register inverted at each pixel, which
+  is right again when the word is written, and the same tile load. The
+  sign-off counts them as survivors, since its own proof does not show them
+  equal. Each is proved by `scripts/prove_mutants.py` (`make
+  mutant-proofs`, a CI step) to leave the outputs of its module equal in the
+  functional mode, after a reset and under every input that the interface
+  allows, so no test can tell it apart. The proofs are of the RTL at zero
+  delay, and the document *Mutant proofs* gives their model, input rules and
+  run times.
 - The flow estimates the capacitance of M6 and M7 at the trunk's value, about
   19% light for other nets on those layers before routing. The routed ECO and
   the sign-off time the extracted layout, so only the flow's early repairs see
