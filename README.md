@@ -163,7 +163,10 @@ no RTL, bench, constraint or layout file changed. CI on the landing of 32294b1 s
 after 137 s when the machine's disk was full ("No space left on device" in
 the flow and bench steps), before any check had run to its end. With space
 freed, `.ci/run` passed all 19 steps in 16.5 minutes in a clean clone of
-32294b1 with an empty HOME; the engine bench read 29.6 s there.
+32294b1 with an empty HOME; the engine bench read 29.6 s there. At f8b4508,
+which adds the mutant proofs, it passed all 20 steps in 19 minutes in a clean
+clone with an empty HOME: the proofs gave 5 survivors equivalent and both
+controls refuted in 161 s, and the engine bench read 26.6 s.
 
 | step | check |
 |---|---|
