@@ -65,3 +65,14 @@ define flow_ports
 	CSV_FILE=$(FLAT_DIR)/flow_ports.csv REPORT_FILE=$(FLAT_DIR)/flow_ports.rpt \
 	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/port_paths.tcl 2>&1 | tee $(FLAT_DIR)/flow_ports.log
 endef
+
+# the partition's own slack on each port group at corner $(1), from its sign-off run, with the
+# constraints in PORT_BUDGET_SDC
+PORT_BUDGET_SDC ?= constraints/dof_stripe_func.sdc
+define port_budgets
+	mkdir -p $(FLAT_DIR)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" LIB_FILES="$(call flat_libs,$(1))" DESIGN=dof_stripe \
+	NETLIST_FILE=$(FLAT_INPUTS)/dof_stripe/layout/final.v SPEF_FILE=$(FLAT_INPUTS)/dof_stripe/parasitics/$(1).spef \
+	MODE=func SDC_FILE=$(PORT_BUDGET_SDC) CORNER=$(1) CSV_FILE=$(FLAT_DIR)/port_budgets_$(1).csv \
+	$(PNR_EXE) -exit -no_init -threads $(FLAT_THREADS) scripts/port_budgets.tcl 2>&1 | tee $(FLAT_DIR)/port_budgets_$(1).log
+endef

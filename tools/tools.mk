@@ -69,6 +69,12 @@ define timing_report
 	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/scripts/report_timing.tcl
 endef
 
+# row-bank read path of a saved partition database $(1); $(2) set times the built tree
+define read_path
+	LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS)" ODB_FILE=$(1) SDC_FILE=constraints/dof_stripe_func.sdc PLATFORM_DIR=$(KIT_DIR) \
+	$(if $(2),PROPAGATED=1) $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) flow/scripts/read_path.tcl
+endef
+
 # trial of the clk_pix trunk to the partition pins of a placed top
 define trunk_trial
 	LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(3)" ODB_FILE=$(1) SDC_FILE=$(2) PLATFORM_DIR=$(KIT_DIR) \
