@@ -14,19 +14,11 @@ include flow/asap7.mk
 # the RTL of a level, as its design file lists it, or as DESIGN_FILES_<level> gives it
 DESIGN_FILES = $(or $(DESIGN_FILES_$(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))"))
 
-# The top is released as a functional ECO of release 1.1's routed top, the base. The base is an
-# intermediate: make builds it from a copy of rtl/ in $(BASE_SRC) with the change in eco/base_rtl.patch,
-# which puts back release 1.1's two terms, into $(BUILD)/dof_engine_base (its netlist and final
-# layout; its stages up to routing are the top's, in $(BUILD)/dof_engine). The ECO then changes the
-# base's final database to match rtl/, into $(BUILD)/dof_engine, the top as released.
-BASE_SRC = $(BUILD)/dof_engine_base/src
-BASE_DIR = $(BUILD)/dof_engine_base
-DESIGN_FILES_dof_engine_base = $(addprefix $(BASE_SRC)/,$(call DESIGN_FILES,dof_engine))
 # the netlist that each level's layout flow reads, and the folder and target name of its final stage
 FLOW_NETLIST_dof_stripe = $(BUILD)/dof_stripe/synth/dof_stripe.v
-FLOW_NETLIST_dof_engine = $(BASE_DIR)/synth/dof_engine.v
+FLOW_NETLIST_dof_engine = $(BUILD)/dof_engine/synth/dof_engine.v
 FINAL_NAME_dof_stripe = dof_stripe
-FINAL_NAME_dof_engine = dof_engine_base
+FINAL_NAME_dof_engine = dof_engine
 
 include tools/tools.mk
 include tools/check.mk
@@ -75,9 +67,10 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,scan_swap.tcl tapcell.tcl write_ne
 FLOORPLAN_SCRIPTS_dof_stripe = $(addprefix flow/scripts/,stripe_macros.tcl stripe_pdn.tcl stripe_pdn_sparse.tcl stripe_pins.tcl stripe_plan.tcl stripe_shape.tcl)
 FLOORPLAN_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_partitions.tcl engine_pdn.tcl engine_pins.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl port_buffers.tcl place_repair.tcl vt_cap.tcl)
-PLACE_SCRIPTS_dof_engine = flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
-CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl)
-CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_cts_pre.tcl engine_nets.tcl engine_reset.tcl engine_trunk.tcl layer_rc.tcl) tools/net_layers.tcl
+PLACE_SCRIPTS_dof_stripe = flow/scripts/stripe_reset.tcl
+PLACE_SCRIPTS_dof_engine = flow/scripts/engine_ports.tcl flow/scripts/engine_nets.tcl flow/scripts/engine_reset.tcl tools/net_layers.tcl
+CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl vt_cap.tcl macro_clock_early.tcl)
+CTS_SCRIPTS_dof_engine = $(addprefix flow/scripts/,clock_trim.tcl engine_cts_pre.tcl engine_nets.tcl engine_reset.tcl engine_trunk.tcl layer_rc.tcl) tools/net_layers.tcl
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,grt_post.tcl vt_cap.tcl)
 ROUTE_SCRIPTS_dof_engine = $(addprefix flow/scripts/,engine_route_pre.tcl engine_nets.tcl engine_reset.tcl layer_rc.tcl) tools/net_layers.tcl
 FINAL_SCRIPTS_dof_engine = flow/scripts/final_pre.tcl
@@ -128,7 +121,6 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.def
 	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=typical)
 	cp $$(addprefix $$(call ORFS_RESULTS,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib) $(BUILD)/$(1)/abstract/
 
-# the released layout's: at the top, that of the ECO on the base
 check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/final.gds
 	tclsh scripts/check_slvt.tcl $(FLOW_NETLIST_$(1)) 2>&1 | tee $(BUILD)/$(1)/check_slvt_synth.log
 	tclsh scripts/check_slvt.tcl $(BUILD)/$(1)/place.def 2>&1 | tee $(BUILD)/$(1)/check_slvt_place.log
@@ -185,10 +177,12 @@ $(BUILD)/dof_stripe/views/dof_stripe.lef: $(BUILD)/dof_stripe/final.gds
 	$(call write_views,dof_stripe,$(call ORFS_RESULTS,dof_stripe),$(BUILD)/dof_stripe)
 
 # views of level $(1) from the final database in results folder $(2), into $(3)/views, with the
-# stock flow's variant $(4) if given
+# stock flow's variant $(4) if given. The database's extracted parasitics go with it under the view's
+# name, since the stock abstract step falls back to placement estimates for a name without them.
 define write_views
 	mkdir -p $(3)/views
 	cp $(2)/6_final.odb $(2)/6_views.odb
+	cp $(2)/6_final.spef $(2)/6_views.spef
 	(grep -v '^set_driving_cell' $(2)/6_final.sdc; echo '$(VIEW_SDC_$(1))') > $(2)/6_views.sdc
 	$(call orfs,$(1),do-generate_abstract $(if $(4),FLOW_VARIANT=$(4)) ABSTRACT_SOURCE=6_views CORNERS=slow)
 	cp $(2)/$(1)_slow.lib $(3)/views/
@@ -221,97 +215,16 @@ $(addprefix $(BUILD)/,$(addsuffix /eco.def,$(ECO_LEVELS))): $(BUILD)/%/eco.def: 
 	test -f $(call ORFS_RESULTS,$*)/5_route.odb
 	$(call odb_to_def,$(call ORFS_RESULTS,$*)/5_route.odb,$@)
 
-# The base of the top's functional ECO: release 1.1's RTL, derived from rtl/ by eco/base_rtl.patch in a
-# copy, and its netlist, which the top's layout flow reads up to its final stage (final-dof_engine_base)
-TOP_dof_engine_base = dof_engine
-SYNTH_BLACKBOXES_dof_engine_base = $(SYNTH_BLACKBOXES_dof_engine)
-SYNTH_EXTRA_LIBS_dof_engine_base = $(SYNTH_EXTRA_LIBS_dof_engine)
-SYNTH_EXTRA_LEFS_dof_engine_base = $(SYNTH_EXTRA_LEFS_dof_engine)
-
-$(eval $(call stamp_rule,base_src,$(RTL_FILES) eco/base_rtl.patch))
-$(BASE_SRC)/patched: $(BUILD)/stamps/base_src.sha
-	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
-	cp -r rtl $(BASE_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(BASE_SRC) < eco/base_rtl.patch
-	touch $@
-
-$(call DESIGN_FILES,dof_engine_base): $(BASE_SRC)/patched ;
-$(eval $(call stamp_rule,dof_engine_base_synth,$(call DESIGN_FILES,dof_engine_base) constraints/dof_engine_func.sdc tools/synth.tcl tools/tools.mk flow/asap7.mk $(SYNTH_EXTRA_LIBS_dof_engine)))
-.PHONY: synth-dof_engine_base
-synth-dof_engine_base: $(BASE_DIR)/synth/dof_engine.v
-$(BASE_DIR)/synth/dof_engine.v: $(BUILD)/stamps/dof_engine_base_synth.sha
-	$(call synthesize,dof_engine_base)
-
-# the base must be release 1.1's: its RTL copy and its final DEF match the checksums of release 1.1
-.PHONY: eco-base
-eco-base: $(BASE_DIR)/final.gds
-	sha256sum -c eco/base.sha256
-
-# the base's netlist against its RTL, release 1.1's, with scan held off
-.PHONY: equiv-dof_engine_base
-equiv-dof_engine_base: $(BASE_DIR)/final.gds $(BASE_DIR)/synth/dof_engine.v
-	tools/equiv.sh dof_engine $(BASE_DIR)/final.v $(BASE_DIR)/equiv "$(SLOW_LIBS) $(MEMORY_LIBS) $(EQUIV_LIBS_dof_engine)" \
-		"$(call DESIGN_FILES,dof_engine_base)" "$(EQUIV_BOXES_dof_engine)" "$(EQUIV_CLOCKS_dof_engine)" \
-		$(BASE_DIR)/synth/stages $(NUM_CORES) 2>&1 | tee $(BASE_DIR)/equiv.log
-
-# The top as released: flow/scripts/eco_fix.tcl changes the base's final database to match rtl/, as the
-# stock flow's variant "eco", and the stock final report and GDS follow on its result. The top's
-# final, gds, views, check, route-check, equiv, scan and handoff targets all take this layout.
-TOP_DIR = $(BUILD)/dof_engine
-ECO_RESULTS = $(abspath $(BUILD))/dof_engine/orfs/results/asap7/dof_engine/eco
-ECO_LOGS = $(abspath $(BUILD))/dof_engine/orfs/logs/asap7/dof_engine/eco
-TOP_RESULTS = $(ECO_RESULTS)
-
-$(BASE_DIR)/final.def: $(BASE_DIR)/final.gds ;
-$(eval $(call stamp_rule,dof_engine_eco_layout,$(BASE_DIR)/final.def flow/scripts/eco_fix.tcl flow/dof_engine/config.mk flow/dof_engine/route.mk $(FINAL_SCRIPTS_dof_engine)))
-.PHONY: final-dof_engine gds-dof_engine views-dof_engine route-check-dof_engine
-final-dof_engine: $(TOP_DIR)/final.gds
-gds-dof_engine: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
-$(TOP_DIR)/final.gds: $(BUILD)/stamps/dof_engine_eco_layout.sha
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(TOP_DIR)
-	cp $(call ORFS_RESULTS,dof_engine)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
-	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(call ORFS_RESULTS,dof_engine)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call orfs,dof_engine,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco)
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(call orfs,dof_engine,do-6_final.sdc do-6_report FLOW_VARIANT=eco)
-	$(call orfs,dof_engine,do-gds FLOW_VARIANT=eco)
-	cp $(ECO_RESULTS)/6_final.def $(TOP_DIR)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(TOP_DIR)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $@
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.gds flow/scripts/picture.tcl
-	$(call picture,$(TOP_DIR)/final.def,$@,$(PICTURE_LEFS_dof_engine))
-
-views-dof_engine: $(TOP_DIR)/views/dof_engine.lef
-$(TOP_DIR)/views/dof_engine.lef: $(TOP_DIR)/final.gds
-	$(call write_views,dof_engine,$(ECO_RESULTS),$(TOP_DIR),eco)
-
-# the ECO's routing violations, supply connections and slack on the flow's extraction
-$(TOP_DIR)/route_timing.rpt: $(TOP_DIR)/final.gds scripts/route_timing.tcl
-	$(call route_timing,dof_engine,$(ROUTE_TIMING_LIBS_dof_engine),$(ROUTE_TIMING_FAST_LIBS_dof_engine),$(ECO_RESULTS)) 2>&1 | tee $@
-route-check-dof_engine: $(TOP_DIR)/route_timing.rpt
-	python3 scripts/check_slack.py dof_engine --eco $(ECO_LOGS)/6_0_eco.log --final $(ECO_LOGS)/6_report.log \
-		--timing $< 2>&1 | tee $(TOP_DIR)/route_check.log
-
-# every instance and net that the ECO added, removed or reconnected, and the count of other instances
-# moved, from the two final DEFs; it reports and does not judge (the sign-off's frozen check does)
-.PHONY: eco-diff-dof_engine
-eco-diff-dof_engine: $(TOP_DIR)/final.gds
-	python3 scripts/def_diff.py $(BASE_DIR)/final.def $(TOP_DIR)/final.def --out $(TOP_DIR)/eco_changes.rst \
-		--title "Changes of the top's ECO" > $(TOP_DIR)/eco_changes.log
-
-# the released top's final DEF is release 1.2's
-.PHONY: eco-final
-eco-final: $(TOP_DIR)/final.gds
-	sha256sum -c eco/final.sha256
+# the top's views, for the hand-off set
+.PHONY: views-dof_engine
+views-dof_engine: $(BUILD)/dof_engine/views/dof_engine.lef
+$(BUILD)/dof_engine/views/dof_engine.lef: $(BUILD)/dof_engine/final.gds
+	$(call write_views,dof_engine,$(call ORFS_RESULTS,dof_engine),$(BUILD)/dof_engine)
 
 # equivalence of the final netlist with the RTL, and the four-state check
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix xcheck-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/final.gds
 	$(call equiv,$*,$(BUILD)/$*/final.v)
-# the top's synthesis of rtl/ gives the stages that its proof reads
-equiv-dof_engine: $(BUILD)/dof_engine/synth/dof_engine.v
 $(addprefix xcheck-,$(LEVELS)): xcheck-%:
 	$(call xcheck,$*)
 
@@ -360,6 +273,22 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	$(call write_sdc,$*,shift,SS)
 	$(call write_sdc,$*,shift,FF)
 	python3 scripts/handoff_manifest.py $* $(HANDOFF_DIR)/$* --report $(BUILD)/signoff/$*/report.json $(if $(RUN_$*),--run $(RUN_$*))
+
+# the partition's row-bank read path at placement with an ideal clock and after the tree
+.PHONY: read-path-dof_stripe
+read-path-dof_stripe: $(BUILD)/dof_stripe/cts.def
+	$(call read_path,$(call ORFS_RESULTS,dof_stripe)/3_place.odb) 2>&1 | tee $(BUILD)/dof_stripe/read_path_place.rpt
+	$(call read_path,$(call ORFS_RESULTS,dof_stripe)/4_cts.odb,propagated) 2>&1 | tee $(BUILD)/dof_stripe/read_path_cts.rpt
+
+# outline and pins of each level against release 1.3's, from the tables that scripts/pin_table.py wrote
+.PHONY: pins-dof_stripe pins-dof_engine arrivals-dof_engine
+pins-dof_stripe pins-dof_engine: pins-%: $(BUILD)/%/final.gds
+	python3 scripts/pin_table.py check flow/pins/$*.csv $(BUILD)/$*/final.def
+
+# the top's clock arrivals against the integration notes, after make signoff
+arrivals-dof_engine:
+	python3 scripts/check_arrivals.py --report $(BUILD)/signoff/dof_engine/report.json \
+		--notes doc/integration.rst --tolerance-ps 5
 
 # layout pictures of the final databases for the run records, scaled down
 .PHONY: figures
@@ -454,12 +383,24 @@ cell-trace-dof_engine:
 	$(call top_ports,SS,func)
 	$(call top_ports,FF,func)
 
+# the partition's own slack on each port group at SS and FF, for a budget revision beside the flat
+# slack of the same paths; it reports and does not judge
+.PHONY: port-budgets-dof_stripe
+port-budgets-dof_stripe:
+	$(call port_budgets,SS)
+	$(call port_budgets,FF)
+	(head -n 1 $(FLAT_DIR)/port_budgets_SS.csv; tail -q -n +2 $(FLAT_DIR)/port_budgets_SS.csv $(FLAT_DIR)/port_budgets_FF.csv) \
+		> $(FLAT_DIR)/port_budgets.csv
+
 # insertion delay and skew of clk_pix over both levels, against the plan's limits; fails on a miss
 clock-tree-dof_engine:
 	$(call clock_tree_report)
 
 # the top's static drop with each partition's power drawn along its supply pins, from the sign-off's
 # layout, power and feed points, and then both levels' drops added, against the specification's shares
+# Each is read twice: at the sign-off's power, and with the macros' power scaled by the clock's rise from
+# 1.5 to 1.6 GHz, which covers the locked macro estimates scaled by that ratio.
+IR_MACRO_SCALE = 1.6/1.5
 SIGNOFF_DIR = $(BUILD)/signoff
 .PHONY: ir-dof_engine ir-sum-dof_engine
 ir-dof_engine:
@@ -467,11 +408,12 @@ ir-dof_engine:
 	python3 scripts/partition_ir.py --def $(SIGNOFF_DIR)/$(TOP_RUN)/layout/final.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(PARTITION_ABSTRACT)/dof_stripe.lef \
 		--sources signoff/dof_engine.power.toml --cells $(SIGNOFF_DIR)/$(TOP_RUN)/power/instances.tsv \
-		--partition-report $(SIGNOFF_DIR)/dof_stripe/report.json --out $(BUILD)/ir/$(TOP_RUN) \
+		--partition-report $(SIGNOFF_DIR)/dof_stripe/report.json --macro-scale $(IR_MACRO_SCALE) \
+		--out $(BUILD)/ir/$(TOP_RUN) \
 		2>&1 | tee $(BUILD)/ir/$(TOP_RUN).log
 ir-sum-dof_engine: ir-dof_engine
 	python3 scripts/ir_sum.py --top-pins $(BUILD)/ir/$(TOP_RUN)/pins.csv --partition $(SIGNOFF_DIR)/dof_stripe \
-		2>&1 | tee $(BUILD)/ir/$(TOP_RUN)_sum.log
+		--macro-scale $(IR_MACRO_SCALE) 2>&1 | tee $(BUILD)/ir/$(TOP_RUN)_sum.log
 
 # what CI runs, and the sign-off: both levels rebuilt to GDS, the sign-off of each, then the own checks
 .PHONY: test ci signoff release cases

@@ -1,7 +1,7 @@
 # units are ps and fF, as in the ASAP7 libraries
 source /opt/signoff/sdc.tcl
 
-set pix_period 666.7
+set pix_period 625.0
 set fab_period 2500.0
 set shift_period 10000.0
 
@@ -78,29 +78,36 @@ foreach clock {clk_pix clk_fab} {
 }
 
 # pixel ports
-# the flow times them by its own extraction and its own choice of reference register, which has
-# read their hold up to 10 ps better and their setup up to 10 ps better than the sign-off (runs T11,
-# T12 and T17), so the layout works to budgets that are tighter by that much, the outputs' setup
-# too. Sign-off takes them as given.
+# the flow times them against its reference register, which it reads at the late arrival for input
+# setup and at the early one for input hold, with no common-path credit. On release 1.1 (run record
+# *Port margins of the layout flow*) that read the inputs 35 to 42 ps worse than the sign-off on setup
+# and 30 ps worse on hold, the outputs' setup within 5 ps, and the outputs' hold up to 18 ps better.
+# The flow's margins take those readings off, so that it works on the paths that the sign-off sees:
+# the inputs are eased by 25 ps on setup and 20 ps on hold, 10 ps short of the least reading, the
+# outputs keep 5 ps on setup and get 20 ps on hold. Sign-off takes the budgets as given.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set port_setup_margin 0
-    set port_hold_margin 0
+    set input_setup_margin 0
+    set input_hold_margin 0
+    set output_setup_margin 0
+    set output_hold_margin 0
 } else {
-    set port_setup_margin 10
-    set port_hold_margin 10
+    set input_setup_margin -25
+    set input_hold_margin -20
+    set output_setup_margin 5
+    set output_hold_margin 20
 }
 
 # pixel input from the depth unit
-set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 270 + $port_setup_margin}] [get_ports {pix_in_valid pix_in_data*}]
-set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $port_hold_margin}] [get_ports {pix_in_valid pix_in_data*}]
-set_output_delay {*}$outside(clk_pix) -max [expr {270 + $port_setup_margin - $arrival(clk_pix)}] [get_ports pix_in_ready]
-set_output_delay {*}$outside(clk_pix) -min [expr {0 - $arrival(clk_pix)}] [get_ports pix_in_ready]
+set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 270 + $input_setup_margin}] [get_ports {pix_in_valid pix_in_data*}]
+set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $input_hold_margin}] [get_ports {pix_in_valid pix_in_data*}]
+set_output_delay {*}$outside(clk_pix) -max [expr {270 + $output_setup_margin - $arrival(clk_pix)}] [get_ports pix_in_ready]
+set_output_delay {*}$outside(clk_pix) -min [expr {0 - $output_hold_margin - $arrival(clk_pix)}] [get_ports pix_in_ready]
 
 # pixel output to the write DMA
-set_output_delay {*}$outside(clk_pix) -max [expr {330 + $port_setup_margin - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
-set_output_delay {*}$outside(clk_pix) -min [expr {0 - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
-set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 330 + $port_setup_margin}] [get_ports pix_out_ready]
-set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $port_hold_margin}] [get_ports pix_out_ready]
+set_output_delay {*}$outside(clk_pix) -max [expr {330 + $output_setup_margin - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
+set_output_delay {*}$outside(clk_pix) -min [expr {0 - $output_hold_margin - $arrival(clk_pix)}] [get_ports {pix_out_valid pix_out_data*}]
+set_input_delay {*}$outside(clk_pix) -max [expr {$arrival(clk_pix) + 330 + $input_setup_margin}] [get_ports pix_out_ready]
+set_input_delay {*}$outside(clk_pix) -min [expr {$arrival(clk_pix) - $input_hold_margin}] [get_ports pix_out_ready]
 
 # AHB-Lite slave and interrupt
 # rst_fab_n is HRESETn, which the bus releases synchronously to HCLK.
@@ -142,7 +149,7 @@ set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
 set_max_delay -ignore_clock_latency $pix_period -from [get_ports rst_pix_n] -to [all_registers -async_pins]
 # a partition takes rst_partition of the period from its pin to its synchronizer, which its own
 # constraints bound. Its timing view carries no arc for the pin, so the rest is bounded here.
-set rst_partition 200
+set rst_partition 160
 set_max_delay -ignore_clock_latency [expr {$pix_period - $rst_partition}] -from [get_ports rst_pix_n] \
     -to [get_pins u_stripe*/rst_pix_n]
 # rst_pix_n is asynchronous to clk_pix at the pin, so it has no hold or removal requirement there.

@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 0.6667, "target_ns": 0.6667}
+    {"port": "clk_pix", "period_ns": 0.625, "target_ns": 0.625}
   ],
   "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
   "bench": {

@@ -31,30 +31,25 @@ power_sources() {
 }
 
 # the checks of a routed level: router violations, supply connections and slack, the sign-off's
-# early run, floorplan and scan targets with the SLVT share, and equivalence of the final netlist
+# early run, floorplan and scan targets with the SLVT share, equivalence of the final netlist, and
+# the outline and pins of release 1.3
 level_checks() {
   local level=$1
   after flow_$level route_$level make NUM_CORES=$check_cores route-check-$level &
   after flow_$level early_$level early $level &
   after flow_$level check_$level make check-$level &
   after flow_$level equiv_$level make NUM_CORES=$check_cores equiv-$level &
+  after flow_$level pins_$level make pins-$level &
 }
 
 # The top reads the partition's final LEF and Liberty views, which come from its final database.
 # Its final stage and GDS take under a minute more than routing, and views written from the routed
 # database would differ from the ones that the sign-off reads, so the partition is built to its views.
-# The top is built as its base, release 1.1's top from rtl/ with eco/base_rtl.patch, to its final
-# stage, and then the functional ECO on the base's final database gives the top as released.
 flow() {
   step flow_dof_stripe make NUM_CORES=$flow_cores views-dof_stripe
   level_checks dof_stripe
-  after flow_dof_stripe flow_dof_engine_base make NUM_CORES=$flow_cores final-dof_engine_base
-  after flow_dof_engine_base route_dof_engine_base make NUM_CORES=$check_cores route-check-dof_engine_base &
-  after flow_dof_engine_base power_sources power_sources &
-  after flow_dof_engine_base eco_base make eco-base &
-  after flow_dof_engine_base equiv_dof_engine_base make NUM_CORES=$check_cores equiv-dof_engine_base &
-  after flow_dof_engine_base flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine synth-dof_engine
-  after flow_dof_engine eco_final make eco-final &
+  after flow_dof_stripe flow_dof_engine make NUM_CORES=$flow_cores final-dof_engine
+  after flow_dof_engine power_sources power_sources &
   level_checks dof_engine
   wait
 }

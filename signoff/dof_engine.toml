@@ -1,18 +1,10 @@
 include = ["signoff/dof_engine.limits.toml", "signoff/dof_engine.power.toml"]
 design = "designs/dof_engine.json"
 
-# the top as released: the RTL in rtl/, and the layout that the functional ECO makes on the routed
-# base (release 1.1's top, built from rtl/ with release 1.1's two terms, and not signed off here)
 [files]
 synth = "build/dof_engine/synth/dof_engine.v"
 def = "build/dof_engine/final.def"
 gds = "build/dof_engine/final.gds"
-
-# the ECO changes only what the revised RTL needs: no port, pin, outline, clock tree cell or sink
-# changes, and no cell of the base moves; the fillers under the new gates are the only cells removed
-[frozen]
-start = "build/dof_engine_base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[mode]]
 name = "func"

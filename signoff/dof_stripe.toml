@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# partition port budgets, version 2 (the plan's table of version 2 gives each figure's flat measure)
+# partition port budgets, version 4 (the plan's table of version 4 gives each figure and its flat measure)
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -33,27 +33,26 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.29]
-output_ns = [0.0, 0.30]
+input_ns = [0.033, 0.315]
+output_ns = [0.0, 0.315]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.03, 0.48]
-output_ns = [-0.01, 0.365]
+input_ns = [0.033, 0.43]
 
 [[timing.port]]
-name = "cfg_max_rings*"
-input_ns = [0.03, 0.315]
+name = "out_ready"
+input_ns = [0.009, 0.34]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [-0.01, 0.315]
+output_ns = [0.0, 0.33]
 
 [[timing.port]]
 name = "status_busy"
-output_ns = [-0.01, 0.315]
+output_ns = [0.0, 0.33]
 
 # code that no input reaches
 [[coverage.exclude]]

@@ -6,7 +6,7 @@ include $(PROJECT_ROOT)/flow/asap7.mk
 export ASAP7_USE_VT
 
 # synthesis
-export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_engine_base/synth/dof_engine.v
+export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/dof_engine/synth/dof_engine.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 
 # the routed partition as a hardened block
@@ -47,6 +47,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/engine_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# the pixel ports' reset synchronizers beside their pins, the output FIFO in the spine's last 60 um
+# and the register block in its first 60 um
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/engine_ports.tcl
+export PORT_REGION_WIDTH = 60
+export FABRIC_REGION_WIDTH = 60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 # rst_pix_n repeaters along the spine, built ahead of the first repair

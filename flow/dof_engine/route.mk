@@ -9,6 +9,13 @@ export TRUNK_SPACING = 0.160
 export TRUNK_MARGIN_OFFSET = 5
 export CTS_ARGS = -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# the mean arrivals of release 1.3 at SS (591.8 ps and 153.3 ps), plus the flow's reading above the
+# sign-off's at the trim: 62.7 ps and 5.0 ps on the layout of run T30, most of it the
+# trunk's capacitance, which the flow estimates a quarter high before routing
+export CLOCK_TRIM_TARGETS = clk_pix 654.5 clk_fab 158.3
+export TRIM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export TRIM_TOLERANCE = 2
+export TRIM_MAX_STAGES = 6
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 

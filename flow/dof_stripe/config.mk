@@ -19,9 +19,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 
 # floorplan
-# the core holds the macros and the synthesized cells at 62%, and its width is that of the macro rows.
+# the outline is release 1.3's, where the core held the macros and the synthesized cells at 62% and
+# its width was that of the macro rows. The shape hook checks that this netlist starts within 1% of it.
+export STRIPE_DIE = 261.080 223.570
 export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_shape.tcl
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_pins.tcl
@@ -47,6 +48,9 @@ export PDN_SPARSE_KEEP = 8
 
 # placement
 export PLACE_DENSITY = 0.45
+# the reset synchronizer at the band's top under rst_pix_n
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/stripe_reset.tcl
+export RESET_SYNC_DROP = 2.2
 # the placer swells cells wherever its own route estimate passes 80% of the tracks, not 100%.
 # At 100% the band above the middle of the far row ended global routing up to 250 gcell edges over.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8

@@ -1,5 +1,6 @@
-# the core is as wide as the far row of macros needs with 3 um between groups, and as tall as
-# CORE_UTILIZATION asks for the macros and the synthesized cells.
+# The outline is held at release 1.3's, so that the grade drops into its place in the engine. Its
+# width is that of the far row of macros with 3 um between groups, and its height is the one that
+# CORE_UTILIZATION gave release 1.3's netlist. The starting utilization of this netlist is reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -14,13 +15,23 @@ foreach inst [$block getInsts] {
     }
 }
 set channel $::env(MACRO_CHANNEL)
+set margin $::env(CORE_MARGIN)
 set far [expr {($rows + 1) / 2}]
 set groups [expr {($far + 1) / 2}]
 set core_width [expr {$far * $width + $groups * $channel + ($groups - 1) * 3.0}]
-set core_height [expr {$area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}]
+
+lassign $::env(STRIPE_DIE) die_width die_height
+if {abs($die_width - 2 * $margin - $core_width) > 0.001} {
+    error [format "stripe shape: the macro rows need a core %.3f um wide, the held outline gives %.3f" \
+        $core_width [expr {$die_width - 2 * $margin}]]
+}
+set core_height [expr {$die_height - 2 * $margin}]
 set band [expr {$core_height - 2 * $height}]
-set aspect [expr {$core_height / $core_width}]
-puts [format "stripe shape: %.0f um2 of cells and macros, core %.1f x %.1f um, logic band %.1f um, aspect %.2f" \
-    $area $core_width $core_height $band $aspect]
-if {$band < 20.0 || $aspect > 1.5 || $aspect < 1 / 1.5} { error "stripe shape: no legal core for this netlist" }
-set ::env(CORE_ASPECT_RATIO) $aspect
+set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+puts [format "stripe shape: %.0f um2 of cells and macros, core %.2f x %.2f um, logic band %.1f um, utilization %.1f%%" \
+    $area $core_width $core_height $band $utilization]
+if {$band < 20.0 || abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} { error "stripe shape: no legal core for this netlist" }
+
+set ::env(DIE_AREA) "0 0 $die_width $die_height"
+set ::env(CORE_AREA) "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]"
+unset ::env(CORE_UTILIZATION)
