@@ -59,17 +59,31 @@ def read_cell_watts(path):
     return watts
 
 
+def scale_value(text):
+    numerator, _, denominator = text.partition("/")
+    try:
+        value = float(numerator) / float(denominator or 1)
+    except (ValueError, ZeroDivisionError):
+        raise argparse.ArgumentTypeError(f"not a scale: {text!r}")
+    if value <= 0:
+        raise argparse.ArgumentTypeError(f"a scale must be above zero: {text!r}")
+    return value
+
+
 def read_partition_watts(path):
     try:
         report = json.loads(Path(path).read_text())
         milliwatts = float(report["figures"]["power_mw"])
+        macro_milliwatts = float(report["figures"]["macro_power_mw"])
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise InputError(f"{path}: no power_mw figure ({error})")
+        raise InputError(f"{path}: no power_mw and macro_power_mw figures ({error})")
     if report.get("verdict") != "PASS":
         raise InputError(f"{path}: the partition's run says {report.get('verdict')}, not PASS")
     if milliwatts <= 0:
         raise InputError(f"{path}: power_mw is {milliwatts}")
-    return milliwatts / 1000
+    if not 0 <= macro_milliwatts <= milliwatts:
+        raise InputError(f"{path}: macro_power_mw is {macro_milliwatts}, power_mw {milliwatts}")
+    return milliwatts / 1000, macro_milliwatts / 1000
 
 
 def partition_names(def_path, cell):
@@ -114,6 +128,8 @@ def main():
     parser.add_argument("--load-pitch", type=float, default=2.7)
     parser.add_argument("--bump-half", type=float, default=0.8, help="half side of a feed point, um")
     parser.add_argument("--attach", choices=["pins", "block"], default="pins")
+    parser.add_argument("--macro-scale", type=scale_value, default=1.0,
+                        help="also solve with the macros' share of the partition's power times this, e.g. 1.6/1.5")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -126,78 +142,97 @@ def main():
             if not os.path.isfile(path):
                 raise InputError(f"missing input {path}")
         cell_watts = read_cell_watts(args.cells)
-        partition_watts = read_partition_watts(args.partition_report)
+        partition_total, partition_macros = read_partition_watts(args.partition_report)
         partitions = partition_names(args.def_file, args.partition_cell)
         sources = {net: read_sources(args.sources, net) for net in args.nets}
     except InputError as error:
         print(f"FAIL partition_ir: {error}")
         return 1
 
+    (out / "pins.csv").unlink(missing_ok=True)
+    scales = [1.0] if args.macro_scale == 1.0 else [1.0, args.macro_scale]
     results = []
+    worst_by_scale = {}
     failed = False
-    for net in args.nets:
-        voltage_file = out / f"{net}.voltage.csv"
-        voltage_file.unlink(missing_ok=True)
-        settings = out / f"{net}.settings.tcl"
-        settings.write_text("\n".join([
-            f"set lef_files {tcl_list(os.path.abspath(lef) for lef in args.lef)}",
-            f"set def_file {{{os.path.abspath(args.def_file)}}}",
-            f"set net_name {net}",
-            f"set supply {args.supply}",
-            f"set attach {args.attach}",
-            f"set partition_cell {args.partition_cell}",
-            f"set load_pitch {args.load_pitch}",
-            f"set bump_half {args.bump_half}",
-            f"set layer_ohms {tcl_dict(LAYER_OHMS.items())}",
-            f"set cell_watts {tcl_dict(cell_watts.items())}",
-            f"set partition_watts {tcl_dict((name, partition_watts) for name in partitions)}",
-            f"set sources {{{' '.join(f'{{{x} {y}}}' for x, y in sources[net])}}}",
-            f"set voltage_file {{{voltage_file.resolve()}}}",
-            f"set load_lef {{{(out / f'{net}.loads.lef').resolve()}}}",
-            "",
-        ]))
-        log = out / f"{net}.log"
-        with open(log, "w") as handle:
-            run = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
-                                  str(script.resolve())], stdout=handle, stderr=subprocess.STDOUT,
-                                 env={**os.environ, "IR_SETTINGS": str(settings.resolve())})
-        text = log.read_text()
-        if run.returncode != 0 or "partition_ir: done" not in text or not voltage_file.is_file():
-            print(f"FAIL partition_ir: the solver did not finish on {net} (exit {run.returncode}), see {log}")
-            return 1
-        try:
-            voltages = read_voltages(voltage_file)
-        except InputError as error:
-            print(f"FAIL partition_ir: {error}")
-            return 1
+    for scale in scales:
+        folder = out if scale == 1.0 else out / f"macro_scale_{scale:.6g}"
+        folder.mkdir(exist_ok=True)
+        partition_watts = partition_total + (scale - 1) * partition_macros
+        label = "macro power as signed off" if scale == 1.0 else f"macro power x{scale:.6g}"
+        print(f"{label}: each {args.partition_cell} draws {partition_watts * 1000:.2f} mW, "
+              f"{partition_macros * scale * 1000:.2f} mW of it in its macros")
 
-        def drop(volts):
-            return args.supply - volts if net != "VSS" else volts
-
-        worst_name = max(voltages, key=lambda name: drop(voltages[name]))
-        worst = drop(voltages[worst_name])
-        for partition in partitions:
-            if args.attach == "pins":
-                pins = [volts for name, volts in voltages.items() if name.startswith(f"{partition}_load_")]
-            else:
-                pins = [voltages[partition]] if partition in voltages else []
-            if not pins:
-                print(f"FAIL partition_ir: no voltage at the pins of {partition} on {net}")
+        for net in args.nets:
+            voltage_file = folder / f"{net}.voltage.csv"
+            voltage_file.unlink(missing_ok=True)
+            settings = folder / f"{net}.settings.tcl"
+            settings.write_text("\n".join([
+                f"set lef_files {tcl_list(os.path.abspath(lef) for lef in args.lef)}",
+                f"set def_file {{{os.path.abspath(args.def_file)}}}",
+                f"set net_name {net}",
+                f"set supply {args.supply}",
+                f"set attach {args.attach}",
+                f"set partition_cell {args.partition_cell}",
+                f"set macro_scale {scale!r}",
+                f"set load_pitch {args.load_pitch}",
+                f"set bump_half {args.bump_half}",
+                f"set layer_ohms {tcl_dict(LAYER_OHMS.items())}",
+                f"set cell_watts {tcl_dict(cell_watts.items())}",
+                f"set partition_watts {tcl_dict((name, partition_watts) for name in partitions)}",
+                f"set sources {{{' '.join(f'{{{x} {y}}}' for x, y in sources[net])}}}",
+                f"set voltage_file {{{voltage_file.resolve()}}}",
+                f"set load_lef {{{(folder / f'{net}.loads.lef').resolve()}}}",
+                "",
+            ]))
+            log = folder / f"{net}.log"
+            with open(log, "w") as handle:
+                run = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
+                                      str(script.resolve())], stdout=handle, stderr=subprocess.STDOUT,
+                                     env={**os.environ, "IR_SETTINGS": str(settings.resolve())})
+            text = log.read_text()
+            if run.returncode != 0 or "partition_ir: done" not in text or not voltage_file.is_file():
+                print(f"FAIL partition_ir: the solver did not finish on {net} (exit {run.returncode}), see {log}")
                 return 1
-            pin_drop = max(drop(volts) for volts in pins)
-            results.append((partition, net, len(pins), pin_drop))
-        percent = 100 * worst / args.supply
-        verdict = "pass" if percent <= args.limit_pct else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"{verdict} {net}: worst drop {worst * 1000:.2f} mV ({percent:.3f}% of {args.supply} V, "
-              f"at most {args.limit_pct}%) at {worst_name}")
+            try:
+                voltages = read_voltages(voltage_file)
+            except InputError as error:
+                print(f"FAIL partition_ir: {error}")
+                return 1
+
+            def drop(volts):
+                return args.supply - volts if net != "VSS" else volts
+
+            worst_name = max(voltages, key=lambda name: drop(voltages[name]))
+            worst = drop(voltages[worst_name])
+            for partition in partitions:
+                if args.attach == "pins":
+                    pins = [volts for name, volts in voltages.items() if name.startswith(f"{partition}_load_")]
+                else:
+                    pins = [voltages[partition]] if partition in voltages else []
+                if not pins:
+                    print(f"FAIL partition_ir: no voltage at the pins of {partition} on {net}")
+                    return 1
+                pin_drop = max(drop(volts) for volts in pins)
+                results.append((scale, partition, net, len(pins), pin_drop))
+            percent = 100 * worst / args.supply
+            verdict = "pass" if percent <= args.limit_pct else "FAIL"
+            failed |= verdict == "FAIL"
+            worst_by_scale[scale] = max(worst_by_scale.get(scale, 0.0), percent)
+            print(f"{verdict} {net}: worst drop {worst * 1000:.2f} mV ({percent:.3f}% of {args.supply} V, "
+                  f"at most {args.limit_pct}%) at {worst_name}")
+
+        for result_scale, partition, net, points, pin_drop in results:
+            if result_scale == scale:
+                print(f"  {partition} {net}: {pin_drop * 1000:.2f} mV at its pins, worst of {points} points")
 
     with open(out / "pins.csv", "w", newline="") as handle:
         table = csv.writer(handle)
-        table.writerow(["partition", "net", "points", "drop_mv", "drop_pct"])
-        for partition, net, points, pin_drop in results:
-            table.writerow([partition, net, points, f"{pin_drop * 1000:.3f}", f"{100 * pin_drop / args.supply:.4f}"])
-            print(f"  {partition} {net}: {pin_drop * 1000:.2f} mV at its pins, worst of {points} points")
+        table.writerow(["macro_scale", "partition", "net", "points", "drop_mv", "drop_pct"])
+        for scale, partition, net, points, pin_drop in results:
+            table.writerow([f"{scale:.6g}", partition, net, points, f"{pin_drop * 1000:.3f}",
+                            f"{100 * pin_drop / args.supply:.4f}"])
+    readings = ", ".join(f"{percent:.3f}% at macro scale {scale:.6g}" for scale, percent in worst_by_scale.items())
+    print(f"{'FAIL' if failed else 'PASS'} partition_ir: worst {readings} (at most {args.limit_pct}%)")
     return 1 if failed else 0
 
 

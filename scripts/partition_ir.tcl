@@ -73,6 +73,9 @@ set found 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![dict exists $cell_watts $name]} continue
+    if {$macro_scale != 1 && [[$inst getMaster] isBlock]} {
+        error "partition_ir: the top's own macro $name draws power that the macro scale does not reach"
+    }
     set_pdnsim_inst_power -inst [$inst getName] -power [dict get $cell_watts $name]
     incr found
 }
