@@ -10,8 +10,6 @@ export VT_CAP_KEEP_CLOCK = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 40 -max_slew 60 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
-# 1 clocks the row-bank macros one tree level early (the read-path trial of the plan's grade section)
-export MACRO_CLOCK_EARLY ?= 0
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/dof_stripe_func.sdc
 

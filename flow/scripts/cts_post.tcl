@@ -1,8 +1,3 @@
-# where MACRO_CLOCK_EARLY is set, the row-bank macros are clocked a level early
-if {[info exists ::env(MACRO_CLOCK_EARLY)] && $::env(MACRO_CLOCK_EARLY)} {
-    source [file join [file dirname [info script]] macro_clock_early.tcl]
-}
-
 # where CLOCK_TRIM_TARGETS is set, each clock's mean arrival is trimmed to its target
 if {[info exists ::env(CLOCK_TRIM_TARGETS)]} {
     source [file join [file dirname [info script]] clock_trim.tcl]
