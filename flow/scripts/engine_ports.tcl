@@ -6,7 +6,9 @@
 # synchronizers are therefore fixed beside their pins before global placement, so that their gates
 # follow them, and the output FIFO is kept in a region at the right end of the spine. The register
 # block, whose clk_fab tree the trim can only make later, is kept in a region at the left end: one
-# synchronizer stage placed 200 um out beside its source once took the whole tree 90 ps late.
+# synchronizer stage placed 200 um out beside its source once took the whole tree 90 ps late. The
+# registers that gate pix_in_ready join that region, since the gates between them and the pin lay
+# 240 um out and cost 22 ps (run T32).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -89,4 +91,12 @@ foreach inst [$block getInsts] {
     incr members
 }
 if {$members == 0} { error "engine ports: no cell of u_regs" }
-puts [format "engine ports: %d cells of u_regs in the first %.1f um of the spine" $members $::env(FABRIC_REGION_WIDTH)]
+# the two registers that gate pix_in_ready with the synchronizer join them, so that its gates stay by the pin
+foreach name {u_split.port_ready$_DFF_P_ in_closed$_DFF_P_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "engine ports: no register $name" }
+    $group addInst $inst
+    incr members
+}
+puts [format "engine ports: %d cells of u_regs and the input port's ready in the first %.1f um of the spine" \
+    $members $::env(FABRIC_REGION_WIDTH)]

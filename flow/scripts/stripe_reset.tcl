@@ -1,6 +1,6 @@
 # reset synchronizer under its pin
 # the release of rst_pix_n has 0.16 ns from the pin to the synchronizer. Left to the placer, the
-# synchronizer went 80 um aside in the logic band, behind nine buffers and 0.30 ns of wire (run P31),
+# synchronizer went 80 um aside in the logic band, behind nine buffers and 0.30 ns of wire (run P30),
 # so both stages are fixed before global placement at the band's top edge under the pin, where the
 # clock root also stands.
 set block [ord::get_db_block]
