@@ -10,12 +10,15 @@ export TRUNK_MARGIN_OFFSET = 5
 export CTS_ARGS = -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 # the mean arrivals of release 1.3 at SS (591.8 ps and 153.3 ps), plus the flow's reading above the
-# sign-off's at the trim: 62.7 ps and 5.0 ps on the layout of run T30, most of it the
-# trunk's capacitance, which the flow estimates a quarter high before routing
-export CLOCK_TRIM_TARGETS = clk_pix 654.5 clk_fab 158.3
-export TRIM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# sign-off's at the trim. That reading follows the tree that the builder grew for the partition's views:
+# 62.7 ps and 5.0 ps in run T30, 44.0 ps for clk_pix in run T35 on the partition of this commit.
+export CLOCK_TRIM_TARGETS = clk_pix 635.8 clk_fab 158.3
+# RVT buffers, as in the tree, so that a stage scales from SS to FF as the tree does; SLVT stages
+# put clk_fab 6 ps late at FF where it met at SS (runs T33 and T34)
+export TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export TRIM_ROOT_CELL = BUFx16f_ASAP7_75t_R
 export TRIM_TOLERANCE = 2
-export TRIM_MAX_STAGES = 6
+export TRIM_MAX_BUFFERS = 12
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/dof_engine_func.sdc
 

@@ -87,41 +87,61 @@ proc ::trim_remove {block nets} {
     }
 }
 
-# stages are added while the mean lies short of its target. Each stage tries every buffer of
-# TRIM_BUFFERS and keeps the one that brings the mean nearest, and none where none brings it nearer.
+# tree roots at full strength
+# the tree builder drove some column trees from a BUFx5 or BUFx8 root. Such a root reads 9 to 13 ps
+# slower in the sign-off than in the flow's estimate (runs T33 and T34, against T32 with BUFx16f roots),
+# more than the trim's tolerance, so every root below a column node or the clk_fab port takes the
+# strongest size of its family before the mean is measured.
+set root_master [[ord::get_db] findMaster $::env(TRIM_ROOT_CELL)]
+if {$root_master eq "NULL"} { error "clock trim: no cell $::env(TRIM_ROOT_CELL)" }
+set resized 0
+foreach {clock target} $::env(CLOCK_TRIM_TARGETS) {
+    foreach net [::trim_nets $block $clock] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {![string match BUF* $name] || $name eq $::env(TRIM_ROOT_CELL)} continue
+            if {[$inst isDoNotTouch]} continue
+            if {[$inst swapMaster $root_master]} { incr resized }
+        }
+    }
+}
+detailed_placement
+puts "clock trim: $resized tree roots resized to $::env(TRIM_ROOT_CELL)"
+
+# buffers are added one at a time while the mean lies short of its target. Each step tries every
+# buffer of TRIM_BUFFERS on each net that can take one (a column of clk_pix, or clk_fab) and keeps the
+# one that brings the mean nearest, so that a column's share of the registers sets the step, and stops
+# where none brings it nearer. The columns' registers may then stand a buffer apart, which the
+# register-to-register hops between columns take.
 foreach {clock target} $::env(CLOCK_TRIM_TARGETS) {
     set mean [::trim_measure $clock]
     set start $mean
     set nets [::trim_nets $block $clock]
     set added 0
-    while {$target - $mean > $::env(TRIM_TOLERANCE) && $added < $::env(TRIM_MAX_STAGES)} {
+    while {$target - $mean > $::env(TRIM_TOLERANCE) && $added < $::env(TRIM_MAX_BUFFERS)} {
         set best ""
-        foreach master $trim_masters {
-            set next {}
-            set index 0
-            foreach net $nets {
-                lappend next [::trim_insert $block $master $net ${clock}_trim_${added}_$index]
-                incr index
-            }
-            set trimmed [::trim_measure $clock]
-            ::trim_remove $block $next
-            if {abs($trimmed - $target) < abs($mean - $target) && ($best eq "" || abs($trimmed - $target) < abs([lindex $best 1] - $target))} {
-                set best [list $master $trimmed]
+        foreach net $nets {
+            foreach master $trim_masters {
+                set out [::trim_insert $block $master $net ${clock}_trim_$added]
+                set trimmed [::trim_measure $clock]
+                ::trim_remove $block [list $out]
+                set error [expr {abs($trimmed - $target)}]
+                if {$error < abs($mean - $target) && ($best eq "" || $error < [lindex $best 2])} {
+                    set best [list $net $master $error]
+                }
             }
         }
         if {$best eq ""} break
-        set next {}
-        set index 0
-        foreach net $nets {
-            lappend next [::trim_insert $block [lindex $best 0] $net ${clock}_trim_${added}_$index]
-            incr index
-        }
-        set nets $next
+        lassign $best net master
+        set out [::trim_insert $block $master $net ${clock}_trim_$added]
+        set nets [lmap candidate $nets { expr {$candidate eq $net ? $out : $candidate} }]
         incr added
         detailed_placement
         set mean [::trim_measure $clock]
     }
-    puts [format "clock trim: %s mean %.1f ps at SS, %.1f before, target %.1f, %d buffer stages added" \
+    puts [format "clock trim: %s mean %.1f ps at SS, %.1f before, target %.1f, %d buffers added" \
         $clock $mean $start $target $added]
     if {$mean - $target > $::env(TRIM_TOLERANCE)} {
         puts [format "clock trim: %s arrives %.1f ps late, which no buffer can take back" $clock [expr {$mean - $target}]]
