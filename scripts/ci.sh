@@ -9,7 +9,8 @@ source scripts/steps.sh
 # cores of each job
 function_jobs_stripe=6
 function_jobs_engine=3
-flow_cores=5
+# the flows run at the sign-off's thread count, so that CI builds the released layouts
+flow_cores=8
 check_cores=2
 
 # the sign-off's function checks on the RTL and benches, at each level
