@@ -33,8 +33,8 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.033, 0.315]
-output_ns = [0.0, 0.315]
+input_ns = [0.033, 0.30]
+output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
