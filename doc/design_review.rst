@@ -328,3 +328,143 @@ After release 1.1
        transfer. It fails on release 1.1's RTL and passes on the revised
        RTL (record *Functional ECO of the top*); from release 1.3 it runs on
        ``rtl/`` in CI and in the sign-off.
+
+Plan of the 1.6 GHz grade
+=========================
+
+The plan to take release 1.3 to a 0.625 ns grade was reviewed before it was
+issued, against the requirements, the architecture, the locked limits and the
+implementation of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The top's sign-off IR step is a listed fault of the tool, so every run
+       of the top ends SIGNOFF OPEN and every release run fails, at any
+       period. A fallback to the shortest period that signs off could never
+       choose one, and the tool row quoted 1.5 GHz figures.
+     - high
+     - The grade's top verdict is SIGNOFF OPEN with ``dof_engine:ir`` its only
+       open item, its release bars failing on that step alone, and the own IR
+       checks passing at the grade's power. The tool row's figures are
+       renewed from the grade's runs.
+     - Full sign-off and release bars of the top at 0.625 ns; the own IR
+       checks at the locked macro estimates and with the macros' power scaled
+       by 1.6/1.5 (``make ir-sum-dof_engine``).
+   * - 2
+     - Routed setup differs from global route by about the whole 41.7 ps cut,
+       so a miss judged at placement could count an attempt that would close,
+       and one level's miss would leave the shared clock undefined.
+     - high
+     - Placement and global route only choose between options. A miss counts
+       on routed, extracted sign-off timing of a level or flat. One period
+       serves both levels and flat timing.
+     - Sign-off timing of each routed attempt, recorded in ``runs/`` with its
+       change.
+   * - 3
+     - Every port budget counts from the mean arrival of the top's own
+       registers, which the neighbours clock at. The port hold margins are 23
+       to 28 ps at FF, and a rebuilt trunk once moved the top's registers by
+       18.8 ps, so a rebuilt tree could break the drop-in claim unseen.
+     - high
+     - The mean arrival of both clocks at every corner is held within 5 ps of
+       release 1.3's by a trim after the tree (plan, section "Speed grade at
+       0.625 ns"), and an own check compares it with the integration notes.
+     - ``make arrivals-dof_engine`` (``scripts/check_arrivals.py``), seen to
+       fail on a report with one arrival moved by 6 ps (run record *Outline,
+       pins and clock arrivals held*).
+   * - 4
+     - The grade could change the read pipeline, but the partition bench bounds
+       each row's output by an issue-to-output latency of 23 cycles, so a
+       third read cycle fails the held bench unless taken back elsewhere.
+     - high
+     - The revised plan is reviewed before the full flow (the table below).
+       The read path keeps two cycles (plan, section "Read path" of the
+       grade), so the latency stays 23 cycles.
+     - The partition bench at 0.625 ns, unchanged.
+   * - 5
+     - Holding the top's outline and pins "against release 1.3's DEF" can't be
+       checked at head, which no longer builds release 1.3, and a changed
+       partition outline would move the top's.
+     - medium
+     - Both outlines and pin sets are held. Release 1.3's die areas and pin
+       tables are committed as generated files and each new DEF is checked
+       against them. The top's sign-off no longer takes the functional ECO's
+       frozen table.
+     - ``make pins-dof_stripe pins-dof_engine`` (``scripts/pin_table.py``),
+       seen to fail on a DEF with one pin moved by one track.
+
+Revised plan for the grade
+==========================
+
+The plan's section "Speed grade at 0.625 ns" was reviewed by reviewers who had
+no part in it and were given only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - By the baseline's figures the partition's inputs missed by 22.8 ps at
+       0.48 ns. Version 3 gives back 10 ps in the budget and about 10 ps from
+       the number reference, which leaves them about 2.8 ps short.
+     - high
+     - None in version 3. The figure of 10 ps for the reference was an
+       estimate, and the rebuilt partition is judged by its own sign-off.
+       Version 4 then takes the input budget to 0.43 ns from the flat
+       measure.
+     - Sign-off timing of the partition with version 3 (run P28, every
+       input met, worst path the row-bank read at +17.2 ps), and flat timing
+       of the engine per copy (record *Flat timing of the grade*).
+   * - 2
+     - The port arrivals that the neighbours clock at are not held or
+       checked in the revised plan.
+     - medium
+     - The trim after the tree and the own check of the table above (row 3).
+     - ``make arrivals-dof_engine`` after the sign-off.
+   * - 3
+     - A number in place of the reference register takes back about 10 ps on
+       every partition output, whose budgets stay, and the partition's flow,
+       which keeps the register, reads outputs about 10 ps better than its
+       sign-off.
+     - medium
+     - The outputs are judged by the partition's sign-off and by flat timing.
+       The flow's setup margin of 5 ps and hold margin of 15 ps cover the
+       reading.
+     - Sign-off timing of the partition with version 3 (outputs met at SS
+       and FF), and flat timing of the boundaries.
+   * - 4
+     - The partition's reference number has no stated value or corner and
+       could drift with the rebuilt tree.
+     - medium
+     - None needed: the number is the session's own measure of the
+       partition's mean arrival, at the session's corner, so it follows the
+       tree. The boundaries are judged flat against the real arrivals.
+     - Flat timing of the engine, every boundary at SS and FF.
+   * - 5
+     - The scheduler's eight endpoints that fail only in flat timing
+       (-5.7 ps) meet in the partition alone, so the partition's repair would
+       not touch them.
+     - medium
+     - The flat timer reads this path about 13 ps worse than the sign-off's
+       timer on the partition alone. The rebuilt partition is timed flat.
+     - Flat timing of the engine at SS (the flat table of the grade).
+   * - 6
+     - The grade gives 2.84 engine cycles per pixel where the sizing section
+       derives 2.63 at ``G = 4``.
+     - low
+     - The plan names 2.84 as the engine bench's measured figure and 2.63 as
+       the steady-state derivation.
+     - The engine bench's workload run (``FIGURE cycles_per_pixel``).

@@ -5,7 +5,11 @@ Integration notes
 Khondalite-DOF is delivered as the hard block ``dof_engine``, a rectangle of
 1098.320 x 487.140 um (run T23) that holds eight placements of the hardened
 partition ``dof_stripe`` in two rows of four along a horizontal spine. Ports
-and registers are specified in *Khondalite-DOF interface*. Figures measured on
+and registers are specified in *Khondalite-DOF interface*. Two grades share
+the outline, pins, ports, registers and port clock arrivals: release 1.3 runs
+``clk_pix`` at 1.5 GHz and release 2.0 at 1.6 GHz, so that either drops into
+the same place on the chip. The figures below are the 1.6 GHz grade's where a
+row names a run of it (P32 or T38 and later). Figures measured on
 the layout name their run, whose record gives the reports behind them.
 
 Pins
@@ -37,8 +41,8 @@ ports                                                    edge      layer  y (um)
 Clocks
 ======
 
-``clk_pix`` runs at 1.5 GHz (period 0.6667 ns) and ``clk_fab`` at up to
-400 MHz. The two are asynchronous, and every crossing between them is inside
+``clk_pix`` runs at 1.6 GHz (period 0.625 ns) in release 2.0 and at 1.5 GHz
+(0.6667 ns) in release 1.3, and ``clk_fab`` at up to 400 MHz in both. The two are asynchronous, and every crossing between them is inside
 the engine. In scan shift both run at 100 MHz.
 
 The pixel port budgets (0.27 ns at ``pix_in_*`` and 0.33 ns at ``pix_out_*``,
@@ -224,7 +228,7 @@ the input transitions.
 =============================  ===============================================
 item                           value
 =============================  ===============================================
-``clk_pix`` period             666.7 ps, 10 ns in shift mode
+``clk_pix`` period             625.0 ps (666.7 ps in release 1.3), 10 ns in shift mode
 ``clk_fab`` period             2.5 ns, 10 ns in shift mode
 clock uncertainty              20 ps for setup, 10 ps for hold
 derate, cells and nets         0.95 early, 1.05 late
@@ -269,7 +273,7 @@ with the clocks stopped, since neither is timed at the pixel rate.
 ==============  =============  ===========  ======================================  ===============================
 mode            ``test_mode``  ``scan_en``  clocks                                  resets
 ==============  =============  ===========  ======================================  ===============================
-functional      0              0            ``clk_pix`` 1.5 GHz, ``clk_fab`` up     as in *Resets*
+functional      0              0            ``clk_pix`` 1.6 GHz, ``clk_fab`` up     as in *Resets*
                                             to 400 MHz
 scan shift      1              1            both at 100 MHz from separate           both held at 1, as in the scan
                                             tester pins                             shift simulation
@@ -282,59 +286,13 @@ Release 1.2 ECO
 
 Release 1.2 is release 1.1's routed top with a functional ECO, so that a
 pixel reset sends the committed copy once (*Khondalite-DOF interface*,
-section *Resets*). From release 1.3 the revised RTL and testbench are the
-source, in ``rtl/`` and ``tb/``, and the released top is built at head in two
-steps:
-
-- The base, release 1.1's top, is an intermediate. ``make
-  final-dof_engine_base`` copies ``rtl/`` to ``build/dof_engine_base/src``,
-  puts release 1.1's two terms back with ``eco/base_rtl.patch``, synthesizes
-  that copy and runs the top's layout flow to its final stage, into
-  ``build/dof_engine_base``. ``make eco-base`` compares the copy's RTL and the
-  base's final DEF with release 1.1's checksums (``eco/base.sha256``).
-- ``make final-dof_engine`` runs the ECO on the base's final database, into
-  ``build/dof_engine``, which is the top that is signed off
-  (``signoff/dof_engine.toml``, with the base as its frozen start) and handed
-  over. ``make eco-final`` compares its final DEF with release 1.2's
-  (``eco/final.sha256``).
-
-The script ``flow/scripts/eco_fix.tcl`` changes the final database: it finds the pins
-by query from the registers' RTL names, checks them against the ones that it
-names, adds two gates on space held only by filler and decap cells, moves
-three input pins, routes the changed nets and fills the gaps again.
-
-========================  ===================  =============================================
-change                    cell or net          what it does
-========================  ===================  =============================================
-gate added                ``eco_req_gate``     OR2x2 of the request synchronizer's and
-                                               ``alive``'s inverted outputs: the receiver
-                                               takes a request only while alive
-gate added                ``eco_resend_gate``  AND3x1 of ``copy_valid``, ``!pending`` and
-                                               ``!cfg_req`` into the resend term of
-                                               ``pending``'s next state
-net added, pins moved     ``eco_req_live_n``   ``_19255_/B`` and ``_22084_/A`` (the capture
-                                               term and ``cfg_ack``'s next state)
-net added, pin moved      ``eco_copy_idle``    ``_21965_/A2`` (the resend term)
-cells removed             two decap cells      ``FILLER_876_159``, ``FILLER_898_246``, under
-                                               the new gates
-cells added               three spacers        the gaps beside the new gates
-========================  ===================  =============================================
-
-No other instance moved, no port, pin, clock tree cell or outline changed,
-and the partitions are untouched (run T25 against release 1.1's T24). The ECO adds no flip-flop, so every scan
-chain keeps its cells, order and length. The LEF and pins of the top are
-those of release 1.1. Its timing views differ in the cell area (293,593.920
-against 293,593.745 um2) and, in the typical view alone, in one entry of the
-arc of ``ahb_hrdata[0]`` by 0.01 ps (its read path starts at the
-``pending`` and ``cfg_req`` flops, which the new gate loads). The hand-off set changes in its
-netlist, DEF, GDS and parasitics.
-
-The top has no spare cells, so this ECO changes the base layers. A
-metal-only ECO of this block would need spare gates placed at the floorplan
-near the register block and the receiver (at least an OR2 and an AND3, or
-NAND and NOR gates that make them), with their inputs tied and
-``dont_touch`` set, and decap space left beside them; the change would then
-only rewire them on M1 to M7.
+section *Resets*); release 1.3 holds the same layout with the revised RTL in
+``rtl/``. Both are rebuilt from the commit of release 1.3 (a0b6632), whose
+make derives the ECO's base from ``rtl/``. From release 2.0 the top is built
+from ``rtl/`` directly, so its layout differs from release 1.3's everywhere
+but in its outline, pins and clock arrivals at the ports. The release 1.3
+change list, the spare cells a metal-only ECO would need, and the views' small
+differences are in the run record *Functional ECO of the top*.
 
 Partition
 =========
@@ -342,7 +300,8 @@ Partition
 Chip integration does not connect the partition, but its views assume the
 following of the top, which any change to the engine's floorplan must keep.
 
-A single constraint set (version 2) serves all eight placements. The lower row
+A single constraint set serves all eight placements: version 4 in release 2.0
+(version 2 in release 1.3). The lower row
 stands at R0 and the upper row at MX, so that every partition's pins face the
 spine in the same order, and the top keeps a 1 um halo around each placement.
 The partition's port budgets count from the mean clock arrival at its own
@@ -355,7 +314,7 @@ outline                                at most 58,800 um2              261.080 x
 ``clk_pix`` latency at the pin         0.35 to 0.38 ns at SS, timed    366.8 to 379.1 ps flat (runs P20 and
                                        at its midpoint                 T23)
 clock tree inside the partition        at most 0.22 ns at SS           mean 201 ps, skew 31.7 ps (run P20)
-``rst_pix_n``, pin to synchronizer     0.20 ns                         160.7 ps at SS (run P20)
+``rst_pix_n``, pin to synchronizer     0.16 ns                         160.7 ps at SS (run P20)
 signal pins                            spine edge, M5                  ``clk_pix`` at x = 130.5 um, inputs and
                                                                        ``in_ready`` from 115.4 um, outputs and
                                                                        ``out_ready`` up to 145.3 um
@@ -367,6 +326,7 @@ supply pins                            its M6 straps                   0.288 um 
 The signal pins stand every fourth M5 track (0.192 um) either side of
 ``clk_pix``, at the centre of the gap in the near row of memories, with x
 measured from the partition's own left edge (the final DEF of run P20). The top bounds ``rst_pix_n`` to each partition pin to the
-period less the partition's 0.20 ns, and the partition's timing views carry
+period less the partition's 0.16 ns (0.20 ns in release 1.3), and the
+partition's timing views carry
 no arc for that pin, which would fold the partition's clock insertion into the
 check.

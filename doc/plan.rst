@@ -6,7 +6,8 @@ Khondalite-DOF is the depth-of-field (bokeh) engine of a cinematic video ISP.
 It takes a raster stream of linear RGB pixels, each with a signed circle of
 confusion (CoC) from the depth unit, gathers every pixel's neighbourhood on up
 to four rotated rings, and returns the blurred pixel with its position. It is
-built on ASAP7 with a pixel clock of 1.5 GHz.
+built on ASAP7 with a pixel clock of 1.6 GHz, a grade of the 1.5 GHz part of
+release 1.3 (section *Speed grade at 0.625 ns*).
 
 The design has two levels. The top ``dof_engine`` holds the shared spine logic,
 and the partition ``dof_stripe`` is hardened once and placed eight times as
@@ -716,6 +717,230 @@ flat table after the revision judges the split. The top bounds ``rst_pix_n`` to 
 partition pin to the period less 0.20 ns, and the partition's timing views
 carry no arc for that pin, which would fold the partition's clock insertion
 into the check. Scan ports keep their version 1 budgets.
+
+Speed grade at 0.625 ns
+=======================
+
+Release 2.0 is a faster grade of the same block: ``clk_pix`` at 0.625 ns
+(1.6 GHz) at SS, with the function, ports, register map, outlines, pins and
+clock arrivals at the ports of release 1.3, so that it takes release 1.3's
+place on the chip. ``clk_fab`` (2.5 ns), the shift clock (10 ns), the port
+budgets in nanoseconds (pixel input 0.27 ns, pixel output 0.33 ns, AHB-Lite
+1.1 ns), the outline goals, the IR shares, the layers, the cell ceilings and
+every other target stay as they are. One period serves both levels and flat
+timing. 4K30 needs 6.43 engine cycles per output pixel at 1.6 GHz. At
+``G = 4`` the steady state takes 2.63 (section "Throughput and sizing") and the
+engine bench measured 2.84 (run T26), so ``G`` and the micro-architecture stay. The
+issue-to-output latency of the partition stays 23 cycles, since the bench
+bounds each row's output time by it.
+
+Baseline
+--------
+
+Release 1.3's routed layouts (runs P23 and T26) were timed at 0.625 ns with
+their constraints and only the period changed (run record *Baseline at
+0.625 ns*). Every func-mode setup slack fell by exactly the 41.7 ps cut, and
+nothing else failed. The groups of failing endpoints and what each needed:
+
+=========================  ========  ==========  ==========================================================
+group                      failing   worst (ps)  what it needed
+=========================  ========  ==========  ==========================================================
+partition ports            63        -22.8       the input budget of version 3 and a port reference that
+                                                 is a number (table below); the flat boundary met by
+                                                 +10.7 ps
+gather lanes               21        -20.7       the flow's repair at the new period; no change of RTL
+combine and normalizer     46        -19.4       the same
+row-bank read              1         -0.6        the same; the path from the macro met by +1.4 ps
+scheduler (flat only)      8         -5.7        the same
+top's pixel ports          6         -30.1       the port logic beside its pins (section below)
+=========================  ========  ==========  ==========================================================
+
+No clock gating check, spine bus to the far partitions or hold check failed.
+
+Read path
+---------
+
+The read path stays a two-cycle read from the macro clock through the row
+select into the lane's register. The baseline read it at +1.4 ps from the
+macro and -0.6 ps from the bank select register at 0.625 ns, with the macros
+clocked 15 ps after the capturing registers once common-path credit is taken.
+The trials were judged on the partition rebuilt at 0.625 ns with the
+constraints of version 3, at placement with an ideal clock and after the tree:
+
+=====================================  =================  ==============  ==============  =============
+trial                                  from               placement,      after the       routed,
+                                                          ideal (ps)      tree (ps)       sign-off (ps)
+=====================================  =================  ==============  ==============  =============
+tree as built (run P26)                macro              +29.8           +7.5            +17.2 (P28)
+                                       bank select        +56.7           +22.7
+macros one tree level early (P27)      macro              +17.6           -119.3          not run
+                                       bank select        +40.6           -77.9
+=====================================  =================  ==============  ==============  =============
+
+Moving each macro's clock pin from its leaf net to the net that feeds the
+leaf's buffer clocked the macros 200 ps later, not earlier: that net already
+drove the branch, and the 21 clock pins with their 84 um wires made it slow.
+A planned early offset would need a branch of its own for the macros, built
+before the tree and balanced by hand, and the tree as built already meets.
+A restructured select or new bank placement inside the held outline was not
+tried, because the routed read path meets with the tree as built. A third read
+cycle was not tried either: it would have to be taken back elsewhere in the
+pipeline to keep the 23 cycles that the bench bounds, and the path does not
+need it. The read path therefore keeps the micro-architecture of release 1.3.
+
+Partition constraint set, version 3
+-----------------------------------
+
+Version 3 is version 2 at 0.625 ns. Its budgets count from the partition's
+mean clock arrival as a number in every session with one corner, as the top's
+do, so the sign-off no longer reads a reference register at its late arrival
+for input setup and at its early arrival for hold. The layout flow, with both
+corners in one session, still takes the register nearest the mean as its
+reference pin and reads each port path about 10 ps worse than the sign-off.
+
+=========================  ================  ================  =====================================================
+item                       version 2         version 3         reason
+=========================  ================  ================  =====================================================
+clock period               0.6667 ns         0.625 ns          the grade
+clock latency at pin       0.35 to 0.38 ns   0.35 to 0.38 ns   the top's trunk is rebuilt as before; the eight pins
+                                                               of release 1.3 lay at 366.8 to 379.1 ps
+port reference             the register      a number: the     the register was read at its late arrival for input
+                           nearest the mean  mean, less the    setup and its early one for hold, about 10 ps against
+                                             source latency    the partition on each side
+``in_*`` input, max        0.48 ns           0.47 ns           the partition alone missed by 22.8 ps at 0.48 ns in the
+                                                               baseline, of which the reference register took about
+                                                               10 ps; the top reached every partition with at least
+                                                               10.7 ps to spare flat, so 10 ps more goes to the
+                                                               partition
+``rst_pix_n``              0.20 ns from the  0.16 ns from the  the partition takes 117 ps from the pin to its
+                           pin to the        pin to the        synchronizer, and the top's repeater chain needs the
+                           synchronizer      synchronizer      rest of the shorter period (0.465 ns)
+other budgets              as in the table   unchanged         the baseline's flat boundary met on every one at
+                           of version 2                        0.625 ns
+=========================  ================  ================  =====================================================
+
+Version 2 stays in the repository (``constraints/v2``) as released in release
+1.3, and version 3 beside it (``constraints/v3``).
+
+Partition constraint set, version 4
+-----------------------------------
+
+Version 4 is the one revision of the grade's set. It comes from the engine
+timed flat with version 3 (the partition of run P28 in the eight placements of
+run T30, the "before" table of the record *Flat timing of the grade*), at SS
+for the maximum delays and FF for the minimum ones, by the rule of version 2:
+each budget is what the top takes at its worst copy, the version 3 budget plus
+the partition's own slack on the path, less the flat slack on the same path.
+The budget then keeps up to 15 ps more at SS and 5 ps less at FF for the top.
+The partition's own slacks come from ``make port-budgets-dof_stripe`` on run
+P28's sign-off netlist and parasitics.
+
+=========================  ================  ================  =====================================================
+item                       version 3         version 4         flat measure (version 3, runs P28 and T30)
+=========================  ================  ================  =====================================================
+``in_*`` input, max        0.47 ns           0.43 ns           own +23.2 ps, flat +76.5 ps (``u_slice1`` to
+                                                               ``u_stripe3/in_data_q[39]``): the top takes 416.7 ps
+``in_*`` input, min        0.03 ns           0.033 ns          own +17.2 ps, flat +25.6 ps (``u_slice2`` to
+                                                               ``u_stripe5/in_valid_q``): the top gives 38.4 ps
+``out_ready`` max          0.29 ns           0.34 ns           own +89.0 ps, flat +48.8 ps (``u_merge3`` to
+                                                               ``u_stripe6``): the top takes 330.2 ps
+``out_ready`` min          0.03 ns           0.009 ns          own +37.9 ps, flat +21.9 ps (``u_merge3`` to
+                                                               ``u_stripe7``): the top gives 14.0 ps
+``in_ready`` output, max   0.365 ns          0.315 ns          own +68.9 ps, flat +132.8 ps (``u_stripe6`` to
+                                                               ``u_slice3.upper_done``): the top takes 301.1 ps
+``out_*`` output, max      0.315 ns          0.33 ns           own +53.7 ps, flat +47.7 ps (``u_stripe1`` to
+                                                               ``u_merge0``): the top takes 321.0 ps
+outputs, min               -0.01 ns          0.0 ns            own +41.0 ps, flat +65.1 ps (``u_stripe4`` to
+                                                               ``u_merge2``): the top needs none after the pin,
+                                                               and 14 ps before it
+``cfg_max_rings``, scan    as version 3      unchanged         no boundary path of these groups was the worst of
+ports, clock latency,                                          its copy
+``rst_pix_n``
+=========================  ================  ================  =====================================================
+
+The flow's estimates
+--------------------
+
+Three estimates of the layout flow cost more at the shorter period and were
+corrected before closure:
+
+- M6 and M7 are estimated at 0.14 fF/um, the sign-off's capacitance for a
+  wire among neighbours, in place of the spaced clock trunk's 0.113 fF/um.
+  Other nets on those layers were 19% light before routing. The trunk's own
+  estimate is now about a quarter slow before routing, which is common to all
+  its sinks and moves no skew.
+- The top's pixel port margins in the flow are set from the flow's own reading
+  against the sign-off's (run record *Port margins of the layout flow*): the
+  flow reads the inputs 35 to 42 ps worse on setup and 30 ps worse on hold, the
+  outputs' setup within 5 ps and their hold up to 18 ps better. The flow
+  therefore eases the inputs by 25 ps on setup and 20 ps on hold, keeps 5 ps on
+  output setup, and adds 20 ps on output hold, where it had none.
+- The partition's own constraints give their port delays as numbers (version
+  3 above).
+
+Port logic of the top
+---------------------
+
+At 0.625 ns a register that drives an output port launches at its late
+arrival, about 30 ps after the mean that the budgets count from, which leaves
+about 245 ps for its clock-to-output and the wire to the pin. In release 1.3
+the placer put the reset synchronizer that gates ``pix_out_valid`` 350 um from
+its pin, the one that gates ``pix_in_ready`` 350 um from its pin, and the
+output FIFO 170 um from the right edge. Both synchronizers are now fixed
+beside their pins before global placement, so that their gates follow them,
+and the output FIFO's registers are kept in a region over the last 60 um of
+the spine. The register block and the two registers that gate
+``pix_in_ready`` are kept in a region over the first 60 um of the spine, by the
+AHB-Lite and pixel input pins. The partition's reset synchronizer is fixed at
+the logic band's top edge under its pin, since ``rst_pix_n`` has only 0.16 ns
+from the pin to it. The partition's timing views are written from its
+extracted parasitics, so that their minimum period is that of the routed
+partition.
+
+Clock arrivals of the top
+-------------------------
+
+The neighbours clock their registers at the mean arrival of the engine's own
+registers, which the integration notes state for each clock and corner, so the
+grade must keep it within 5 ps of release 1.3's. The tree builder balances the
+top's registers against the partitions' insertion delay and grows ``clk_fab``
+from its placed registers, so the mean moves with every layout. After the tree
+a trim sets each column tree's root to BUFx16f and adds RVT buffers above the
+top's own registers, one at a time on the column of ``clk_pix`` (or on
+``clk_fab``) whose share of the registers brings the mean nearest its target.
+The trim can only add delay, so the register block's region keeps ``clk_fab``'s
+tree short. The target is release 1.3's mean at SS plus the flow's reading
+above the sign-off's, which the sign-off of one layout of the partition gives
+(run T35), since that reading follows the tree.
+
+Figures of the grade
+--------------------
+
+The figures are those of the sign-off runs P32 and T38 of ``make signoff`` at
+commit 58ba293 (record *Closure sign-off of the grade*), whose layouts equal
+those of runs P31 and T37 byte for byte.
+
+=====================================  ======================  ==========================================
+figure                                 limit                   grade
+=====================================  ======================  ==========================================
+partition, setup at SS, hold at FF     0                       +17.5 ps, +11.3 ps
+top, setup at SS, hold at FF           0                       +15.4 ps, +5.5 ps
+engine flat, setup and hold            0                       every copy +26.9 / +11.3 ps, the top +12.9 / +5.5 ps
+mean clock arrival, ``clk_pix``        within 5 ps of 0.592,   +0.1, +1.4 and +2.3 ps at SS, TT and FF
+                                       0.476, 0.413 ns
+mean clock arrival, ``clk_fab``        within 5 ps of 0.153,   -0.4, -1.7 and -2.3 ps at SS, TT and FF
+                                       0.108, 0.082 ns
+partition clock pins                   0.35 to 0.38 ns,        372.7 to 379.5 ps, 6.9 ps apart
+                                       0.04 ns apart
+insertion delay                        0.65 ns                 623.1 ps (``u_slice2.read_side``)
+skew in a partition, overall           60 ps, 120 ps           30.3 ps, 64.5 ps
+SLVT share of cells                    28%                     partition 23.4%, top 11.2%
+cells as routed                        about 345,000           397,199 (8 x 47,385 + 18,119)
+=====================================  ======================  ==========================================
+
+The partition clock pins sit 0.5 ps inside the top of their window, which
+leaves no room for a slower trunk. The cells rose by 5% over release
+1.3's 377,233 with the repairs of the shorter period.
 
 Static IR drop
 ==============

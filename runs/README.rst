@@ -119,7 +119,57 @@ T26    dof_engine  sign-off    4         +11.6        0         +7.1      0     
                                                                                                                   off as dof_engine; SIGNOFF OPEN on
                                                                                                                   the listed IR step, and FAIL at the
                                                                                                                   release bars on that step alone
+P24    dof_stripe  routed      4         -0.2         n/a       +4.3      10        0      n/a     261.08 x       0.625 ns, period alone; outline grew
+                                                                                                   224.43 um      with the netlist's area (flow
+                                                                                                                  reading)
+T27    dof_engine  routed      4         -48.0        -0.63     +2.8      2         0      n/a     not recorded   on P24; pixel port paths miss (flow
+                                                                                                                  reading)
+P25    dof_stripe  routed      4         -5.9         n/a       +2.9      10        0      n/a     58,370 um2     outline held at release 1.3's;
+                                                                                                                  inputs miss at 0.48 ns (flow
+                                                                                                                  reading)
+P26    dof_stripe  sign-off    4         -350.7       n/a       -330.7    8         0      n/a     58,370 um2     version 3; source latency counted
+                   timing                                                                                         twice in the port numbers
+T28    dof_engine  sign-off    4         -66.2        n/a       +7.5      2         0      n/a     535,036 um2    on P26; pix_out_valid 392 um from
+                   timing                                                                                         its pin
+P27    dof_stripe  routed      4         +7.2         n/a       +5.0      18        0      n/a     58,370 um2     trial: macros one tree level early,
+                                                                                                                  clocked 200 ps later (flow reading)
+P28    dof_stripe  sign-off    4         +17.2        0         +8.8      18        0      n/a     58,370 um2     version 3 with the source latency
+                   timing                                                                                         taken off; slack and clocks pass
+T29    dof_engine  sign-off    4         +25.7        n/a       +2.8      3         0      n/a     535,036 um2    on P28; port logic beside its pins;
+                   timing                                                                                         the view's minimum period 628.8 ps
+                                                                                                                  misses by 3.8 ps
+T30    dof_engine  sign-off    4         +35.8        0         +7.0      2         0      n/a     535,036 um2    views from extracted parasitics;
+                   timing                                                                                         arrivals -15.5 and -26.8 ps
+T31    dof_engine  sign-off    4         +19.2        0         +7.5      3         0      n/a     535,036 um2    first trim: arrivals +12.7 and -1.5
+                   timing                                                                                         ps
+P29    dof_stripe  global      4         n/a          n/a       n/a       31        n/a    n/a     58,370 um2     trial: placement route target at 70%
+                   route
+P30    dof_stripe  sign-off    4         -108.1       n/a       +9.4      12        0      n/a     58,370 um2     version 4; rst_pix_n recovery
+                   timing                                                                                         misses, synchronizer 80 um aside
+T32    dof_engine  sign-off    4         -21.5        n/a       +4.3      1         0      n/a     535,036 um2    on P30; register block region;
+                   timing                                                                                         arrivals within 3.9 ps; pix_in_ready
+                                                                                                                  misses
+P31    dof_stripe  sign-off    4         +17.5        0         +11.3     35        0      n/a     58,370 um2     version 4, reset synchronizer under
+                   timing                                                                                         its pin; slack and clocks pass
+T33    dof_engine  sign-off    4         +12.7        0         +5.7      10        0      n/a     535,036 um2    on P31; pix_in_ready gates by the
+                   timing                                                                                         pin; arrival +9.5 ps at SS
+T34    dof_engine  sign-off    4         +10.6        0         +5.2      not       0      n/a     535,036 um2    trial: clock buffers kept after the
+                   timing                                                 recorded                                trim; arrival +12.9 ps
+T35    dof_engine  sign-off    4         +6.2         0         +6.3      not       0      n/a     535,036 um2    roots at BUFx16f, RVT trim; clk_fab
+                   timing                                                 recorded                                within 2.6 ps, clk_pix +14.5 ps
+T36    dof_engine  sign-off    4         +5.1         0         +6.6      not       0      n/a     535,036 um2    trim target from T35's reading;
+                   timing                                                 recorded                                clk_pix +3.8 to +5.2 ps
+T37    dof_engine  sign-off    4         +15.4        0         +5.5      9         0      n/a     535,036 um2    one buffer at a time by column;
+                   timing                                                                                         arrivals within 2.4 ps
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
+
+Runs P24 to P31 and T27 to T37 build the 1.6 GHz grade at 0.625 ns. Their
+setup and hold are the sign-off's slack check (``--only slack,clocks``) where
+the stage says sign-off timing, and the flow's own reading of its final
+database where the note says so; their overflow is that of the last global
+route. The records are *Baseline at 0.625 ns* (release 1.3's layouts at the
+grade's period), *Closure of the 0.625 ns grade* (P24 to P31 and T27 to T37),
+*Outline, pins and clock arrivals held* and *Flat timing of the grade*.
 
 Records: *Partition placement and choice of G* (P1 to P4 and the choice of
 ``G``), *Partition clock tree, routing and GDS* (P5 to P12), *Top first

@@ -4,24 +4,30 @@ Khondalite-DOF is the depth-of-field (bokeh) engine of a cinematic video ISP.
 It takes a raster stream of 16-bit linear RGB pixels with a signed circle of
 confusion per pixel, gathers each pixel's neighbourhood on up to four rotated
 rings, splits the samples into foreground and background by depth, and returns
-the blended pixel with its position. It is built on ASAP7 with a 1.5 GHz pixel
-clock as two levels: the top `dof_engine` with the shared spine logic, and the
-partition `dof_stripe` (21 row-bank SRAMs, one tile SRAM and four gather
-lanes), hardened once and placed eight times.
+the blended pixel with its position. It is built on ASAP7 as two levels: the
+top `dof_engine` with the shared spine logic, and the partition `dof_stripe`
+(21 row-bank SRAMs, one tile SRAM and four gather lanes), hardened once and
+placed eight times. Release 1.3 is the 1.5 GHz part; head holds the 1.6 GHz
+grade (`clk_pix` at 0.625 ns) with the same function, ports, registers,
+outlines, pins and port clock arrivals.
 
 ![routed partition](runs/figures/dof_stripe_final.png)
 
 The specification is in `doc/`: the plan (*Khondalite-DOF plan*: algorithm,
-micro-architecture, floorplan, clocking and budgets) and the interface
-document (*Khondalite-DOF interface*: ports, registers, ordering and resets).
-The integration notes state what chip integration must provide, and the design
-review lists the review findings with the test or run that covers each. The
-routed top is in `runs/figures/dof_engine_final.png`.
+micro-architecture, floorplan, clocking and budgets, and the section *Speed
+grade at 0.625 ns*) and the interface document (*Khondalite-DOF interface*:
+ports, registers, ordering and resets). The integration notes state what chip
+integration must provide, and the design review lists the review findings with
+the test or run that covers each. The routed top is in
+`runs/figures/dof_engine_final.png`.
 
-## Status: release 1.3
+## Status: release 1.3, and the 1.6 GHz grade at head
 
-Release 1.3 is commit a0b6632. The design is not signed off: the top's static
-IR drop step stays open, and only SIGNOFF PASS at both levels is a sign-off.
+Release 1.3 (commit a0b6632, runs P23 and T26) is the released 1.5 GHz part and
+is rebuilt from its commit. Head holds the 1.6 GHz grade: `clk_pix` at
+0.625 ns at SS with 5% OCV, every other target as for release 1.3, the same
+RTL and benches (`rtl/`, `tb/` and `tests/cases/` as at release 1.3), and the
+same outlines, pins and clock arrivals at the ports. Release 2.0 is not declared yet: its sign-off run has been made from a clean checkout at commit 58ba293, and its release bars and hand-off set stopped on a full disk and must be run again.
 
 | release | commit | what changed | why | `dof_stripe` | `dof_engine` |
 |---|---|---|---|---|---|
@@ -29,105 +35,94 @@ IR drop step stays open, and only SIGNOFF PASS at both levels is a sign-off.
 | 1.1 | 60fedbc | the top's port delays are numbers from the ideal edge plus the mean clock arrival of its own registers, in its sign-off, flat timing and the hand-off constraints (one file for each mode and corner); the hand-off set is read back alone | release 1.0's reference register made the top's own outputs 42 ps better, and its inputs 42 ps worse, than the contract at SS, in its sign-off and in the hand-off set | SIGNOFF PASS; release bars PASS (run P21) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T24) |
 | 1.2 | fac0cae | a functional ECO on release 1.1's routed top: two gates and five reconnected nets, so that after a pixel reset the pixel side receives the last committed copy once; the partition is unchanged | a commit made while the pixel side was in reset was sent twice, and the first frame after the reset waited for a drain; the new bench run `copies` failed on release 1.1's RTL | SIGNOFF PASS; release bars PASS (run P22) | the ECO (`dof_engine_eco`): SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T25) |
 | 1.3 | a0b6632 | the revised RTL and testbench in `rtl/` and `tb/`; the ECO's base derived from release 1.1 by a committed reverse change; the released top signed off as `dof_engine`; no cell or wire changed (both final DEFs are release 1.2's byte for byte) | release 1.2's netlist and GDS equalled the RTL only with a patch applied in `build/`, `rtl/` still sent the copy twice, and the released top was signed off under another name than the top's limits | SIGNOFF PASS; release bars PASS (run P23) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T26) |
+| 2.0 (not declared) | 58ba293 | the 1.6 GHz grade: `clk_pix` at 0.625 ns at both levels, built from `rtl/` directly, partition constraints versions 3 and 4, port logic beside the pins, the arrival trim | the faster grade of the same block, dropping into release 1.3's place | SIGNOFF PASS (run P32); release bars not completed (full disk) | SIGNOFF OPEN on ir alone (run T38); release bars not completed |
 
-The top is released as a functional ECO of release 1.1's routed top, and
-from release 1.3 `rtl/` and `tb/` hold the revised design that the ECO
-implements. The ECO's base, release 1.1's top, is an intermediate that make
-derives: it copies `rtl/` to `build/dof_engine_base/src`, puts release 1.1's
-two terms back with `eco/base_rtl.patch`, and builds that copy through the
-top's layout flow to its final stage (`make final-dof_engine_base`, into
-`build/dof_engine_base`); `make eco-base` compares the copy's RTL and the
-base's final DEF with release 1.1's checksums. `flow/scripts/eco_fix.tcl`
-then changes the base's final database to match `rtl/` (`make
-final-dof_engine`, into `build/dof_engine`), and `make eco-final` compares
-the result's final DEF with release 1.2's. That layout is the top that
-`signoff/dof_engine.toml` signs off, with the top's limits and a frozen table
-against the base, and that the hand-off set holds; the base is not signed off
-at head (its sign-off is release 1.1's, run T24). The interface document gives
-the outcome of every point at which a pixel reset meets the configuration
-handshake, and the run record *Functional ECO of the top* has the failing
-test, the fix, the change list, the figures before and after, and release
-1.3's comparison with release 1.2.
+At head the top is built from `rtl/` directly: what served only release 1.3's
+build (the ECO's base, its reverse change and checksums, and the ECO script)
+has left head, and release 1.3 is rebuilt from its commit. The grade changes
+no RTL. Its baseline, release 1.3's layouts timed at 0.625 ns, missed by
+22.8 ps in the partition and 30.1 ps at the top's pixel ports (run record
+*Baseline at 0.625 ns*), and each group closed at its cause (plan, section
+*Speed grade at 0.625 ns*; run record *Closure of the 0.625 ns grade*):
 
-One `make signoff` from a clean checkout at commit a0b6632 rebuilt both levels
-to GDS, built the base and checked it against release 1.1, made the ECO and
-checked it against release 1.2, ran the full sign-off of the partition and of
-the top with `--record` (runs P23 and T26) and every own check; all 23 steps
-passed with no listed miss. `make release` ran the sign-off's release bars on
-the same layouts, `make handoff` wrote both hand-off sets and `make
-handoff-ports-dof_engine` read the top's ports back from its hand-off set
-alone. Every sign-off figure of runs P23 and T26 equals that of runs P22 and
-T25 but the bench's wall-clock time (row *engine bench* below); the final DEFs and hand-off netlists of both levels equal release 1.2's
-byte for byte, and the GDS files differ only in their time stamps. Releases
-1.0, 1.1 and 1.2 stay buildable from their commits.
+- the partition's port budgets as numbers from its mean clock arrival, with
+  the source latency taken off, revised once from flat timing (versions 3 and
+  4, `constraints/v3/` and `constraints/`);
+- the partition's reset synchronizer fixed under its pin, and its timing
+  views written from its extracted parasitics;
+- the top's pixel port synchronizers fixed beside their pins, the output FIFO
+  and the register block in regions at the ends of the spine;
+- a trim after the tree that holds the top's mean clock arrivals, which the
+  neighbours clock at, within 2.4 ps of release 1.3's at SS, TT and FF;
+- the flow's estimates corrected: M6 and M7 at the sign-off's capacitance for
+  wires among neighbours, and the flow's pixel port margins set from its own
+  reading of release 1.1 against the sign-off's.
+
+The read path keeps its two-cycle read; the one trial of an early macro clock
+clocked the macros later, not earlier (plan, section *Read path* of the
+grade). The revised plan was reviewed, and the findings with their fixes and
+runs are in the design review's tables *Plan of the 1.6 GHz grade* and
+*Revised plan for the grade*.
+
+One `make signoff` from a clean checkout at commit 58ba293 rebuilt both levels to GDS, ran the full sign-off of the partition and of the top with `--record` (runs P32 and T38) and every own check: all 21 steps passed with no listed miss. The final DEFs equal those of runs P31 and T37 byte for byte. `make release` and `make handoff` then stopped when the machine's disk filled, before their results were written (run record *Closure sign-off of the grade*).
 
 | level | sign-off (`make signoff`) | release bars (`make release`) |
 |---|---|---|
-| `dof_stripe` | SIGNOFF PASS, 28 checks passed (run P23) | SIGNOFF PASS, 29 checks passed, the record against `runs/signoff.csv` among them |
-| `dof_engine` | SIGNOFF OPEN, 29 checks passed, open: ir (run T26) | SIGNOFF FAIL, 30 checks passed, failed: ir alone (the listed tool row: the release bars allow nothing open) |
+| `dof_stripe` | SIGNOFF PASS, 27 checks passed (run P32) | not completed: the run stopped on a full disk |
+| `dof_engine` | SIGNOFF OPEN, 27 checks passed, open: ir (run T38) | not completed: the run stopped on a full disk (listed miss `release_dof_engine`) |
 
 The top passes every check but the static IR drop, which stands in
 `signoff/pending` as a fault of the sign-off's IR step (a hardened partition's
 current is drawn in one column of its supply pins), so its run ends SIGNOFF
 OPEN and its release bars, which allow nothing open, fail on that step alone.
 The project's own drop check, which draws each partition's current along its
-pins, stands in for that step and passes. The ECO moved no other instance, and
-the frozen check of its sign-off passed (2 cells added, none moved or resized,
-7 nets rerouted). Its worst setup and hold equal release 1.1's to 0.001 ps
-(run T25 against T24, which run T26 repeats). Every
-port group and every flat figure moved by 0.01 ps or less, and the clock
-arrivals by 0.03 ps or less, but for `scan_out[11]`, which lost 1.58 ps of its
-8,355 ps of setup at SS to the coupling of a new wire beside its first net. The figures below
-come from runs P23 and T26 unless a row names another. The synthesis, layout
-and simulation tools behind the flow are listed in `tools/`.
+pins, stands in for that step and passes at the sign-off's power and with the
+macros' power scaled by 1.6/1.5. The figures below come from runs P32 and T38
+at commit 58ba293 unless a row names another. The synthesis, layout and
+simulation tools behind the flow are listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.6667 ns | met: setup +18.9 ps at SS, hold +12.6 ps at FF; SIGNOFF PASS | run P23, sign-off |
-| pixel clock, top, routed | 0.6667 ns | met: setup +11.6 ps at SS (`pix_out_valid`, against the stated arrival; +11.9 ps at `pix_in_valid` in release 1.0), hold +7.1 ps at FF | run T26 (the ECO on its base), sign-off |
-| pixel clock, engine flat | 0.6667 ns | met at SS and FF in both modes by every copy (+20.9 ps setup, +12.7 ps hold), every boundary and the top's own logic (+12.3 ps setup at SS, +7.1 ps hold at FF) | runs P23 and T26, flat timing |
-| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met: least setup +11.6 ps own and +12.3 ps flat (`pix_out_valid`, SS), least hold +23.0 ps (`scan_in[11]`, FF) in both; the hand-off set reads every group as the top's own sign-off (largest difference 0.00 ps) | runs P23 and T26: sign-off, flat port check, hand-off reading |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T26) |
-| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P23 |
-| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T26 |
-| utilization, as routed | none | partition 65.2%, top 88.5% (the partitions counted as macros) | runs P23 and T26, sign-off |
-| SLVT share of cells, as routed | at most 28% | partition 24.3%, top 6.9% | runs P23 and T26, own check |
-| power at the workload | none | partition 154.6 mW (136.1 mW of it in the memories), engine 1,249.8 mW (1,237.0 mW of it in the partitions) | runs P23 and T26, sign-off |
-| cells, as routed | about 345,000 | 377,233 (8 x 45,030 + 16,993), taps and fill left out | runs P23 and T26 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.201 ns (sign-off latency less the 0.365 ns source latency), skew 31.7 ps | run P23, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 604.7 ps | runs P23 and T26, clock tree measure |
-| skew | 60 ps in a partition, 120 ps overall | 30.6 ps, 56.0 ps | runs P23 and T26, clock tree measure |
-| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 12.3 ps (366.8 to 379.1 ps) | runs P23 and T26, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.80%; top 1.07% on VDD and 1.33% on VSS by the own check, sum 2.14% at most; the sign-off's IR step reads 6.02% on VDD and 4.76% on VSS (listed, open) | runs P23 and T26 |
-| routing | no overflow, no router violation | partition 8 gcell edges over at global route, one track each (open); top none; no router violation at either level, nor in the ECO's routing | runs P23 and T26 |
-| DRC and LVS | clean | clean at both levels on what the sign-off reads, a fifth of each die: 125 of 621 windows in the partition, 1,078 of 5,390 in the top (and 1,078 more in a second draw of release 1.0's layout, run T22) | runs P23 and T26, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P23 and T26 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100%, 6 unreachable points excluded | sign-off coverage, run T26 |
-| engine bench, all runs | under 40 s | 39.5 s with CI running beside it on the same machine, 30.7 s in a bench run alone on the idle machine (`signoff run --only bench`, same checkout) (the sign-off's RTL simulation time; 29.0 s in run T25, 21.3 s without the run `copies` in run T24) | sign-off bench, run T26, and a bench run alone on its checkout |
-| equivalence, final netlist to RTL | proved | proved at both levels: the top's netlist to `rtl/`, and the base's netlist to its copy with release 1.1's terms, with `scan_en` at 0 | runs P23 and T26, own check and sign-off |
-| scan shift, every chain | no wrong bit | 4 partition chains, 12 engine chains (the ECO adds no flip-flop) | runs P23 and T26, own check |
+| pixel clock, partition, routed | 0.625 ns (the grade; 0.6667 ns is the longest that the constraints may state) | met: setup +17.5 ps at SS, hold +11.3 ps at FF; SIGNOFF PASS | run P32, sign-off |
+| pixel clock, top, routed | 0.625 ns | met: setup +15.4 ps at SS, hold +5.5 ps at FF | run T38, sign-off |
+| pixel clock, engine flat | 0.625 ns | met at SS and FF in both modes by every copy (+26.9 ps setup, +11.3 ps hold), every boundary and the top's own logic (+12.9 ps setup at SS, +5.5 ps hold at FF) | runs P32 and T38, flat timing |
+| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met flat and in the top's own sign-off: least setup +32.1 ps (`rst_pix_n` to `u_stripe7`), least hold +21.7 ps (`ahb_haddr[2]`, FF); the hand-off reading was not run | runs P32 and T38: sign-off, flat port check, hand-off reading |
+| mean clock arrival of the top's registers | within 5 ps of release 1.3's (integration notes) | `clk_pix` +0.1, +1.4, +2.3 ps and `clk_fab` -0.4, -1.7, -2.3 ps at SS, TT, FF | run T38, own check (`make arrivals-dof_engine`) |
+| outline and pins | release 1.3's at both levels | held: 261.080 x 223.570 um with 159 pins, 1098.320 x 487.140 um with 257 pins | runs P32 and T38, own check (`make pins-LEVEL`) |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T38) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P32 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T38 |
+| utilization, as routed | none | partition 65.5%, top 88.5% (the partitions counted as macros) | runs P32 and T38, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 23.4%, top 11.2% | runs P32 and T38, own check |
+| power at the workload | none | partition 161.1 mW (141.8 mW of it in the memories), engine 1,302.6 mW (1,289.0 mW of it in the partitions) | runs P32 and T38, sign-off |
+| cells, as routed | about 345,000 | 397,199 (8 x 47,385 + 18,119), taps and fill left out | runs P32 and T38 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.207 ns (sign-off latency less the 0.365 ns source latency), skew 26.6 ps | run P32, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 623.1 ps | runs P32 and T38, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.3 ps, 64.5 ps | runs P32 and T38, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 6.9 ps (372.7 to 379.5 ps) | runs P32 and T38, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.78%; top 1.229% on VDD and 1.389% on VSS by the own check (1.250% and 1.470% with the macros' power x 1.6/1.5), sum 2.099% at most (2.222% scaled); the sign-off's IR step reads 6.27% and 4.96% (listed, open) | runs P32 and T38 |
+| routing | no overflow, no router violation | partition 35 gcell edges over at global route, top 9 (open); no router violation at either level | runs P32 and T38 |
+| DRC and LVS | clean | clean at both levels on what the sign-off reads: 125 of 621 windows in the partition, 1,078 of 5,390 in the top | runs P32 and T38, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P32 and T38 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100% | sign-off coverage, run T38 |
+| engine bench, all runs | under 40 s | 25.1 s | sign-off bench, run T38 |
+| equivalence, final netlist to RTL | proved | proved at both levels, with `scan_en` at 0 | runs P32 and T38, own check and sign-off |
+| scan shift, every chain | no wrong bit | 4 partition chains (8,699 flops), 12 engine chains (73,378 flops) | runs P32 and T38, own check |
 
-What is closed: timing of both levels at every corner and mode, the engine's
-ports against the clock arrival that the integration notes state in the top's
-own sign-off, flat and from the hand-off set alike, flat timing of the engine,
-the clock tree (insertion, skew, pin window), the outlines, the SLVT share,
-crossings, LVS, the sampled DRC, equivalence, scan shift, the four-state
-check, coverage, mutants and the throughput goal. Release 1.2 closed the
-double send of a configuration copy after a pixel reset, and release 1.3 puts
-that change into `rtl/` and its test into `tb/`, so that the released netlist
-equals the RTL as committed. What is open is listed under
-*Open items* with its best figure and cause.
+What is closed: timing of both levels at every corner and mode at 0.625 ns,
+the engine's ports against the clock arrival that the integration notes
+state, the mean clock arrivals that the neighbours clock at, the outlines and
+pins of release 1.3, flat timing of the engine, the clock tree (insertion,
+skew, pin window), the SLVT share, crossings, LVS, the sampled DRC,
+equivalence, scan shift, the four-state check, coverage, mutants and the
+throughput goal. What is open is listed under *Open items* with its best
+figure and cause.
 
-The partition's picture was drawn from run P19, whose layout runs P20 to P23
-repeat byte for byte, and the top's from the ECO of run T25, whose layout run
-T26 repeats byte for byte. Besides its 5
-changed and 2 new nets, the ECO's final DEF routes every net as release 1.1
-does. Short excerpts of the sign-off and release reports are in the run records
-*Functional ECO of the top* (releases 1.2 and 1.3) and *Closure sign-off*
-(releases 1.0 and 1.1), the port timing in *Top ports in flat timing* and *Top ports from the
-hand-off set*, and the figures of each level's last run are in
-`runs/signoff.csv`. All figures in this README come from commit a0b6632 and its
-runs unless a row names another.
+Both layout pictures are drawn from the release layouts. Short excerpts of the
+sign-off and release reports are in the run record *Closure sign-off of the
+grade*, and the figures of each level's last run are in `runs/signoff.csv`.
+All figures in this README come from commit 58ba293 and its runs unless a row
+names another.
 
 ## Building and testing
 
@@ -140,33 +135,25 @@ runs, are listed in `tools/README.rst`.
 
     make test        # CI (scripts/ci.sh)
     make signoff     # the sign-off run (scripts/signoff.sh), outside CI
-    make gds views-dof_stripe   # both levels to GDS, with the partition's views; the top as released, the ECO on its base
-    make final-dof_engine_base  # the ECO's base alone: release 1.1's top, from rtl/ with eco/base_rtl.patch, into build/dof_engine_base
-    make eco-base eco-final eco-diff-dof_engine   # the base is release 1.1's, the released top release 1.2's; the ECO's change list
+    make gds views-dof_stripe   # both levels to GDS, with the partition's views
+    make pins-dof_stripe pins-dof_engine   # each final DEF against release 1.3's outline and pins
+    make read-path-dof_stripe   # the row-bank read path at placement and after the tree
     make release     # after make signoff, in the same checkout: the release bars of both levels
     make handoff     # after make signoff: the hand-off set of each level, with a manifest
     make handoff-ports-dof_engine   # after make handoff: the top's ports read from its hand-off set alone
     make flat-dof_engine flat-ports-dof_engine clock-tree-dof_engine   # after the sign-off runs
+    make arrivals-dof_engine port-budgets-dof_stripe   # after the sign-off runs: the clock arrivals against the integration notes, the partition's own port slack
     make flow-ports-dof_engine cell-trace-dof_engine   # after the sign-off runs: the flow's port margins, and the two cells where the timers differ
     make cases       # regenerates tests/cases from the reference model
     make mutant-proofs   # the surviving mutants proved equal at their module's ports, two caught ones refuted
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
-with fixed core counts, and each leaves a log in `build/ci`. From a clean clone
-at the release commit a0b6632 with an empty HOME, `.ci/run` passed all 19 steps
-in 20 minutes, most of it in the top's mutants, beside the release's own runs;
-its function step ran the engine bench's run `copies` on `rtl/` and `tb/`.
-The sign-off's lock comparison printed N/A there, having nothing outside the
-clone to compare with. Later commits change run records and documents, and
-add the proofs of the surviving mutants with their make target and CI step;
-no RTL, bench, constraint or layout file changed. CI on the landing of 32294b1 stopped
-after 137 s when the machine's disk was full ("No space left on device" in
-the flow and bench steps), before any check had run to its end. With space
-freed, `.ci/run` passed all 19 steps in 16.5 minutes in a clean clone of
-32294b1 with an empty HOME; the engine bench read 29.6 s there. At f8b4508,
-which adds the mutant proofs, it passed all 20 steps in 19 minutes in a clean
-clone with an empty HOME: the proofs gave 5 survivors equivalent and both
-controls refuted in 161 s, and the engine bench read 26.6 s.
+with fixed core counts, and each leaves a log in `build/ci`. Its flows run at
+the sign-off's 8 threads, so that CI builds the released layouts; the top's
+route step is a listed miss (`route_dof_engine`, the flow's own hold reading of
+-0.86 ps where the sign-off meets hold). CI was not run on a clean clone of the
+grade's commits before landing; at release 1.3 (a0b6632) `.ci/run` passed all
+19 steps in 20 minutes with an empty HOME.
 
 | step | check |
 |---|---|
@@ -174,15 +161,13 @@ controls refuted in 161 s, and the engine bench read 26.6 s.
 | `function_<level>` | `signoff run --only lock,design,bench,mutants,coverage`, on `rtl/` and `tb/` |
 | `mutant_proofs` | the mutants that survive the benches proved to change no output of their module, and two caught mutants refuted by the same set-up (after `function_dof_engine`) |
 | `flow_dof_stripe` | the partition at full size through routing to its final database, GDS and views |
-| `flow_dof_engine_base` | the ECO's base: release 1.1's top, from `rtl/` with `eco/base_rtl.patch`, at full size on those views, through routing, the routed timing ECO and its final stage |
-| `flow_dof_engine` | the functional ECO on the base's final database, its final stage and GDS (the top as released), and synthesis of `rtl/` |
-| `route_<level>` | router violations after detailed routing and the timing ECO (the base) or after the functional ECO (the top), supply connections, and setup and hold of the final database on the flow's own extraction at SS and FF |
+| `flow_dof_engine` | the top at full size on those views, through routing, the routed timing ECO, its final stage and GDS |
+| `route_<level>` | router violations after detailed routing and the top's timing ECO, supply connections, and setup and hold of the final database on the flow's own extraction at SS and FF |
 | `early_<level>` | `signoff run --early` on the placed DEF |
 | `check_<level>` | floorplan and scan targets of the floorplan, placed and final DEFs, and the SLVT share |
-| `equiv_<level>` | the final netlist proved equal to the RTL: the partition's and the top's to `rtl/`, the base's to its copy with release 1.1's terms |
+| `equiv_<level>` | the final netlist proved equal to `rtl/` |
+| `pins_<level>` | the final DEF's outline and pins against release 1.3's tables (`scripts/pin_table.py`) |
 | `power_sources` | the top's committed supply feed points against its floorplan |
-| `eco_base` | the base's RTL copy and final DEF are release 1.1's (`eco/base.sha256`) |
-| `eco_final` | the top's final DEF is release 1.2's (`eco/final.sha256`) |
 
 The flow stops on a net that routing leaves open. The route step fails on any
 router violation and on negative slack, unless `signoff/pending` has a slack
@@ -191,13 +176,9 @@ views, so the partition is built through its final stage, which takes under a
 minute more than routing.
 
 `make signoff` rebuilds both levels to GDS, the partition's views before the
-top: the base with its routed timing ECO, checked against release 1.1, then
-the functional ECO, checked against release 1.2, with its change list. It
-then runs the full sign-off of the partition and after it that of the top
-(`signoff/dof_engine.toml`), which reads the partition's report, each with
-`--record` so that `runs/signoff.csv` gets its figures. The base is not
-signed off: its sign-off is release 1.1's. The own checks follow, on the
-released layout where they concern the top:
+top, and runs the full sign-off of the partition and after it that of the top,
+which reads the partition's report, each with `--record` so that
+`runs/signoff.csv` gets its figures. The own checks follow:
 
 | step | check |
 |---|---|
@@ -207,9 +188,11 @@ released layout where they concern the top:
 | `flat_ports_dof_engine` | every port group flat at SS and FF in both modes against the clock arrival that the integration notes state, which the flat session takes from the top's sign-off report (`scripts/check_flat_ports.py`); fails on a miss, on a reference more than 1 ps from that figure, or where the top's own registers measured flat lie more than 1 ps from it |
 | `port_terms_dof_engine` | the worst path of each port group, flat and in the top's own timing, term by term, for the run records |
 | `clock_tree_dof_engine` | insertion delay and skew of `clk_pix` over both levels |
-| `ir_sum_dof_engine` | static drop of the top added to the partitions' own (`scripts/ir_sum.py`) |
+| `ir_sum_dof_engine` | static drop of the top added to the partitions' own (`scripts/partition_ir.py`, `scripts/ir_sum.py`), at the sign-off's power and with the macros' power scaled by 1.6/1.5 |
+| `arrivals_dof_engine` | the top's mean clock arrivals at SS, TT and FF within 5 ps of the integration notes' table (`scripts/check_arrivals.py`) |
+| `pins_<level>` | the final DEF's outline and pins against release 1.3's tables |
 | `check_<level>` | floorplan and scan targets, and the SLVT share |
-| `equiv_<level>` | the final netlist proved equal to the RTL: the partition's and the top's to `rtl/`, the base's (`equiv_dof_engine_base`) to its copy with release 1.1's terms |
+| `equiv_<level>` | the final netlist proved equal to `rtl/` |
 
 Every step runs even after an earlier one has failed, and the run ends with a
 summary of the steps, whose logs are in `build/signoff/steps`. Its first step
@@ -238,10 +221,9 @@ make from committed files:
 | deliverable | where |
 |---|---|
 | the partition's GDS and abstract: LEF, and Liberty at SS, TT and FF, each corner written in a session of its own from constraints without a driving cell | `make views-dof_stripe`, in `build/dof_stripe/views` |
-| both versions of the partition constraint set | `constraints/dof_stripe_*.sdc` (version 2) and `constraints/v1/` (version 1, as it was), with each change, its reason and its flat figure in the plan's table of version 2 |
-| the top's GDS and abstract, after the ECO | `make gds-dof_engine views-dof_engine`, in `build/dof_engine` |
-| the ECO's change list against release 1.1's layout | `make eco-diff-dof_engine`, and the run record *Functional ECO of the top* |
-| flat slack per instance before and after the revision, at SS and FF in both modes | `runs/flat-before.csv` (runs P13 and T14) and `runs/flat-after.csv` (runs P19 and T22, with the former port reference), as tables in the run record *Partition budget revision, flat timing* |
+| the partition constraint set in each version | `constraints/dof_stripe_*.sdc` (version 4, the grade's), `constraints/v3/` (the grade's first), `constraints/v2/` (release 1.3's) and `constraints/v1/`, with each change, its reason and its flat figure in the plan's tables of versions 2, 3 and 4 |
+| the top's GDS and abstract | `make gds-dof_engine views-dof_engine`, in `build/dof_engine` |
+| flat slack per instance before and after the revision, at SS and FF in both modes | the grade: `runs/grade-flat-before.csv` (version 3, runs P28 and T30) and `runs/grade-flat-after.csv` (version 4, the release runs), as tables in the run record *Flat timing of the grade*; release 1.0: `runs/flat-before.csv` and `runs/flat-after.csv` in *Partition budget revision, flat timing* |
 | the engine's ports against the stated clock arrival, in the top's own sign-off and flat, and each port group's worst path term by term | the run record *Top ports in flat timing*, with the generated *Port paths term by term* and the paths themselves (`runs/port-paths.txt`) |
 | the top's ports read from its hand-off set alone | `make handoff-ports-dof_engine` after `make handoff`, and the generated run record *Top ports from the hand-off set* |
 
@@ -251,10 +233,7 @@ SPEF at SS and FF, and the SDC of each mode at SS and at FF (written out on the
 final netlist and that corner's parasitics, one corner a session, so that each
 port delay holds that corner's number) into `build/handoff/LEVEL`, with a
 `MANIFEST.rst` that names each file's content and corner, the commit and the
-run (`make handoff RUN_dof_stripe=P23 RUN_dof_engine=T26`). The top's set is
-the ECO's: its netlist, DEF, GDS, parasitics and constraints come from run T26,
-its LEF is release 1.1's and its Liberty differs only in the area and one
-entry of a typical arc (integration notes, section on the ECO). It redoes no stage
+run (`make handoff RUN_dof_stripe=P32 RUN_dof_engine=T38`). It redoes no stage
 whose inputs are unchanged, and nothing it writes is committed. `make
 handoff-ports-dof_engine` then times the top's ports at SS and FF in both modes
 from the hand-off set alone (its netlist, parasitics and written constraints,
@@ -262,12 +241,9 @@ the partition's hand-off Liberty and the kit's cell libraries) and fails unless
 every port group equals the top's own timing on the sign-off's database within
 0.05 ps; it was seen to fail when FF was timed with the SS constraints. The
 sets of releases 1.0, 1.1, 1.2 and 1.3 were built so from runs P20 and T23, P21
-and T24, P22 and T25, and P23 and T26; the top in them is not signed off (SIGNOFF OPEN on the
-listed IR step). Release 1.3's set equals release 1.2's file for file, but for
-the time stamps inside the GDS and SPEF files, the manifests and the logs of
-the SDC writing. The
-manifests of the release 1.3 set are committed in
-`runs/handoff/`. What
+and T24, P22 and T25, and P23 and T26, in which the top was built as release
+1.1's layout with a functional ECO (integration notes, section on the ECO).
+The grade's set was started from runs P32 and T38 and stopped on a full disk; it is not built yet. What
 integration must provide and may assume is in the integration notes.
 
 ## RTL freeze
@@ -278,7 +254,9 @@ consensus term of the former choice). Line and branch coverage runs in CI
 within the sign-off's coverage check, against the 90% bars. A later RTL change
 needs a reason from a report, a review or a failing test. Two were made
 in `rtl/` after it, and a third, made as the ECO of release 1.2, joined `rtl/` in
-release 1.3:
+release 1.3. The 1.6 GHz grade changes no RTL: its baseline groups closed by
+placement, clocking and constraints (plan, section *Speed grade at 0.625 ns*),
+and the benches are those of release 1.3 byte for byte.
 
 | commit | change | reason |
 |---|---|---|
@@ -288,57 +266,56 @@ release 1.3:
 
 ## Open items
 
-- The sign-off's IR step reads the top's drop as 6.02% on VDD and 4.76% on
-  VSS against 2% (runs T22 to T26; signoff 1.6d, tried again in releases
-  1.1, 1.2 and 1.3, on the ECO's layout in runs T25 and T26, and once more
-  after release 1.3, as the IR step alone on run T26's layout, with the same
-  figures and a current file equal to T26's byte for byte). It puts each partition's whole current on its
-  instance and draws it at the midpoints of the partition's 41 M6 supply pins,
-  all in one column at its centre, where the partition's own grid draws it
-  along every pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
-  `signoff/pending` says what was seen (run record *Top power grid and static IR drop*), and the
-  own checks stand in: `scripts/partition_ir.py` draws each partition's
-  current along its pins and reads 1.07% on VDD and 1.33% on VSS, and
-  `scripts/ir_sum.py` adds the partition's own 0.80% for 2.14% at most (2.135% in runs T25 and T26)
-  against 3%. Until that step is fixed the top can't reach SIGNOFF PASS.
-- The partition's global route ends with 8 gcell edges over capacity by one
-  track each (runs P19 to P21), in the band above bank 3. Three changes took it from
-  990 edges (run P11): the banks numbered in a serpentine with the gaps
-  between groups kept free and the placer's route target at 80% (16 edges in
-  run P12, 59 with the later netlist and constraints of run P18), M3 straps
-  under the M5 straps over the band with fewer M4 pads (11), and the facing
-  memories moved together (8). What is left is demand:
-  about 19.7 route crossings a gcell row against at most 24 there. Detailed
-  routing ends with no violation. The run record *Partition clock tree, routing and GDS* has the
-  trials.
+- The sign-off's IR step reads the top's drop as 6.27% on VDD and 4.96%
+  on VSS against 2% in run T38 (signoff 1.6d), as it read 6.02% and 4.76% in
+  runs T22 to T26. It puts each partition's whole current on its instance and
+  draws it at the midpoints of the partition's 41 M6 supply pins, all in one
+  column at its centre, where the partition's own grid draws it along every
+  pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
+  `signoff/pending` says what was seen (run record *Top power grid and static
+  IR drop*), and the own checks stand in: `scripts/partition_ir.py` draws each
+  partition's current along its pins and `scripts/ir_sum.py` adds the
+  partition's own drop, at the sign-off's power (1.389% at the top, 2.099% summed) and with the macros'
+  power scaled by 1.6/1.5 (1.470% and 2.222%), against 2% and 3%. Until that step
+  is fixed the top can't reach SIGNOFF PASS, and its release run fails on it
+  alone (`release_dof_engine`).
+- Global routing ends over capacity on 35 gcell edges of the
+  partition and 9 (11 tracks) of the top in the released layouts (runs P32 and T38),
+  where release 1.3 had 8 and none. Detailed routing ends with no violation at
+  either level. The partition's overflow moved between 8 and 35 edges over the
+  grade's runs with no change of its floorplan, and one trial (the placer's
+  route target at 70%, run P29) made it worse; no change that removes it was
+  found (run record *Closure of the 0.625 ns grade*).
+- The arrival trim's target for `clk_pix` rests on the sign-off's reading of
+  one layout of this partition (run T35): the flow reads the mean before
+  routing 44 to 63 ps above the sign-off, by a figure that follows the tree
+  that the tree builder grows. A partition rebuilt to another tree needs the
+  offset read again from one sign-off of the top. The partition clock pins end
+  0.5 ps inside the top of their 0.35 to 0.38 ns window (379.5 ps).
+- The flow's own reading of the top's final database gives hold -0.86 ps at
+  `u_port_out.full[1]` (from `pix_out_ready`), where the sign-off meets hold at
+  every endpoint of the same layout; the flow reads input hold about 30 ps
+  worse than the sign-off, and its margin takes 20 ps of that off. The CI step
+  `route_dof_engine` stands in `signoff/pending` with that reason.
+- The layout flow still times both corners in one session with a reference
+  register for the ports. Its pixel port margins take off its reading of
+  release 1.1 against the sign-off (run record *Port margins of the layout
+  flow*); the flow's reading of the grade's layouts against the sign-off was not taken. The partition's flow keeps a reference register too
+  and reads its inputs about 10 ps worse and its outputs better than its
+  sign-off, which judges the partition by numbers.
 - Two cells of the port paths read differently in the flat check's timer (the
-  router's) and the sign-off's, traced in the run record *Top ports in flat
-  timing*: at `rebuffer1317` the sign-off's timer gives a NAND2's output the
-  slower slew of its two inputs and the router's the path's own, so the flat
-  setup of `pix_in_ready` reads 3.4 ps better than the sign-off (+39.0 ps
-  against +35.6 ps); at `remap3694` slew, load and parasitics are equal, and
-  the router's path takes 3.97 ps for an arc whose every table gives 10.6 ps
-  or more after derate, which makes flat hold at `pix_out_ready` 6.6 ps more
-  pessimistic. The cause inside the router's timer was not found.
-- The layout flow times both corners in one session and so keeps a reference
-  register for the ports. Against the sign-off it reads the inputs 30 to 42 ps
-  worse, so its 10 ps input margins add nothing and cost hold buffers, and it
-  reads output hold up to 18.3 ps better (`pix_in_ready`), with no margin
-  there (run record *Port margins of the layout flow*). The margins were kept,
-  since the layout meets and a change would move it for no gain in the
-  contract.
-- The partition's own constraints still take a reference register, which the
-  sign-off's timer reads at its late or early arrival. Its ports are inside
-  the engine and are judged flat, where every boundary meets (run record
-  *Partition budget revision, flat timing*).
-- The top's release run fails on its IR step alone, which allows no open
-  item; it stands in `signoff/pending` as `release_dof_engine`.
-- The sign-off's DRC reads a fifth of each die. On the top it passed on the
-  1,078 windows of its own draw (run T22) and on 1,078 more of a second draw
-  (`--seed 2`, same layout); the two draws read at most 2,156 of the 5,390
-  windows, and the others were not read. The releases' runs T23 and T24 drew
-  their windows as run T22 did, with the default seed; runs T25 and T26 read
-  1,078 windows of the ECO's layout with the default seed as well.
+  router's) and the sign-off's, traced on release 1.1 in the run record *Top
+  ports in flat timing*: at a NAND2 the sign-off's timer takes the slower slew
+  of its two inputs, and at an OAI221 the router's path took 3.97 ps for an arc
+  whose tables give 10.6 ps or more. The cause inside the router's timer was
+  not found, and the trace was not repeated on the grade's layout.
+- The sign-off's DRC reads a fifth of each die: 125 of 621 windows in the partition and 1,078 of 5,390 in the top (runs P32 and T38); the other
+  windows were not read.
+- The read path keeps the macros clocked about 15 ps after the registers that
+  capture their data; the one trial to clock them early clocked them later,
+  and a branch of the tree of their own was not tried.
+- The engine bench's time is a wall-clock figure and depends on the load of
+  the machine: 25.1 s in run T38 against the bound of 40 s.
 - The bench run `copies` observes copies at the ports alone, which leaves
   three limits. It can't tell a commit in the cycle in which `STATUS[1]` falls
   from one a cycle before, since that cycle holds the write and no read (both
@@ -349,15 +326,6 @@ release 1.3:
   traffic it tells one copy from more than one, not how many; exact counts
   come from its idle trials. Only its commit one cycle before the fall of
   `STATUS[1]` catches a resend without `!pending`.
-- The ECO's change to the top's own timing is the coupling of its new wires:
-  `scan_out[11]` lost 1.58 ps of 8,355 ps of setup at SS, and the sign-off's
-  worst setup moved by 0.001 ps (run T25 against T24, and run T26 reads as
-  T25).
-- The engine bench's time is a wall-clock figure and depends on the load of
-  the machine: with the run `copies` it read 30.7 s alone, 31.7 s in the
-  release run and 39.5 s in run T26, where CI ran beside the sign-off, against
-  the bound of 40 s. A sign-off run beside other jobs can come near that
-  bound.
 - The assertions of `gather_array` and `normalizer` fire from a random start
   before the reset has acted, so the benches turn every assertion off until
   reset. Those of `row_banks` wait for the first reset and hold from a random
@@ -373,7 +341,3 @@ release 1.3:
   allows, so no test can tell it apart. The proofs are of the RTL at zero
   delay, and the document *Mutant proofs* gives their model, input rules and
   run times.
-- The flow estimates the capacitance of M6 and M7 at the trunk's value, about
-  19% light for other nets on those layers before routing. The routed ECO and
-  the sign-off time the extracted layout, so only the flow's early repairs see
-  it.
