@@ -43,13 +43,16 @@ define orfs
 		$(2)
 endef
 
-# slack of the final database of level $(1) at both corners; $(2) and $(3) add slow and fast libraries,
-# and $(4) names another results folder than the level's
+# slack of the final database of level $(1) at the slow and the fast corner, a session each; $(2) and $(3)
+# add slow and fast libraries, and $(4) names another results folder than the level's
 define route_timing
-	SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(2)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(3)" \
-	ODB_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.odb SDC_FILE=constraints/$(1)_func.sdc \
-	SPEF_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.spef \
-	$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) scripts/route_timing.tcl
+	for corner in slow fast; do \
+		TIMING_CORNER=$$corner SLOW_LIB_FILES="$(SLOW_LIBS) $(MEMORY_LIBS) $(2)" \
+		FAST_LIB_FILES="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(MEMORY_LIBS) $(3)" \
+		ODB_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.odb SDC_FILE=constraints/$(1)_func.sdc \
+		SPEF_FILE=$(or $(4),$(call ORFS_RESULTS,$(1)))/6_final.spef \
+		$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) scripts/route_timing.tcl || exit 1; \
+	done
 endef
 
 # a DEF beside each saved database, since OpenROAD can't read the router's own .odb
