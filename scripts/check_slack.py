@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -69,45 +68,76 @@ if final is not None:
         else:
             fail("%s: %s is not reported as connected" % (args.final, net))
 
-# slack, against the sign-off's pending rows for this level
-listing = []
+# the one figure that signoff/pending may list for this step, written at the start of its reason as
+# "hold -2.12 ps at ENDPOINT", with the endpoint's pin as the timing report names it
+step = "route_" + args.level
+listed = None
 try:
     with open(args.pending) as handle:
         for line in handle:
             fields = line.split(None, 1)
-            if fields and not fields[0].startswith("#") and ":" in fields[0]:
-                listing.append(fields[0])
+            if fields and fields[0] == step:
+                match = re.match(r"(setup|hold) (-\d+\.\d+) ps at (\S+)", fields[1] if len(fields) > 1 else "")
+                if not match:
+                    fail("%s: the row %s does not begin with 'setup|hold SLACK ps at ENDPOINT'" % (args.pending, step))
+                else:
+                    listed = (match.group(1), float(match.group(2)), match.group(3).rstrip(":,."))
 except OSError as error:
     fail("no pending list: %s" % error)
 
-
-def listed_slack():
-    for key in listing:
-        parts = key.split(":")
-        if fnmatch.fnmatchcase(args.level, parts[0]) and parts[1] == "slack":
-            return key
-    return None
-
-
+# worst slack of each kind over the corners, a session each, and the violating endpoints of the
+# endpoint tables, which list the ten worst of each group
+violations = []
 timing = read(args.timing, "timing report")
 if timing is not None:
+    corners = re.findall(r"^corner (\S+)\s*$", timing, re.M)
+    if sorted(corners) != ["fast", "slow"]:
+        fail("%s: expected the sessions of the slow and the fast corner, found %s" % (args.timing, corners or "none"))
     for kind, pattern in (("setup", r"^worst slack max (\S+)\s*$"), ("hold", r"^worst slack min (\S+)\s*$")):
-        value = one(timing, pattern, args.timing)
-        if value is None:
+        values = re.findall(pattern, timing, re.M)
+        if len(values) != 2:
+            fail("%s: expected two lines matching '%s', one a corner, found %d" % (args.timing, pattern, len(values)))
             continue
         try:
-            slack = float(value)
+            slack = min(float(value) for value in values)
         except ValueError:
-            fail("%s: unreadable %s slack '%s'" % (args.timing, kind, value))
+            fail("%s: unreadable %s slack in %s" % (args.timing, kind, values))
             continue
         print("%s %s slack %.2f ps" % (args.level, kind, slack))
-        if slack >= 0:
-            continue
-        key = listed_slack()
-        if key:
-            print("  negative, listed in %s as %s" % (args.pending, key))
-        else:
-            fail("negative %s slack is not listed in %s" % (kind, args.pending))
+    kind = None
+    for line in timing.splitlines():
+        header = re.match(r"(max|min)_delay/\S+ group \S+\s*$", line)
+        if header:
+            kind = "setup" if header.group(1) == "max" else "hold"
+        elif line.startswith("Startpoint"):
+            kind = None
+        elif kind and line.endswith("(VIOLATED)"):
+            row = re.match(r"(\S+) \(\S+\)\s+\S+\s+\S+\s+(-\d+\.\d+) \(VIOLATED\)$", line)
+            if row:
+                violations.append((kind, float(row.group(2)), row.group(1)))
+            else:
+                fail("%s: unparsed endpoint line '%s'" % (args.timing, line))
+    violations = sorted(set(violations))
+    for kind, value, endpoint in violations:
+        print("  %s %.2f ps at %s" % (kind, value, endpoint))
+    negative = [kind for kind in ("setup", "hold")
+                if re.search(r"^worst slack %s -" % ("max" if kind == "setup" else "min"), timing, re.M)]
+    if negative and not violations:
+        fail("%s: negative slack, but no violated endpoint in the endpoint tables" % args.timing)
+
+if failures:
+    pass
+elif not violations:
+    if listed:
+        print("the route step meets timing, so the row %s in %s must go" % (step, args.pending))
+else:
+    only = len(violations) == 1 and listed and violations[0][0] == listed[0] and \
+        abs(violations[0][1] - listed[1]) < 0.005 and violations[0][2] == listed[2]
+    if only:
+        print("ONLY LISTED: %s %.2f ps at %s, as %s lists it" % (listed + (args.pending,)))
+        failures.append("listed")
+    else:
+        fail("negative slack beyond the figure that %s lists for %s" % (args.pending, step))
 
 print("%s: %s" % (args.level, "%d failures" % len(failures) if failures else "PASS"))
 sys.exit(1 if failures else 0)

@@ -20,8 +20,10 @@ ready() {
     python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/dof_stripe/report.json'))['verdict'] != 'PASS')"
 }
 
+# the run's verdict, and the checks that it did not pass, judged against the tool rows
 release() {
   signoff run signoff/$1.toml --release -j $2 --out build/release/$1
+  python3 scripts/release_items.py $1 build/release/$1/report.json
 }
 
 step checkout ready

@@ -1,7 +1,9 @@
-# slack of a routed database on the flow's own extraction, worst over the slow and fast corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+# slack of a routed database on the flow's own extraction, at the corner that TIMING_CORNER names
+# Each corner is read in a session of its own, as the sign-off reads it. With both corners loaded the
+# port delays cannot count from the mean clock arrival, and the constraints fall back to a reference
+# register, whose arrival scales otherwise between the corners than the port registers' own.
+set corner $::env(TIMING_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 
@@ -12,6 +14,7 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+puts "corner $corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

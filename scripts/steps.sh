@@ -50,7 +50,9 @@ after() {
 }
 
 # one line a step; fails on a failed step that signoff/pending does not list under the step's
-# name, and on a listed step that passes, whose row has to be removed
+# name, on a listed step that passes, whose row has to be removed, and on a listed step whose log
+# lacks the line 'ONLY LISTED', by which the step's own check says that the row's figure is all that
+# failed
 summary() {
   local failed=0 listed=0 passes=0 name result seconds reason verdict
   echo
@@ -65,9 +67,13 @@ summary() {
         passes=$((passes + 1))
         echo "PASS  $name ($seconds s)${verdict:+, $verdict}"
       fi
-    elif reason=$(listed_reason "$name"); then
+    elif reason=$(listed_reason "$name") && grep -q '^ONLY LISTED' "$logs/$name.log"; then
       listed=$((listed + 1))
       echo "MISS  $name ($seconds s), listed: $reason"
+    elif reason=$(listed_reason "$name"); then
+      failed=$((failed + 1))
+      echo "FAIL  $name ($seconds s): fails beyond the figure that signoff/pending lists, log in $logs/$name.log"
+      tail -n 12 "$logs/$name.log" | sed 's/^/      /'
     else
       failed=$((failed + 1))
       echo "FAIL  $name ($seconds s)${verdict:+, $verdict}, log in $logs/$name.log"
