@@ -374,11 +374,25 @@ at a frame boundary. It holds ``pix_in_ready`` low at the frame boundary until
 then.
 
 Busy and the pixel side's reset status cross as levels through two-flop
-synchronizers. Frame done crosses as a toggle through three flops, one more
-than the reset status, so that the status never arrives later than a toggle
-that the same reset cleared. While the synchronized status shows the pixel side
-in reset, and after a fabric reset, the fabric's reference follows the toggle
-without raising an event.
+synchronizers. Frame done is counted from pixels that have passed the port and
+must survive a pixel reset that follows at once, so it travels apart from the
+parity. The last stage registers a pulse as it flips the parity, and the pulse
+goes back along the chain through one register per column. These registers,
+and a toggle at the left edge that the pulse flips, have no pixel reset. The
+toggle crosses to ``clk_fab`` through a two-flop synchronizer, and the register
+block counts each change.
+
+The toggle is defined by the fabric reset instead, through a four-phase
+handshake of its own. In reset the register block drops its request. The pixel
+side holds the toggle at 0 while its synchronized request is low and returns
+the request as its acknowledge, registered at the same edge as the toggle. The
+register block raises the request again once the acknowledge has fallen, and
+starts counting one cycle after the acknowledge has risen, so that a toggle
+that resolves a cycle late in its own synchronizer is still seen against a
+reference of 0. A frame whose pulse reaches the left edge while the request is
+low is not counted. The request rises at most four ``clk_fab`` cycles after the
+reset is released, so only frames that complete in the reset or just after it
+can go uncounted, and counting starts only once ``clk_pix`` runs.
 
 Resets
 ------
@@ -535,9 +549,11 @@ The 5% derates therefore fall on the engine's side of a port path only: the
 port register's clock is read at its late arrival for output setup and at its
 early arrival for input setup, about 0.03 ns from its midway arrival at SS.
 
-The layout flow times both corners in one session, where no one number is
-right at both, so it keeps the register nearest the mean at every corner as
-its reference pin, and works to pixel budgets 10 ps tighter than the sign-off
+The layout flow's repairs time both corners in one session, where no one
+number is right at both, so they keep the register nearest the mean at every
+corner as their reference pin. The route step's reading of the final
+database takes one corner a session and the numbers, as the sign-off does.
+The repairs work to pixel budgets 10 ps tighter than the sign-off
 on setup at every pixel port and on hold at the pixel inputs. On release 1.1
 (run record *Port margins of the layout flow*) the flow reads the outputs'
 setup within 5 ps of the sign-off without its margin (``pix_in_ready`` 0.9 ps

@@ -18,7 +18,9 @@ module ahb_regs (
   input  logic        cfg_ack,
   input  logic        pixel_busy,
   input  logic        pixel_alive,
-  input  logic        pixel_frames
+  output logic        frames_request,
+  input  logic        frames_ack,
+  input  logic        frames_toggle
 );
 
   localparam int CTRL       = 0;
@@ -200,7 +202,9 @@ module ahb_regs (
 
   // status and frame events
   logic        busy_seen;
+  logic        frames_ack_seen;
   logic        frames_seen;
+  logic        frames_counting;
   logic        frames_reference;
   logic        frame_event;
   logic [31:0] frames;
@@ -213,20 +217,38 @@ module ahb_regs (
     .q   (busy_seen)
   );
 
-  // one stage more than the alive status, so that a pixel reset is seen before the toggle it clears
-  sync_2ff #(
-    .STAGES (3)
-  ) u_frames_sync (
+  sync_2ff u_frames_ack_sync (
     .clk (clk),
-    .d   (pixel_frames),
+    .d   (frames_ack),
+    .q   (frames_ack_seen)
+  );
+
+  sync_2ff u_frames_sync (
+    .clk (clk),
+    .d   (frames_toggle),
     .q   (frames_seen)
   );
 
+  // the request is dropped in reset and raised again once the pixel side has answered the drop, and
+  // so cleared its toggle. Counting starts a cycle after the acknowledge, since the toggle, which changes
+  // at the same pixel edge, may resolve a cycle later in its own synchronizer.
   always_ff @(posedge clk) begin
-    frames_reference <= frames_seen;
+    if (!rst_n) begin
+      frames_request  <= 1'b0;
+      frames_counting <= 1'b0;
+    end else begin
+      if (!frames_ack_seen) begin
+        frames_request <= 1'b1;
+      end
+      frames_counting <= frames_request && frames_ack_seen;
+    end
   end
 
-  assign frame_event = alive_seen && frames_seen != frames_reference;
+  always_ff @(posedge clk) begin
+    frames_reference <= frames_counting && frames_seen;
+  end
+
+  assign frame_event = frames_counting && frames_seen != frames_reference;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,6 +7,10 @@ module cfg_receiver (
   output logic        alive,
   input  logic        frame_start,
   input  logic        frame_parity,
+  input  logic        frame_complete,
+  input  logic        frames_request,
+  output logic        frames_ack,
+  output logic        frames_toggle,
   input  logic        at_boundary,
   input  logic        input_ready,
   output logic        waiting,
@@ -52,7 +56,6 @@ module cfg_receiver (
   end
 
   // alive stays low for 32 cycles after the reset, so that the fabric sees even a short reset
-  // and the cleared frame toggle reaches the fabric before alive rises
   logic [4:0] alive_count;
 
   always_ff @(posedge clk) begin
@@ -62,6 +65,27 @@ module cfg_receiver (
     end else if (!alive) begin
       alive_count <= alive_count + 5'd1;
       alive       <= alive_count == 5'd31;
+    end
+  end
+
+  // frame done toggle
+  // the toggle and its acknowledge have no pixel reset, so that a frame which has passed the port is
+  // counted whenever the reset comes. The fabric clears the toggle by dropping its request after its
+  // own reset, and counts again once the acknowledge has returned.
+  logic frames_request_seen;
+
+  sync_2ff u_frames_request_sync (
+    .clk (clk),
+    .d   (frames_request),
+    .q   (frames_request_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    frames_ack <= frames_request_seen;
+    if (!frames_request_seen) begin
+      frames_toggle <= 1'b0;
+    end else if (frame_complete) begin
+      frames_toggle <= !frames_toggle;
     end
   end
 

@@ -70,28 +70,34 @@ module dof_engine (
   logic        pixel_busy;
   logic        pixel_alive;
   logic        frame_parity_left;
+  logic        frame_done_left;
+  logic        frames_request;
+  logic        frames_ack;
+  logic        frames_toggle;
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp     = 1'b0;
 
   ahb_regs u_regs (
-    .clk          (clk_fab),
-    .rst_n        (rst_fab_n),
-    .scan_en      (scan_en),
-    .hsel         (ahb_hsel),
-    .haddr        (ahb_haddr[11:2]),
-    .htrans       (ahb_htrans),
-    .hwrite       (ahb_hwrite),
-    .hwdata       (ahb_hwdata),
-    .hready       (ahb_hready),
-    .hrdata       (ahb_hrdata),
-    .irq          (irq),
-    .cfg_req      (cfg_req),
-    .cfg_copy     (cfg_copy),
-    .cfg_ack      (cfg_ack),
-    .pixel_busy   (pixel_busy),
-    .pixel_alive  (pixel_alive),
-    .pixel_frames (frame_parity_left)
+    .clk            (clk_fab),
+    .rst_n          (rst_fab_n),
+    .scan_en        (scan_en),
+    .hsel           (ahb_hsel),
+    .haddr          (ahb_haddr[11:2]),
+    .htrans         (ahb_htrans),
+    .hwrite         (ahb_hwrite),
+    .hwdata         (ahb_hwdata),
+    .hready         (ahb_hready),
+    .hrdata         (ahb_hrdata),
+    .irq            (irq),
+    .cfg_req        (cfg_req),
+    .cfg_copy       (cfg_copy),
+    .cfg_ack        (cfg_ack),
+    .pixel_busy     (pixel_busy),
+    .pixel_alive    (pixel_alive),
+    .frames_request (frames_request),
+    .frames_ack     (frames_ack),
+    .frames_toggle  (frames_toggle)
   );
 
   // applied configuration
@@ -105,22 +111,26 @@ module dof_engine (
   logic [2:0] applied_rings;
 
   cfg_receiver u_cfg (
-    .clk          (clk_pix),
-    .rst          (column_rst[0]),
-    .cfg_req      (cfg_req),
-    .cfg_copy     (cfg_copy),
-    .cfg_ack      (cfg_ack),
-    .alive        (pixel_alive),
-    .frame_start  (frame_start),
-    .frame_parity (frame_parity_left),
-    .at_boundary  (at_boundary),
-    .input_ready  (split_ready),
-    .waiting      (waiting),
-    .busy         (pixel_busy),
-    .enable       (applied_enable),
-    .width        (applied_width),
-    .height       (applied_height),
-    .rings        (applied_rings)
+    .clk            (clk_pix),
+    .rst            (column_rst[0]),
+    .cfg_req        (cfg_req),
+    .cfg_copy       (cfg_copy),
+    .cfg_ack        (cfg_ack),
+    .alive          (pixel_alive),
+    .frame_start    (frame_start),
+    .frame_parity   (frame_parity_left),
+    .frame_complete (frame_done_left),
+    .frames_request (frames_request),
+    .frames_ack     (frames_ack),
+    .frames_toggle  (frames_toggle),
+    .at_boundary    (at_boundary),
+    .input_ready    (split_ready),
+    .waiting        (waiting),
+    .busy           (pixel_busy),
+    .enable         (applied_enable),
+    .width          (applied_width),
+    .height         (applied_height),
+    .rings          (applied_rings)
   );
 
   // splitter
@@ -543,9 +553,12 @@ module dof_engine (
   logic [2:0][4:0]  merge_width;
   logic [3:0]       merge_parity;
   logic             frame_parity;
+  logic [3:0]       merge_done;
+  logic             frame_done;
 
-  // frame completion reaches the left edge through the parity registers of the stages
+  // frame completion reaches the left edge through the parity and done registers of the stages
   assign frame_parity_left = merge_parity[0];
+  assign frame_done_left   = merge_done[0];
 
   merge_stage #(
     .COLUMN (0)
@@ -556,6 +569,8 @@ module dof_engine (
     .width       (merge_width[0]),
     .parity_in   (merge_parity[1]),
     .parity      (merge_parity[0]),
+    .done_in     (merge_done[1]),
+    .done        (merge_done[0]),
     .up_valid    (1'b0),
     .up_data     (48'd0),
     .up_column   (12'd0),
@@ -593,6 +608,8 @@ module dof_engine (
     .width       (merge_width[1]),
     .parity_in   (merge_parity[2]),
     .parity      (merge_parity[1]),
+    .done_in     (merge_done[2]),
+    .done        (merge_done[1]),
     .up_valid    (merge_valid[0]),
     .up_data     (merge_data[0]),
     .up_column   (merge_column[0]),
@@ -630,6 +647,8 @@ module dof_engine (
     .width       (merge_width[2]),
     .parity_in   (merge_parity[3]),
     .parity      (merge_parity[2]),
+    .done_in     (merge_done[3]),
+    .done        (merge_done[2]),
     .up_valid    (merge_valid[1]),
     .up_data     (merge_data[1]),
     .up_column   (merge_column[1]),
@@ -667,6 +686,8 @@ module dof_engine (
     .width       (),
     .parity_in   (frame_parity),
     .parity      (merge_parity[3]),
+    .done_in     (frame_done),
+    .done        (merge_done[3]),
     .up_valid    (merge_valid[2]),
     .up_data     (merge_data[2]),
     .up_column   (merge_column[2]),
@@ -720,7 +741,8 @@ module dof_engine (
     .pixel_ready  (pix_out_ready),
     .pixel_stripe (out_port_stripe),
     .pixel_eof    (out_port_eof),
-    .parity       (frame_parity)
+    .parity       (frame_parity),
+    .done         (frame_done)
   );
 
   // the output valid is gated by a synchronizer of its own beside the port, since u_reset_pix sits at the

@@ -5,7 +5,8 @@ module frame_order (
   input  logic       pixel_ready,
   input  logic [2:0] pixel_stripe,
   input  logic       pixel_eof,
-  output logic       parity
+  output logic       parity,
+  output logic       done
 );
 
   // the end of a stripe is registered first, because the port's ready arrives late in the cycle
@@ -29,7 +30,15 @@ module frame_order (
 
   assign ended_next = ended | (8'd1 << end_stripe);
 
-  // parity toggles once the eighth stripe has sent the end of the frame
+  // parity toggles once the eighth stripe has sent the end of the frame, and done pulses with it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= stripe_end && ended_next == 8'hff;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ended  <= '0;

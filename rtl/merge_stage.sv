@@ -7,6 +7,8 @@ module merge_stage #(
   output logic [4:0]  width,
   input  logic        parity_in,
   output logic        parity,
+  input  logic        done_in,
+  output logic        done,
   // the first column has no upstream
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        up_valid,
@@ -58,6 +60,12 @@ module merge_stage #(
     end else begin
       parity <= parity_in;
     end
+  end
+
+  // frame done, one register per column
+  // it has no reset, so that a pixel reset cannot take away a frame that has left the engine
+  always_ff @(posedge clk) begin
+    done <= done_in;
   end
 
   // partition entries

@@ -73,8 +73,8 @@ reason = "the flip-flops are swapped for scan flip-flops after the floorplan, an
 # configuration and status between clk_fab and clk_pix
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.alive", "u_cfg.busy", "u_cfg.cfg_ack", "u_merge0.parity", "u_regs.cfg_req"]
-reason = "the pixel side's alive and busy levels, the acknowledge toggle, the frame parity toggle and the request toggle each enter a sync_2ff of the other clock"
+from = ["u_cfg.alive", "u_cfg.busy", "u_cfg.cfg_ack", "u_cfg.frames_ack", "u_cfg.frames_toggle", "u_regs.cfg_req", "u_regs.frames_request"]
+reason = "the pixel side's alive and busy levels, the configuration handshake's request and acknowledge, and the frame count's request, acknowledge and done toggle each enter a sync_2ff of the other clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,6 +96,14 @@ from = ["scan_in*"]
 to = ["u_stripe*.scan_in*"]
 modes = ["func"]
 reason = "the chain inputs carry data only in shift mode and are bounded only by the shift period in this one; with scan_en at 0 no register takes them, which the equivalence check proves on the final netlist with scan_en held at 0"
+
+# frame-done events around resets: a pixel reset 0 to 20 clk_pix cycles after a frame's last output
+# pixel at clk_fab 400 and 100 MHz, and at clk_pix 1.5 GHz; no event from an idle reset or the
+# dropped frame; the count after a fabric reset
+[[extra_bench]]
+top = "dof_engine_frames_tb"
+files = ["tests/frames/dof_engine_frames_tb.sv"]
+plusargs = ["+checks=spacing +fab_ns=2.5", "+checks=spacing +fab_ns=10", "+checks=spacing +fab_ns=10 +pix_ns=0.6667", "+checks=events +fab_ns=2.5 +fab_ns_after=10"]
 
 # code that no configuration of the engine reaches
 [[coverage.exclude]]
