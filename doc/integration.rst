@@ -42,8 +42,12 @@ Clocks
 ======
 
 ``clk_pix`` runs at 1.6 GHz (period 0.625 ns) in release 2.0 and at 1.5 GHz
-(0.6667 ns) in release 1.3, and ``clk_fab`` at up to 400 MHz in both. The two are asynchronous, and every crossing between them is inside
-the engine. In scan shift both run at 100 MHz.
+(0.6667 ns) in release 1.3, and ``clk_fab`` from 100 MHz to 400 MHz in both.
+The lower limit comes from the pixel side's reset status (``STATUS[1]``),
+which the pixel side holds for only 32 ``clk_pix`` cycles after a reset and
+which the register block samples through a two-flop synchronizer. Below
+100 MHz a short pixel reset may go unseen. The two clocks are asynchronous, and every crossing between them is
+inside the engine. In scan shift both run at 100 MHz.
 
 The pixel port budgets (0.27 ns at ``pix_in_*`` and 0.33 ns at ``pix_out_*``,
 at SS) and the AHB-Lite budget of 1.1 ns count from the mean clock arrival at
@@ -107,16 +111,21 @@ T23). ``rst_fab_n`` must
 be released synchronously to ``clk_fab`` within the AHB-Lite input budget,
 because the register block uses it directly as a synchronous reset. Every
 flip-flop other than the synchronizers' has a synchronous reset or none, so
-each clock must run while its domain is in reset and leaves it.
+each clock must run while its domain is in reset and leaves it. After a fabric
+reset, ``FRAMES`` starts counting only once ``clk_pix`` runs.
 
 ==========================  ==============  ======================================  ======================================
 reset                       release         pixel ports                             AHB-Lite ports and ``irq``
 ==========================  ==============  ======================================  ======================================
 ``rst_pix_n`` low           synchronized    ``pix_in_ready`` and ``pix_out_valid``  Transfers are served as usual.
-                            in the engine   fall as soon as the reset reaches       ``STATUS[1]`` reads 1. The registers,
-                                            their synchronizers, with no clock      ``FRAMES``, ``IRQ_STATUS`` and ``irq``
-                                            edge. Pixels in flight are dropped.     keep their values, and the dropped
-                                                                                    frame raises no frame-done event.
+                            in the engine   fall as soon as the reset reaches       ``STATUS[1]`` reads 1. The reset
+                                            their synchronizers, with no clock      clears none of the registers,
+                                            edge. Pixels in flight are dropped.     ``FRAMES``, ``IRQ_STATUS`` or ``irq``.
+                                                                                    A frame whose last output pixel has
+                                                                                    left is counted even when the reset
+                                                                                    follows at once. Neither the reset
+                                                                                    nor the dropped frame raises a
+                                                                                    frame-done event.
 after ``rst_pix_n`` rises   synchronized    Both stay 0 until the top's columns     ``STATUS[1]`` stays 1 for 32
                             in the engine   leave reset, two ``clk_pix`` cycles     ``clk_pix`` cycles after the
                                             after the synchronizers release. The    synchronized release and then
@@ -130,16 +139,18 @@ after ``rst_pix_n`` rises   synchronized    Both stay 0 until the top's columns 
                                             whole or not at all.                    are 0, ``ahb_hreadyout`` stays 1 and
                                                                                     ``ahb_hresp`` OKAY.
 after ``rst_fab_n`` rises   not             Unaffected. No copy is sent before      A transfer is taken in the first
-                            synchronized    the next commit.                        cycle. Frames that complete during
-                                                                                    or after the reset are counted from
-                                                                                    zero.
+                            synchronized    the next commit.                        cycle. Frames that complete after
+                                                                                    the reset are counted from zero. A
+                                                                                    frame that completes while
+                                                                                    ``rst_fab_n`` is low, or within four
+                                                                                    ``clk_fab`` cycles after it rises,
+                                                                                    may or may not be counted.
 ==========================  ==============  ======================================  ======================================
 
 When the pixel side leaves reset, the fabric sends its last committed copy
 again if there has been a commit since the fabric reset. A commit made while
-the pixel side is in reset is sent at the release and again as that resend, so
-the first frame waits for a drain (project README, section "Open items"). A
-first commit made once ``STATUS[1]`` reads 0 is sent once.
+the pixel side is in reset is sent once, when the pixel side shows itself
+alive. A first commit made once ``STATUS[1]`` reads 0 is sent once.
 
 Supply
 ======
@@ -273,8 +284,8 @@ with the clocks stopped, since neither is timed at the pixel rate.
 ==============  =============  ===========  ======================================  ===============================
 mode            ``test_mode``  ``scan_en``  clocks                                  resets
 ==============  =============  ===========  ======================================  ===============================
-functional      0              0            ``clk_pix`` 1.6 GHz, ``clk_fab`` up     as in *Resets*
-                                            to 400 MHz
+functional      0              0            ``clk_pix`` 1.6 GHz, ``clk_fab`` from   as in *Resets*
+                                            100 MHz to 400 MHz
 scan shift      1              1            both at 100 MHz from separate           both held at 1, as in the scan
                                             tester pins                             shift simulation
 capture         1              0            not timed by any constraint set         ``rst_pix_n`` passes through

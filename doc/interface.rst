@@ -12,12 +12,13 @@ Top level ``dof_engine``
 Ports
 -----
 
-=================  ===  =====  =========  =====  =================================
+=================  ===  =====  =========  =====  ======================================
 port               dir  width  clock      edge   function
-=================  ===  =====  =========  =====  =================================
-``clk_pix``        in   1                 left   pixel clock, 1.5 GHz, lower corner
+=================  ===  =====  =========  =====  ======================================
+``clk_pix``        in   1                 left   pixel clock, 1.6 GHz (1.5 GHz in
+                                                 release 1.3), lower corner
 ``rst_pix_n``      in   1      async      left   pixel reset, active low
-``clk_fab``        in   1                 left   fabric clock (HCLK), 400 MHz
+``clk_fab``        in   1                 left   fabric clock (HCLK), 100 to 400 MHz
 ``rst_fab_n``      in   1      clk_fab    left   HRESETn, active low, synchronous
 ``pix_in_valid``   in   1      clk_pix    left   input pixel valid
 ``pix_in_data``    in   64     clk_pix    left   R [15:0], G [31:16], B [47:32],
@@ -42,7 +43,7 @@ port               dir  width  clock      edge   function
 ``test_mode``      in   1                 left   test mode
 ``scan_in``        in   12                left   scan chain inputs
 ``scan_out``       out  12                right  scan chain outputs
-=================  ===  =====  =========  =====  =================================
+=================  ===  =====  =========  =====  ======================================
 
 Both pixel ports are valid/ready streams. A transfer happens at a rising edge
 of ``clk_pix`` where valid and ready are both 1. Valid, once raised, stays with
@@ -87,9 +88,13 @@ address     name             bits    access  function
 ``0x008``   ``HEIGHT``       [11:0]  RW      staged frame height in rows
 ``0x00C``   ``RINGS``        [2:0]   RW      staged ring limit, 0 to 4
 ``0x010``   ``COMMIT``       [0]     W / R   write 1: send the staged fields;
-                                             read: 1 while a sent copy is not
-                                             yet acknowledged by the pixel side
-``0x014``   ``STATUS``       [0]     R       engine busy
+                                             read: 1 from a commit, or from the
+                                             resend after a pixel reset, until
+                                             the pixel side has acknowledged
+                                             that copy and no copy is held
+``0x014``   ``STATUS``       [0]     R       engine busy, from a frame's first
+                                             input pixel until its last output
+                                             pixel has left the engine
                                      [1]     pixel side in reset
 ``0x018``   ``FRAMES``       [31:0]  R       frames completed since fabric reset
 ``0x01C``   ``IRQ_STATUS``   [0]     R/W1C   frame done, write 1 to clear
@@ -107,8 +112,9 @@ multiple of 128 and then limited to 256 to 3840, so ``0x1000`` is stored as 3840
 
 ``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``. When a frame completes (the last
 output pixel of its eight stripes has left the engine), ``FRAMES`` counts up
-and ``IRQ_STATUS[0]`` is set. If a write of 1 to ``IRQ_STATUS`` meets a frame
-completion in the same cycle, the bit stays set.
+and ``IRQ_STATUS[0]`` is set, even when a pixel reset follows at once. If a
+write of 1 to ``IRQ_STATUS`` meets a frame completion in the same cycle, the
+bit stays set.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -119,14 +125,17 @@ copy and sends it to the pixel side. The pixel side applies a copy only while
 the engine is idle between frames, with every partition and the output path
 drained. While a received copy waits, ``pix_in_ready`` is 0 after the last pixel
 of the current frame. One configuration therefore covers each frame from its
-first input pixel to its last output pixel. Frames with an unchanged
-configuration follow each other without a drain.
+first input pixel to its last output pixel. Frames follow each other without
+a drain while no copy is received. Every received copy is applied at a drain,
+even one equal to the configuration in force.
 
 The newest commit wins. A commit while an earlier copy is still in transfer is
 held and sent when the transfer ends, and a later commit replaces a held one.
 A copy that the pixel side has received but not yet applied is replaced by a
 newer copy. Staged fields written after a commit never reach the pixel side
-without another commit.
+without another commit. With both sides out of reset, the pixel side receives
+a committed copy within 10 ``clk_fab`` and 12 ``clk_pix`` cycles of the commit,
+even when an earlier copy is still in transfer.
 
 Resets
 ~~~~~~
@@ -135,21 +144,23 @@ Each clock domain can be reset alone.
 
 A pixel reset (``rst_pix_n`` low) is asserted asynchronously and released
 synchronously inside the engine. It drops every pixel in flight, clears the
-partitions and returns the pixel side to disabled. No frame-done event is
-raised for the dropped frame. After the pixel side leaves reset, it receives
-the last committed copy exactly once, if there has been a commit since the
+partitions and returns the pixel side to disabled. Neither the reset nor the
+dropped frame raises a frame-done event. After the pixel side leaves reset, it
+receives the last committed copy exactly once, if there has been a commit since the
 fabric reset, and never an older copy after a newer one. The engine takes the
 next input pixel as the first of a new frame. ``STATUS[1]`` shows the pixel side in reset. It stays set for 32
 ``clk_pix`` cycles after the synchronized reset is released, so that the fabric
-sees even a pixel reset shorter than one ``clk_fab`` cycle. Register values, ``FRAMES``
-and ``IRQ_STATUS`` are unchanged.
+sees even a pixel reset shorter than one ``clk_fab`` cycle. The reset clears
+none of the register values, ``FRAMES`` or ``IRQ_STATUS``, and a frame that
+completed before it may still be counted while it lasts.
 
 A fabric reset (``rst_fab_n`` low at a ``clk_fab`` edge) returns every register
 to its reset value, without sending a copy. A copy in transfer either arrives
 whole or not at all. The pixel side finishes its frames with the configuration
-it holds, and frames that complete during or after the fabric reset are counted
-from zero. The register block takes an AHB transfer in the first cycle after
-``rst_fab_n`` rises.
+it holds. Frames that complete after the fabric reset are counted from zero. A
+frame that completes while ``rst_fab_n`` is low, or within four ``clk_fab``
+cycles after it rises, may or may not be counted. The register block takes an
+AHB transfer in the first cycle after ``rst_fab_n`` rises.
 
 While ``rst_pix_n`` is low, or the engine is disabled, no input pixel is taken.
 A pixel offered in the first cycle after ``rst_pix_n`` rises waits until a copy
@@ -160,7 +171,9 @@ The pixel side takes a copy only once it shows itself alive again, 32
 ``STATUS[1]`` falls. A copy in transfer when the pixel reset asserts stays in
 transfer and is taken then. The fabric side sends the last copy again when it
 sees the pixel side alive, unless a copy is in transfer or held at that moment.
-The outcome of each point at which a pixel reset can meet the handshake:
+A commit's cycle is the data phase of its write, and ``STATUS[1]`` falls in the
+first data phase of a read that returns 0. The outcome of each point at which a
+pixel reset can meet the handshake:
 
 =====================================================  ==========================================
 case                                                   outcome after the pixel reset
@@ -219,8 +232,9 @@ the first ``in_eol`` of a frame and the height from ``in_eof``. ``in_ready`` and
 ``out_valid`` come from flops next to their pins, so they fall at the first
 ``clk_pix`` edge after ``rst_pix_n`` falls, when every register on both sides of
 the boundary is cleared, and stay 0 while the partition is in reset. ``cfg_max_rings`` must not
-change while ``status_busy`` is 1. ``status_busy`` is 1 from the first accepted
-pixel of a frame until its last output pixel has left ``out_*``.
+change while ``status_busy`` is 1. ``status_busy`` rises two ``clk_pix`` cycles
+after the first accepted pixel of a frame and falls within two cycles after its
+last output pixel has left ``out_*``.
 
 The output of a stripe frame is the ``Ws * H`` core pixels in raster order, the
 last with ``out_eof`` set.
