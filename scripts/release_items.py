@@ -27,10 +27,11 @@ except (OSError, ValueError, KeyError) as error:
     print("FAIL: no readable release report: %s" % error)
     sys.exit(1)
 
-failing = sorted(name for name, check in checks.items() if check.get("status") != "pass")
+# a check that does not apply to the level reads n/a, and passes the release as the verdict does
+failing = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
 print("%s release: verdict %s, %d checks, not passed: %s, not run: %s"
       % (args.level, verdict, len(checks), ", ".join(failing) or "none", ", ".join(not_run) or "none"))
-if verdict == "PASS" and not failing and not not_run:
+if verdict == "PASS" and report.get("release") is True and not failing and not not_run:
     sys.exit(0)
 
 # a release that fails on one check alone, which a tool row lists, is that row's miss and nothing else
