@@ -148,7 +148,8 @@ after ``rst_fab_n`` rises   not             Unaffected. No copy is sent before  
 ==========================  ==============  ======================================  ======================================
 
 When the pixel side leaves reset, the fabric sends its last committed copy
-again if there has been a commit since the fabric reset. A commit made while
+again if there has been a commit since the fabric reset, unless a copy is in
+transfer or held at that moment. A commit made while
 the pixel side is in reset is sent once, when the pixel side shows itself
 alive. A first commit made once ``STATUS[1]`` reads 0 is sent once.
 
@@ -264,12 +265,12 @@ chain               clock    contents                                  length
 0 to 7              clk_pix  the four chains of ``u_stripe<k>`` for    8,699 flops each
                              chain ``k`` in series, joined at the
                              partition's edge
-8 to 10             clk_pix  the top's ``clk_pix`` flops               1,224, 1,225 and 1,225 flops
-11                  clk_fab  the top's ``clk_fab`` flops               112 flops
+8 to 10             clk_pix  the top's ``clk_pix`` flops               1,227 flops each
+11                  clk_fab  the top's ``clk_fab`` flops               114 flops
 partition, 0 to 3   clk_pix  the partition's flops                     2,174, 2,175, 2,175 and 2,175 flops
 ==================  =======  ========================================  ========================================
 
-The lengths are those of the final netlists of runs P20 and T23, as the scan
+The lengths are those of the final netlists of runs P33 and T39, as the scan
 shift (``make scan-LEVEL``) traces them.
 
 The SDFH cell has only an inverted output, so every flop of a chain inverts

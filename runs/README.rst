@@ -161,9 +161,20 @@ T36    dof_engine  sign-off    4         +5.1         0         +6.6      not   
                    timing                                                 recorded                                clk_pix +3.8 to +5.2 ps
 T37    dof_engine  sign-off    4         +15.4        0         +5.5      9         0      n/a     535,036 um2    one buffer at a time by column;
                    timing                                                                                         arrivals within 2.4 ps
+P32    dof_stripe  sign-off    4         +17.5        0         +11.3     35        0      47,385  58,370 um2     commit 58ba293, clean clone; layout
+                                                                                                                  equal to P31's; SIGNOFF PASS
+T38    dof_engine  sign-off    4         +15.4        0         +5.5      9         0      18,119  535,036 um2    commit 58ba293, on P32; layout equal
+                                                                                                                  to T37's; SIGNOFF OPEN on ir
+P33    dof_stripe  sign-off    4         +17.5        0         +11.3     35        0      47,385  58,370 um2     commit 75aee14, clean clone; figures
+                                                                                                                  equal to P32's; SIGNOFF PASS
+T39    dof_engine  sign-off    4         +11.7        0         +6.5      5         0      17,445  535,036 um2    commit 75aee14, frame done apart
+                                                                                                                  from the parity; SIGNOFF OPEN on ir
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
-Runs P24 to P31 and T27 to T37 build the 1.6 GHz grade at 0.625 ns. Their
+Runs P24 to P31 and T27 to T37 build the 1.6 GHz grade at 0.625 ns, and
+runs P32 and T38 sign it off (*Closure sign-off of the grade*). Runs P33 and
+T39 sign off the top with frame done carried apart from the frame parity
+(*Frame done across the resets*). Their
 setup and hold are the sign-off's slack check (``--only slack,clocks``) where
 the stage says sign-off timing, and the flow's own reading of its final
 database where the note says so; their overflow is that of the last global

@@ -1,18 +1,18 @@
 name,figure,value
 dof_engine,bench_cycles_per_pixel,2.844
-dof_engine,cell_area_um2,2712.05
+dof_engine,cell_area_um2,2674.02
 dof_engine,core_area_um2,531543
 dof_engine,die_area_um2,535036
-dof_engine,excepted_endpoints,184
+dof_engine,excepted_endpoints,192
 dof_engine,exceptions,20
-dof_engine,hold_slack_ns,0.005532
+dof_engine,hold_slack_ns,0.006517
 dof_engine,max_delays_ns,11.09
 dof_engine,period_ns,0.625
-dof_engine,power_mw,1302.57
-dof_engine,setup_slack_ns,0.015407
-dof_engine,synth_cells,12730
-dof_engine,timed_endpoints,16628
-dof_engine,wire_length_um,380905
+dof_engine,power_mw,1302.93
+dof_engine,setup_slack_ns,0.01171
+dof_engine,synth_cells,12723
+dof_engine,timed_endpoints,16670
+dof_engine,wire_length_um,394645
 dof_stripe,cell_area_um2,7271.6
 dof_stripe,core_area_um2,57315.1
 dof_stripe,die_area_um2,58369.7
