@@ -8,8 +8,8 @@ the blended pixel with its position. It is built on ASAP7 as two levels: the
 top `dof_engine` with the shared spine logic, and the partition `dof_stripe`
 (21 row-bank SRAMs, one tile SRAM and four gather lanes), hardened once and
 placed eight times. Release 1.3 is the 1.5 GHz part; head holds the 1.6 GHz
-grade (`clk_pix` at 0.625 ns) with the same function, ports, registers,
-outlines, pins and port clock arrivals.
+grade (`clk_pix` at 0.625 ns) with the same ports, registers, outlines, pins
+and port clock arrivals, and a mended frame-done count.
 
 ![routed partition](runs/figures/dof_stripe_final.png)
 
@@ -25,9 +25,14 @@ the test or run that covers each. The routed top is in
 
 Release 1.3 (commit a0b6632, runs P23 and T26) is the released 1.5 GHz part and
 is rebuilt from its commit. Head holds the 1.6 GHz grade: `clk_pix` at
-0.625 ns at SS with 5% OCV, every other target as for release 1.3, the same
-RTL and benches (`rtl/`, `tb/` and `tests/cases/` as at release 1.3), and the
-same outlines, pins and clock arrivals at the ports. Release 2.0 is not declared yet: its sign-off run has been made from a clean checkout at commit 58ba293, and its release bars and hand-off set stopped on a full disk and must be run again.
+0.625 ns at SS with 5% OCV, every other target as for release 1.3, the benches
+of release 1.3 byte for byte (`tb/`, `tests/cases/`) with one new bench, and
+the same outlines, pins and clock arrivals at the ports. The grade was signed
+off at commit 58ba293 (runs P32 and T38) with release 1.3's RTL. Commit
+dbad9c3 then changed the top's RTL so that a pixel reset no longer loses the
+count of a frame that has left the engine (section *RTL freeze*), and the top
+was laid out and signed off again at commit 75aee14 (runs P33 and T39).
+Release 2.0 is not declared: no hand-off set of the grade has been built.
 
 | release | commit | what changed | why | `dof_stripe` | `dof_engine` |
 |---|---|---|---|---|---|
@@ -36,11 +41,12 @@ same outlines, pins and clock arrivals at the ports. Release 2.0 is not declared
 | 1.2 | fac0cae | a functional ECO on release 1.1's routed top: two gates and five reconnected nets, so that after a pixel reset the pixel side receives the last committed copy once; the partition is unchanged | a commit made while the pixel side was in reset was sent twice, and the first frame after the reset waited for a drain; the new bench run `copies` failed on release 1.1's RTL | SIGNOFF PASS; release bars PASS (run P22) | the ECO (`dof_engine_eco`): SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T25) |
 | 1.3 | a0b6632 | the revised RTL and testbench in `rtl/` and `tb/`; the ECO's base derived from release 1.1 by a committed reverse change; the released top signed off as `dof_engine`; no cell or wire changed (both final DEFs are release 1.2's byte for byte) | release 1.2's netlist and GDS equalled the RTL only with a patch applied in `build/`, `rtl/` still sent the copy twice, and the released top was signed off under another name than the top's limits | SIGNOFF PASS; release bars PASS (run P23) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T26) |
 | 2.0 (not declared) | 58ba293 | the 1.6 GHz grade: `clk_pix` at 0.625 ns at both levels, built from `rtl/` directly, partition constraints versions 3 and 4, port logic beside the pins, the arrival trim | the faster grade of the same block, dropping into release 1.3's place | SIGNOFF PASS (run P32); release bars not completed (full disk) | SIGNOFF OPEN on ir alone (run T38); release bars not completed |
+| head (not declared) | 75aee14 | frame done carried to the register block apart from the frame parity, in registers that the pixel reset does not clear; the top laid out again; the route step read one corner a session; listed rows that excuse only their own figure | a pixel reset within 10 to 20 or more `clk_pix` cycles of a frame's last output pixel lost its `FRAMES` count and interrupt; the new bench failed on the RTL before | SIGNOFF PASS (run P33); release bars PASS | SIGNOFF OPEN on ir alone (run T39); release bars FAIL on ir alone |
 
 At head the top is built from `rtl/` directly: what served only release 1.3's
 build (the ECO's base, its reverse change and checksums, and the ECO script)
-has left head, and release 1.3 is rebuilt from its commit. The grade changes
-no RTL. Its baseline, release 1.3's layouts timed at 0.625 ns, missed by
+has left head, and release 1.3 is rebuilt from its commit. The grade itself
+changed no RTL. Its baseline, release 1.3's layouts timed at 0.625 ns, missed by
 22.8 ps in the partition and 30.1 ps at the top's pixel ports (run record
 *Baseline at 0.625 ns*), and each group closed at its cause (plan, section
 *Speed grade at 0.625 ns*; run record *Closure of the 0.625 ns grade*):
@@ -66,10 +72,19 @@ runs are in the design review's tables *Plan of the 1.6 GHz grade* and
 
 One `make signoff` from a clean checkout at commit 58ba293 rebuilt both levels to GDS, ran the full sign-off of the partition and of the top with `--record` (runs P32 and T38) and every own check: all 21 steps passed with no listed miss. The final DEFs equal those of runs P31 and T37 byte for byte. `make release` and `make handoff` then stopped when the machine's disk filled, before their results were written (run record *Closure sign-off of the grade*).
 
+One `make signoff` from a clean checkout at commit 75aee14, with the new top
+RTL, rebuilt both levels again and ran both sign-offs (runs P33 and T39) and
+every own check: all 21 steps passed with no listed miss. The partition's
+inputs are unchanged, and run P33 gives run P32's figures. `make release` then
+ran in the same checkout. Its own judgement of each run's report counted the
+checks that read n/a as not passed, so both of its steps failed at that
+commit; with that fixed, the same two reports judge as a pass and as the
+listed miss on ir alone (run record *Frame done across the resets*).
+
 | level | sign-off (`make signoff`) | release bars (`make release`) |
 |---|---|---|
-| `dof_stripe` | SIGNOFF PASS, 27 checks passed (run P32) | not completed: the run stopped on a full disk |
-| `dof_engine` | SIGNOFF OPEN, 27 checks passed, open: ir (run T38) | not completed: the run stopped on a full disk (listed miss `release_dof_engine`) |
+| `dof_stripe` | SIGNOFF PASS, 27 checks passed (run P33) | SIGNOFF PASS, 28 checks passed |
+| `dof_engine` | SIGNOFF OPEN, 27 checks passed, open: ir (run T39) | SIGNOFF FAIL, 28 checks passed, failed: ir (listed miss `release_dof_engine`) |
 
 The top passes every check but the static IR drop, which stands in
 `signoff/pending` as a fault of the sign-off's IR step (a hardened partition's
@@ -77,52 +92,53 @@ current is drawn in one column of its supply pins), so its run ends SIGNOFF
 OPEN and its release bars, which allow nothing open, fail on that step alone.
 The project's own drop check, which draws each partition's current along its
 pins, stands in for that step and passes at the sign-off's power and with the
-macros' power scaled by 1.6/1.5. The figures below come from runs P32 and T38
-at commit 58ba293 unless a row names another. The synthesis, layout and
+macros' power scaled by 1.6/1.5. The figures below come from runs P33 and T39
+at commit 75aee14 unless a row names another. The synthesis, layout and
 simulation tools behind the flow are listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.625 ns (the grade; 0.6667 ns is the longest that the constraints may state) | met: setup +17.5 ps at SS, hold +11.3 ps at FF; SIGNOFF PASS | run P32, sign-off |
-| pixel clock, top, routed | 0.625 ns | met: setup +15.4 ps at SS, hold +5.5 ps at FF | run T38, sign-off |
-| pixel clock, engine flat | 0.625 ns | met at SS and FF in both modes by every copy (+26.9 ps setup, +11.3 ps hold), every boundary and the top's own logic (+12.9 ps setup at SS, +5.5 ps hold at FF) | runs P32 and T38, flat timing |
-| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met flat and in the top's own sign-off: least setup +32.1 ps (`rst_pix_n` to `u_stripe7`), least hold +21.7 ps (`ahb_haddr[2]`, FF); the hand-off reading was not run | runs P32 and T38: sign-off, flat port check, hand-off reading |
-| mean clock arrival of the top's registers | within 5 ps of release 1.3's (integration notes) | `clk_pix` +0.1, +1.4, +2.3 ps and `clk_fab` -0.4, -1.7, -2.3 ps at SS, TT, FF | run T38, own check (`make arrivals-dof_engine`) |
-| outline and pins | release 1.3's at both levels | held: 261.080 x 223.570 um with 159 pins, 1098.320 x 487.140 um with 257 pins | runs P32 and T38, own check (`make pins-LEVEL`) |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T38) |
-| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P32 |
-| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T38 |
-| utilization, as routed | none | partition 65.5%, top 88.5% (the partitions counted as macros) | runs P32 and T38, sign-off |
-| SLVT share of cells, as routed | at most 28% | partition 23.4%, top 11.2% | runs P32 and T38, own check |
-| power at the workload | none | partition 161.1 mW (141.8 mW of it in the memories), engine 1,302.6 mW (1,289.0 mW of it in the partitions) | runs P32 and T38, sign-off |
-| cells, as routed | about 345,000 | 397,199 (8 x 47,385 + 18,119), taps and fill left out | runs P32 and T38 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.207 ns (sign-off latency less the 0.365 ns source latency), skew 26.6 ps | run P32, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 623.1 ps | runs P32 and T38, clock tree measure |
-| skew | 60 ps in a partition, 120 ps overall | 30.3 ps, 64.5 ps | runs P32 and T38, clock tree measure |
-| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 6.9 ps (372.7 to 379.5 ps) | runs P32 and T38, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.78%; top 1.229% on VDD and 1.389% on VSS by the own check (1.250% and 1.470% with the macros' power x 1.6/1.5), sum 2.099% at most (2.222% scaled); the sign-off's IR step reads 6.27% and 4.96% (listed, open) | runs P32 and T38 |
-| routing | no overflow, no router violation | partition 35 gcell edges over at global route, top 9 (open); no router violation at either level | runs P32 and T38 |
-| DRC and LVS | clean | clean at both levels on what the sign-off reads: 125 of 621 windows in the partition, 1,078 of 5,390 in the top | runs P32 and T38, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P32 and T38 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100% | sign-off coverage, run T38 |
-| engine bench, all runs | under 40 s | 25.1 s | sign-off bench, run T38 |
-| equivalence, final netlist to RTL | proved | proved at both levels, with `scan_en` at 0 | runs P32 and T38, own check and sign-off |
-| scan shift, every chain | no wrong bit | 4 partition chains (8,699 flops), 12 engine chains (73,378 flops) | runs P32 and T38, own check |
+| pixel clock, partition, routed | 0.625 ns (the grade; 0.6667 ns is the longest that the constraints may state) | met: setup +17.5 ps at SS, hold +11.3 ps at FF; SIGNOFF PASS | run P33, sign-off |
+| pixel clock, top, routed | 0.625 ns | met: setup +11.7 ps at SS, hold +6.5 ps at FF | run T39, sign-off |
+| pixel clock, engine flat | 0.625 ns | met at SS and FF in both modes by every copy (+21.4 ps setup, on `rst_pix_n` to `u_stripe7`'s synchronizer, +11.3 ps hold), every boundary and the top's own logic (+12.8 ps setup at SS, +6.5 ps hold at FF) | runs P33 and T39, flat timing |
+| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met flat and in the top's own sign-off: least setup +12.8 ps (`pix_out`, SS), least hold +18.9 ps (AHB-Lite inputs, FF); the hand-off reading was not run | runs P33 and T39: sign-off, flat port check |
+| mean clock arrival of the top's registers | within 5 ps of release 1.3's (integration notes) | `clk_pix` -2.8, -0.1, +2.0 ps and `clk_fab` +0.7, +0.9, +1.3 ps at SS, TT, FF | run T39, own check (`make arrivals-dof_engine`) |
+| outline and pins | release 1.3's at both levels | held: 261.080 x 223.570 um with 159 pins, 1098.320 x 487.140 um with 257 pins | runs P33 and T39, own check (`make pins-LEVEL`) |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T39) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P33 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T39 |
+| utilization, as routed | none | partition 65.5%, top 88.5% (the partitions counted as macros) | runs P33 and T39, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 23.4%, top 13.5% | runs P33 and T39, own check |
+| power at the workload | none | partition 161.1 mW (141.8 mW of it in the memories), engine 1,302.9 mW (1,289.0 mW of it in the partitions) | runs P33 and T39, sign-off |
+| cells, as routed | about 345,000 | 396,525 (8 x 47,385 + 17,445), taps and fill left out | runs P33 and T39 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.207 ns (sign-off latency less the 0.365 ns source latency), skew 26.6 ps | run P33, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 614.0 ps | runs P33 and T39, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.3 ps, 57.1 ps | runs P33 and T39, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 8.3 ps (370.6 to 379.0 ps) | runs P33 and T39, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.78%; top 1.208% on VDD and 1.389% on VSS by the own check (1.229% and 1.470% with the macros' power x 1.6/1.5), sum 2.099% at most (2.222% scaled); the sign-off's IR step reads 6.27% and 4.96% (listed, open) | runs P33 and T39 |
+| routing | no overflow, no router violation | partition 35 gcell edges over at global route, top 5 (open); no router violation at either level | runs P33 and T39 |
+| DRC and LVS | clean | clean at both levels on what the sign-off reads: 125 of 621 windows in the partition, 1,078 of 5,390 in the top | runs P33 and T39, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P33 and T39 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100% | sign-off coverage, run T39 |
+| engine bench, all runs | under 40 s | 37.5 s (25.1 s in run T38) | sign-off bench, run T39 |
+| equivalence, final netlist to RTL | proved | proved at both levels, with `scan_en` at 0 | runs P33 and T39, own check and sign-off |
+| scan shift, every chain | no wrong bit | 4 partition chains (8,699 flops), 12 engine chains (73,387 flops) | runs P33 and T39, own check |
 
 What is closed: timing of both levels at every corner and mode at 0.625 ns,
 the engine's ports against the clock arrival that the integration notes
 state, the mean clock arrivals that the neighbours clock at, the outlines and
 pins of release 1.3, flat timing of the engine, the clock tree (insertion,
 skew, pin window), the SLVT share, crossings, LVS, the sampled DRC,
-equivalence, scan shift, the four-state check, coverage, mutants and the
-throughput goal. What is open is listed under *Open items* with its best
+equivalence, scan shift, the four-state check, coverage, mutants, the
+throughput goal, and the frame-done count around both resets. What is open is listed under *Open items* with its best
 figure and cause.
 
-Both layout pictures are drawn from the release layouts. Short excerpts of the
-sign-off and release reports are in the run record *Closure sign-off of the
-grade*, and the figures of each level's last run are in `runs/signoff.csv`.
-All figures in this README come from commit 58ba293 and its runs unless a row
-names another.
+The top's layout picture is drawn from run T39, and the partition's from run
+P32, whose figures run P33 repeats. Short
+excerpts of the sign-off and release reports are in the run records *Closure
+sign-off of the grade* and *Frame done across the resets*, and the figures of
+each level's last run are in `runs/signoff.csv`. All figures in this README
+come from commit 75aee14 and its runs unless a row names another.
 
 ## Building and testing
 
@@ -149,20 +165,20 @@ runs, are listed in `tools/README.rst`.
 
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
 with fixed core counts, and each leaves a log in `build/ci`. Its flows run at
-the sign-off's 8 threads, so that CI builds the released layouts; the top's
-route step is a listed miss (`route_dof_engine`, the flow's own hold reading of
--0.86 ps where the sign-off meets hold). CI was not run on a clean clone of the
-grade's commits before landing; at release 1.3 (a0b6632) `.ci/run` passed all
-19 steps in 20 minutes with an empty HOME.
+the sign-off's 8 threads, so that CI builds the signed-off layouts. On a clean
+clone of commit 849e189 with an empty HOME, `.ci/run` passed all 17 steps with
+no listed miss in 23 minutes, 20 of them in the top's function check, whose
+mutants now run the extra bench too. The route steps read +18.0 ps setup and
++6.3 ps hold at the top and +22.8 and +12.0 ps in the partition.
 
 | step | check |
 |---|---|
 | `model` | unit tests of the reference model |
-| `function_<level>` | `signoff run --only lock,design,bench,mutants,coverage`, on `rtl/` and `tb/` |
+| `function_<level>` | `signoff run --only lock,design,bench,mutants,coverage`, on `rtl/` and `tb/`, and for the top also the extra bench `tests/frames/` (frame done around both resets), which counts for coverage and mutants |
 | `mutant_proofs` | the mutants that survive the benches proved to change no output of their module, and two caught mutants refuted by the same set-up (after `function_dof_engine`) |
 | `flow_dof_stripe` | the partition at full size through routing to its final database, GDS and views |
 | `flow_dof_engine` | the top at full size on those views, through routing, the routed timing ECO, its final stage and GDS |
-| `route_<level>` | router violations after detailed routing and the top's timing ECO, supply connections, and setup and hold of the final database on the flow's own extraction at SS and FF |
+| `route_<level>` | router violations after detailed routing and the top's timing ECO, supply connections, and setup and hold of the final database on the flow's own extraction at SS and FF, one corner a session |
 | `early_<level>` | `signoff run --early` on the placed DEF |
 | `check_<level>` | floorplan and scan targets of the floorplan, placed and final DEFs, and the SLVT share |
 | `equiv_<level>` | the final netlist proved equal to `rtl/` |
@@ -170,8 +186,9 @@ grade's commits before landing; at release 1.3 (a0b6632) `.ci/run` passed all
 | `power_sources` | the top's committed supply feed points against its floorplan |
 
 The flow stops on a net that routing leaves open. The route step fails on any
-router violation and on negative slack, unless `signoff/pending` has a slack
-row of the sign-off for that level. The top's flow needs the partition's final
+router or ECO violation, on a supply not reported as connected, and on any
+negative slack, unless `signoff/pending` lists that slack under the step's
+name as `setup|hold SLACK ps at ENDPOINT` and it is the only violation. The top's flow needs the partition's final
 views, so the partition is built through its final stage, which takes under a
 minute more than routing.
 
@@ -205,13 +222,17 @@ such run gives SIGNOFF PASS at both levels and every own check passes.
 `build/release/LEVEL`). Its first step fails on any change but the figures
 that `make signoff` has recorded in `runs/signoff.csv`, or if the partition's
 sign-off run did not pass. The top's release run stands in `signoff/pending`
-as an own miss (`release_dof_engine`) while its IR step is open.
+as an own miss (`release_dof_engine`) while its IR step is open, and counts as
+that miss only when ir is the one check that it does not pass
+(`scripts/release_items.py`).
 
 `build/` holds every result and is not committed. Run records are in `runs/`.
 A miss of the sign-off stands in `signoff/pending` under the sign-off's key
 (`dof_engine:slack`), and a miss of an own check under its step name, a key
-without a colon (`clock_tree_dof_engine`). A listed step that passes fails CI
-and the sign-off run until its row is removed.
+without a colon (`clock_tree_dof_engine`). A listed step counts as a miss only
+when its own check prints `ONLY LISTED`, having found nothing else wrong, and a
+listed step that passes fails CI and the sign-off run until its row is
+removed.
 
 ## Hand-off
 
@@ -233,7 +254,7 @@ SPEF at SS and FF, and the SDC of each mode at SS and at FF (written out on the
 final netlist and that corner's parasitics, one corner a session, so that each
 port delay holds that corner's number) into `build/handoff/LEVEL`, with a
 `MANIFEST.rst` that names each file's content and corner, the commit and the
-run (`make handoff RUN_dof_stripe=P32 RUN_dof_engine=T38`). It redoes no stage
+run (`make handoff RUN_dof_stripe=P33 RUN_dof_engine=T39`). It redoes no stage
 whose inputs are unchanged, and nothing it writes is committed. `make
 handoff-ports-dof_engine` then times the top's ports at SS and FF in both modes
 from the hand-off set alone (its netlist, parasitics and written constraints,
@@ -243,7 +264,7 @@ every port group equals the top's own timing on the sign-off's database within
 sets of releases 1.0, 1.1, 1.2 and 1.3 were built so from runs P20 and T23, P21
 and T24, P22 and T25, and P23 and T26, in which the top was built as release
 1.1's layout with a functional ECO (integration notes, section on the ECO).
-The grade's set was started from runs P32 and T38 and stopped on a full disk; it is not built yet. What
+The grade's set was started from runs P32 and T38 and stopped on a full disk, and none has been built from runs P33 and T39. What
 integration must provide and may assume is in the integration notes.
 
 ## RTL freeze
@@ -254,21 +275,24 @@ consensus term of the former choice). Line and branch coverage runs in CI
 within the sign-off's coverage check, against the 90% bars. A later RTL change
 needs a reason from a report, a review or a failing test. Two were made
 in `rtl/` after it, and a third, made as the ECO of release 1.2, joined `rtl/` in
-release 1.3. The 1.6 GHz grade changes no RTL: its baseline groups closed by
+release 1.3. The 1.6 GHz grade changed no RTL: its baseline groups closed by
 placement, clocking and constraints (plan, section *Speed grade at 0.625 ns*),
-and the benches are those of release 1.3 byte for byte.
+and the benches are those of release 1.3 byte for byte. A fourth change, to
+the top's frame-done path, came after the grade, with a new bench in a file of
+its own.
 
 | commit | change | reason |
 |---|---|---|
 | 72346f0 | the assertions in `row_banks` wait for the first reset, outside synthesis | every engine bench run from a random start failed at the first edge (run record *Engine bench: test mode and resets*); the synthesized netlist is unchanged |
 | df134fe, f264414 | a two-entry buffer (`port_fifo`) between the last merge stage and the pixel output port | `pix_out_ready` into the output skid buffer missed setup at SS by 32.9 ps (run T14, run record *Top port timing and the pixel reset*); output latency grows by one cycle, throughput is unchanged |
 | a0b6632 | the receiver takes a request only once `alive` has risen, and the register block resends only when no copy is in transfer or held (in release 1.2, commit fac0cae, a patch that make applied to a copy, and the ECO that implements it) | the bench run `copies` failed on release 1.1's RTL with the newest copy applied twice after a pixel reset (run record *Functional ECO of the top*) |
+| dbad9c3 | frame done reaches the register block as a pulse through one register per column and a toggle at the left edge, none cleared by the pixel reset; the fabric reset clears the toggle by a request and acknowledge of its own, and the register block no longer masks frame events with the reset status | a pixel reset within about 10 `clk_pix` cycles of a frame's last output pixel at 400 MHz `clk_fab`, and 20 or more at 100 MHz, lost that frame's `FRAMES` count and interrupt, since the column resets cleared the frame parity that carried it and the register block dropped a toggle that arrived behind the reset status; the extra bench `tests/frames/` failed on the RTL before (run record *Frame done across the resets*) |
 
 ## Open items
 
 - The sign-off's IR step reads the top's drop as 6.27% on VDD and 4.96%
-  on VSS against 2% in run T38 (signoff 1.6d), as it read 6.02% and 4.76% in
-  runs T22 to T26. It puts each partition's whole current on its instance and
+  on VSS against 2% in runs T38 and T39 (signoff 1.6d), as it read 6.02% and
+  4.76% in runs T22 to T26. It puts each partition's whole current on its instance and
   draws it at the midpoints of the partition's 41 M6 supply pins, all in one
   column at its centre, where the partition's own grid draws it along every
   pin through M5 straps 2.7 um apart. The row `dof_engine:ir` in
@@ -280,8 +304,8 @@ and the benches are those of release 1.3 byte for byte.
   is fixed the top can't reach SIGNOFF PASS, and its release run fails on it
   alone (`release_dof_engine`).
 - Global routing ends over capacity on 35 gcell edges of the
-  partition and 9 (11 tracks) of the top in the released layouts (runs P32 and T38),
-  where release 1.3 had 8 and none. Detailed routing ends with no violation at
+  partition and 5 of the top (runs P33 and T39), where release 1.3 had 8 and
+  none. Detailed routing ends with no violation at
   either level. The partition's overflow moved between 8 and 35 edges over the
   grade's runs with no change of its floorplan, and one trial (the placer's
   route target at 70%, run P29) made it worse; no change that removes it was
@@ -291,31 +315,41 @@ and the benches are those of release 1.3 byte for byte.
   routing 44 to 63 ps above the sign-off, by a figure that follows the tree
   that the tree builder grows. A partition rebuilt to another tree needs the
   offset read again from one sign-off of the top. The partition clock pins end
-  0.5 ps inside the top of their 0.35 to 0.38 ns window (379.5 ps).
-- The flow's own reading of the top's final database gives hold -0.86 ps at
-  `u_port_out.full[1]` (from `pix_out_ready`), where the sign-off meets hold at
-  every endpoint of the same layout; the flow reads input hold about 30 ps
-  worse than the sign-off, and its margin takes 20 ps of that off. The CI step
-  `route_dof_engine` stands in `signoff/pending` with that reason.
-- The layout flow still times both corners in one session with a reference
-  register for the ports. Its pixel port margins take off its reading of
-  release 1.1 against the sign-off (run record *Port margins of the layout
-  flow*); the flow's reading of the grade's layouts against the sign-off was not taken. The partition's flow keeps a reference register too
-  and reads its inputs about 10 ps worse and its outputs better than its
-  sign-off, which judges the partition by numbers.
+  1.0 ps inside the top of their 0.35 to 0.38 ns window (379.0 ps, run T39).
+- The layout flow's repairs still time both corners in one session with a
+  reference register for the ports. Their pixel port margins take off the
+  flow's reading of release 1.1 against the sign-off (run record *Port margins
+  of the layout flow*); the repairs' reading of the grade's layouts against the
+  sign-off was not taken. The route step reads the final database one corner a
+  session with the numbers: +18.0 ps setup and +6.3 ps hold at the top, against
+  the sign-off's +11.7 and +6.5 ps (run T39), and +22.8 and +12.0 ps in the
+  partition, against +17.5 and +11.3 ps. Read with both corners in one session,
+  the same top gives -5.1 and -2.1 ps at `u_order.stripe_end`.
 - Two cells of the port paths read differently in the flat check's timer (the
   router's) and the sign-off's, traced on release 1.1 in the run record *Top
   ports in flat timing*: at a NAND2 the sign-off's timer takes the slower slew
   of its two inputs, and at an OAI221 the router's path took 3.97 ps for an arc
   whose tables give 10.6 ps or more. The cause inside the router's timer was
   not found, and the trace was not repeated on the grade's layout.
-- The sign-off's DRC reads a fifth of each die: 125 of 621 windows in the partition and 1,078 of 5,390 in the top (runs P32 and T38); the other
+- The sign-off's DRC reads a fifth of each die: 125 of 621 windows in the partition and 1,078 of 5,390 in the top (runs P33 and T39); the other
   windows were not read.
 - The read path keeps the macros clocked about 15 ps after the registers that
   capture their data; the one trial to clock them early clocked them later,
   and a branch of the tree of their own was not tried.
 - The engine bench's time is a wall-clock figure and depends on the load of
-  the machine: 25.1 s in run T38 against the bound of 40 s.
+  the machine: 37.5 s in run T39, against 25.1 s in run T38 and the bound of
+  40 s.
+- The extra bench `tests/frames/` takes 10 to 11.5 s a run in the sign-off's
+  simulator, twice what was aimed at, since each of its 21 spacings needs a
+  whole frame from an empty engine. It places the resets at one clock phase
+  and at four fractions of the cycle, checks output positions but not pixel
+  values, and reads `irq` at each register read, not in every cycle.
+- A frame that completes while `rst_fab_n` is low, or within four `clk_fab`
+  cycles after it rises, may or may not be counted (interface, *Resets*; the
+  latest uncounted completion seen was 2.25 cycles after the release), and
+  after a fabric reset `FRAMES` counts only once `clk_pix` runs.
+- No hand-off set of head has been built (`make handoff` with runs P33 and T39
+  was not run), so release 2.0 is not declared.
 - The bench run `copies` observes copies at the ports alone, which leaves
   three limits. It can't tell a commit in the cycle in which `STATUS[1]` falls
   from one a cycle before, since that cycle holds the write and no read (both
