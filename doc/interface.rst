@@ -232,9 +232,10 @@ the first ``in_eol`` of a frame and the height from ``in_eof``. ``in_ready`` and
 ``out_valid`` come from flops next to their pins, so they fall at the first
 ``clk_pix`` edge after ``rst_pix_n`` falls, when every register on both sides of
 the boundary is cleared, and stay 0 while the partition is in reset. ``cfg_max_rings`` must not
-change while ``status_busy`` is 1. ``status_busy`` rises two ``clk_pix`` cycles
-after the first accepted pixel of a frame and falls within two cycles after its
-last output pixel has left ``out_*``.
+change while ``status_busy`` is 1. ``status_busy`` is 1 from the first ``clk_pix``
+edge after the one that takes a frame's first pixel until the first edge after
+the one at which its last output pixel leaves ``out_*``, and stays 1 while
+another frame is in the partition.
 
 The output of a stripe frame is the ``Ws * H`` core pixels in raster order, the
 last with ``out_eof`` set.
