@@ -169,12 +169,18 @@ P33    dof_stripe  sign-off    4         +17.5        0         +11.3     35    
                                                                                                                   equal to P32's; SIGNOFF PASS
 T39    dof_engine  sign-off    4         +11.7        0         +6.5      5         0      17,445  535,036 um2    commit 75aee14, frame done apart
                                                                                                                   from the parity; SIGNOFF OPEN on ir
+P34    dof_stripe  sign-off    4         +17.5        0         +11.3     35        0      47,385  58,370 um2     commit 63a782c, clean clone; layout
+                                                                                                                  equal to P33's; release 2.0
+T40    dof_engine  sign-off    4         +11.7        0         +6.5      5         0      17,445  535,036 um2    commit 63a782c, on P34; layout equal
+                                                                                                                  to T39's; release 2.0
 =====  ==========  ==========  ========  ===========  ========  ========  ========  =====  ======  =============  ====================================
 
 Runs P24 to P31 and T27 to T37 build the 1.6 GHz grade at 0.625 ns, and
 runs P32 and T38 sign it off (*Closure sign-off of the grade*). Runs P33 and
 T39 sign off the top with frame done carried apart from the frame parity
-(*Frame done across the resets*). Their
+(*Frame done across the resets*), and runs P34 and T40 repeat them from
+commit 63a782c for release 2.0 with its release bars and hand-off set
+(*Release 2.0*). Their
 setup and hold are the sign-off's slack check (``--only slack,clocks``) where
 the stage says sign-off timing, and the flow's own reading of its final
 database where the note says so; their overflow is that of the last global
@@ -191,10 +197,11 @@ reset* (T10 to T20), *Closure sign-off* (P18 to P21 and T21 to T24, releases
 its clock tree, on P11 and T7), *Partition budget revision, flat timing* (P13
 with T14, and the runs after the revision), *Top ports in flat timing* (P19 to
 P21 and T22 to T24), the generated *Port paths term by term* and *Top ports
-from the hand-off set* (P23 and T26), the generated *Port margins of the
-layout flow* (P21 and T24), *Engine bench: test mode and resets*, and the manifests
-*Hand-off set of dof_stripe* and *Hand-off set of dof_engine* (release 1.3,
-``runs/handoff``). In T3 the setup column gives the ``clk_pix`` group; the
+from the hand-off set* (P34 and T40), the generated *Port margins of the
+layout flow* (P21 and T24), *Engine bench: test mode and resets*, *Frame done
+across the resets* (P33 and T39), *Release 2.0* (P34 and T40), and the
+manifests *Hand-off set of dof_stripe* and *Hand-off set of dof_engine*
+(release 2.0, ``runs/handoff``). In T3 the setup column gives the ``clk_pix`` group; the
 TNS includes the path-delay bounds. From P8 and T5 on, setup is the
 sign-off's worst at SS and hold its worst at FF, overflow is the gcell edges
 over capacity at the end of global route, and DRC the router's violations;

@@ -7,9 +7,9 @@ rings, splits the samples into foreground and background by depth, and returns
 the blended pixel with its position. It is built on ASAP7 as two levels: the
 top `dof_engine` with the shared spine logic, and the partition `dof_stripe`
 (21 row-bank SRAMs, one tile SRAM and four gather lanes), hardened once and
-placed eight times. Release 1.3 is the 1.5 GHz part; head holds the 1.6 GHz
-grade (`clk_pix` at 0.625 ns) with the same ports, registers, outlines, pins
-and port clock arrivals, and a mended frame-done count.
+placed eight times. Release 2.0 is the 1.6 GHz grade (`clk_pix` at 0.625 ns)
+with release 1.3's ports, registers, outlines, pins and port clock arrivals,
+and a mended frame-done count; release 1.3 is the 1.5 GHz part.
 
 ![routed partition](runs/figures/dof_stripe_final.png)
 
@@ -21,18 +21,21 @@ integration must provide, and the design review lists the review findings with
 the test or run that covers each. The routed top is in
 `runs/figures/dof_engine_final.png`.
 
-## Status: release 1.3, and the 1.6 GHz grade at head
+## Status: release 2.0, the 1.6 GHz grade
 
-Release 1.3 (commit a0b6632, runs P23 and T26) is the released 1.5 GHz part and
-is rebuilt from its commit. Head holds the 1.6 GHz grade: `clk_pix` at
-0.625 ns at SS with 5% OCV, every other target as for release 1.3, the benches
-of release 1.3 byte for byte (`tb/`, `tests/cases/`) with one new bench, and
-the same outlines, pins and clock arrivals at the ports. The grade was signed
-off at commit 58ba293 (runs P32 and T38) with release 1.3's RTL. Commit
-dbad9c3 then changed the top's RTL so that a pixel reset no longer loses the
-count of a frame that has left the engine (section *RTL freeze*), and the top
-was laid out and signed off again at commit 75aee14 (runs P33 and T39).
-Release 2.0 is not declared: no hand-off set of the grade has been built.
+Release 2.0 (commit 63a782c, runs P34 and T40) is the 1.6 GHz grade:
+`clk_pix` at 0.625 ns at SS with 5% OCV, every other target as for release
+1.3, the benches of release 1.3 byte for byte (`tb/`, `tests/cases/`) with one
+new bench, and the same outlines, pins and clock arrivals at the ports.
+Release 1.3 (commit a0b6632, runs P23 and T26) is the 1.5 GHz part and is
+rebuilt from its commit. The grade was first signed off at commit 58ba293
+(runs P32 and T38) with release 1.3's RTL. Commit dbad9c3 then changed the
+top's RTL so that a pixel reset no longer loses the count of a frame that has
+left the engine (section *RTL freeze*), and the top was laid out and signed
+off again at commit 75aee14 (runs P33 and T39). Release 2.0 rebuilt both
+levels from a clean clone of commit 63a782c, which changes no build input
+after 75aee14, ran their sign-off, release bars and hand-off sets, and gave
+the same layouts and figures (run record *Release 2.0*).
 
 | release | commit | what changed | why | `dof_stripe` | `dof_engine` |
 |---|---|---|---|---|---|
@@ -40,8 +43,8 @@ Release 2.0 is not declared: no hand-off set of the grade has been built.
 | 1.1 | 60fedbc | the top's port delays are numbers from the ideal edge plus the mean clock arrival of its own registers, in its sign-off, flat timing and the hand-off constraints (one file for each mode and corner); the hand-off set is read back alone | release 1.0's reference register made the top's own outputs 42 ps better, and its inputs 42 ps worse, than the contract at SS, in its sign-off and in the hand-off set | SIGNOFF PASS; release bars PASS (run P21) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T24) |
 | 1.2 | fac0cae | a functional ECO on release 1.1's routed top: two gates and five reconnected nets, so that after a pixel reset the pixel side receives the last committed copy once; the partition is unchanged | a commit made while the pixel side was in reset was sent twice, and the first frame after the reset waited for a drain; the new bench run `copies` failed on release 1.1's RTL | SIGNOFF PASS; release bars PASS (run P22) | the ECO (`dof_engine_eco`): SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T25) |
 | 1.3 | a0b6632 | the revised RTL and testbench in `rtl/` and `tb/`; the ECO's base derived from release 1.1 by a committed reverse change; the released top signed off as `dof_engine`; no cell or wire changed (both final DEFs are release 1.2's byte for byte) | release 1.2's netlist and GDS equalled the RTL only with a patch applied in `build/`, `rtl/` still sent the copy twice, and the released top was signed off under another name than the top's limits | SIGNOFF PASS; release bars PASS (run P23) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T26) |
-| 2.0 (not declared) | 58ba293 | the 1.6 GHz grade: `clk_pix` at 0.625 ns at both levels, built from `rtl/` directly, partition constraints versions 3 and 4, port logic beside the pins, the arrival trim | the faster grade of the same block, dropping into release 1.3's place | SIGNOFF PASS (run P32); release bars not completed (full disk) | SIGNOFF OPEN on ir alone (run T38); release bars not completed |
-| head (not declared) | 75aee14 | frame done carried to the register block apart from the frame parity, in registers that the pixel reset does not clear; the top laid out again; the route step read one corner a session; listed rows that excuse only their own figure | a pixel reset within 10 to 20 or more `clk_pix` cycles of a frame's last output pixel lost its `FRAMES` count and interrupt; the new bench failed on the RTL before | SIGNOFF PASS (run P33); release bars PASS | SIGNOFF OPEN on ir alone (run T39); release bars FAIL on ir alone |
+| 2.0 candidate (not declared) | 58ba293 | the 1.6 GHz grade: `clk_pix` at 0.625 ns at both levels, built from `rtl/` directly, partition constraints versions 3 and 4, port logic beside the pins, the arrival trim | the faster grade of the same block, dropping into release 1.3's place | SIGNOFF PASS (run P32); release bars not completed (full disk) | SIGNOFF OPEN on ir alone (run T38); release bars not completed |
+| 2.0 | 63a782c | the candidate above, with frame done carried to the register block apart from the frame parity, in registers that the pixel reset does not clear; the top laid out again; the route step read one corner a session; listed rows that excuse only their own figure; hand-off sets | a pixel reset within 10 to 20 or more `clk_pix` cycles of a frame's last output pixel lost its `FRAMES` count and interrupt; the new bench failed on the RTL before | SIGNOFF PASS; release bars PASS (run P34, layout and figures equal to run P33's at commit 75aee14) | SIGNOFF OPEN on ir alone; release bars FAIL on ir alone (run T40, layout and figures equal to run T39's) |
 
 At head the top is built from `rtl/` directly: what served only release 1.3's
 build (the ECO's base, its reverse change and checksums, and the ECO script)
@@ -78,13 +81,21 @@ every own check: all 21 steps passed with no listed miss. The partition's
 inputs are unchanged, and run P33 gives run P32's figures. `make release` then
 ran in the same checkout. Its own judgement of each run's report counted the
 checks that read n/a as not passed, so both of its steps failed at that
-commit; with that fixed, the same two reports judge as a pass and as the
-listed miss on ir alone (run record *Frame done across the resets*).
+commit (run record *Frame done across the resets*).
+
+Release 2.0 is one clean clone of commit 63a782c with an empty build folder,
+in which `make signoff`, `make release`, `make handoff RUN_dof_stripe=P34
+RUN_dof_engine=T40` and `make handoff-ports-dof_engine` ran one after the
+other (run record *Release 2.0*). All 21 sign-off steps passed with no listed
+miss, both final DEFs equal those of runs P33 and T39 byte for byte, and every
+recorded figure is theirs. The release run passed its checkout step and the
+partition, and counted the top as the listed miss on ir alone. The top's ports
+read from its hand-off set alone equal its own timing in every group.
 
 | level | sign-off (`make signoff`) | release bars (`make release`) |
 |---|---|---|
-| `dof_stripe` | SIGNOFF PASS, 27 checks passed (run P33) | SIGNOFF PASS, 28 checks passed |
-| `dof_engine` | SIGNOFF OPEN, 27 checks passed, open: ir (run T39) | SIGNOFF FAIL, 28 checks passed, failed: ir (listed miss `release_dof_engine`) |
+| `dof_stripe` | SIGNOFF PASS, 27 checks passed (run P34) | SIGNOFF PASS, 28 checks passed |
+| `dof_engine` | SIGNOFF OPEN, 27 checks passed, open: ir (run T40) | SIGNOFF FAIL, 28 checks passed, failed: ir (listed miss `release_dof_engine`) |
 
 The top passes every check but the static IR drop, which stands in
 `signoff/pending` as a fault of the sign-off's IR step (a hardened partition's
@@ -92,37 +103,38 @@ current is drawn in one column of its supply pins), so its run ends SIGNOFF
 OPEN and its release bars, which allow nothing open, fail on that step alone.
 The project's own drop check, which draws each partition's current along its
 pins, stands in for that step and passes at the sign-off's power and with the
-macros' power scaled by 1.6/1.5. The figures below come from runs P33 and T39
-at commit 75aee14 unless a row names another. The synthesis, layout and
+macros' power scaled by 1.6/1.5. The figures below come from runs P34 and T40
+at commit 63a782c, which repeat runs P33 and T39 at commit 75aee14, unless a
+row names another. The synthesis, layout and
 simulation tools behind the flow are listed in `tools/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, partition, routed | 0.625 ns (the grade; 0.6667 ns is the longest that the constraints may state) | met: setup +17.5 ps at SS, hold +11.3 ps at FF; SIGNOFF PASS | run P33, sign-off |
-| pixel clock, top, routed | 0.625 ns | met: setup +11.7 ps at SS, hold +6.5 ps at FF | run T39, sign-off |
-| pixel clock, engine flat | 0.625 ns | met at SS and FF in both modes by every copy (+21.4 ps setup, on `rst_pix_n` to `u_stripe7`'s synchronizer, +11.3 ps hold), every boundary and the top's own logic (+12.8 ps setup at SS, +6.5 ps hold at FF) | runs P33 and T39, flat timing |
-| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met flat and in the top's own sign-off: least setup +12.8 ps (`pix_out`, SS), least hold +18.9 ps (AHB-Lite inputs, FF); the hand-off reading was not run | runs P33 and T39: sign-off, flat port check |
-| mean clock arrival of the top's registers | within 5 ps of release 1.3's (integration notes) | `clk_pix` -2.8, -0.1, +2.0 ps and `clk_fab` +0.7, +0.9, +1.3 ps at SS, TT, FF | run T39, own check (`make arrivals-dof_engine`) |
-| outline and pins | release 1.3's at both levels | held: 261.080 x 223.570 um with 159 pins, 1098.320 x 487.140 um with 257 pins | runs P33 and T39, own check (`make pins-LEVEL`) |
-| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T39) |
-| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P33 |
-| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T39 |
-| utilization, as routed | none | partition 65.5%, top 88.5% (the partitions counted as macros) | runs P33 and T39, sign-off |
-| SLVT share of cells, as routed | at most 28% | partition 23.4%, top 13.5% | runs P33 and T39, own check |
-| power at the workload | none | partition 161.1 mW (141.8 mW of it in the memories), engine 1,302.9 mW (1,289.0 mW of it in the partitions) | runs P33 and T39, sign-off |
-| cells, as routed | about 345,000 | 396,525 (8 x 47,385 + 17,445), taps and fill left out | runs P33 and T39 |
-| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.207 ns (sign-off latency less the 0.365 ns source latency), skew 26.6 ps | run P33, sign-off |
-| insertion delay, both levels | at most 0.65 ns | 614.0 ps | runs P33 and T39, clock tree measure |
-| skew | 60 ps in a partition, 120 ps overall | 30.3 ps, 57.1 ps | runs P33 and T39, clock tree measure |
-| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 8.3 ps (370.6 to 379.0 ps) | runs P33 and T39, clock tree measure |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.78%; top 1.208% on VDD and 1.389% on VSS by the own check (1.229% and 1.470% with the macros' power x 1.6/1.5), sum 2.099% at most (2.222% scaled); the sign-off's IR step reads 6.27% and 4.96% (listed, open) | runs P33 and T39 |
-| routing | no overflow, no router violation | partition 35 gcell edges over at global route, top 5 (open); no router violation at either level | runs P33 and T39 |
-| DRC and LVS | clean | clean at both levels on what the sign-off reads: 125 of 621 windows in the partition, 1,078 of 5,390 in the top | runs P33 and T39, sign-off |
-| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P33 and T39 |
-| RTL coverage, engine bench | 90% of lines and branches | 100% / 100% | sign-off coverage, run T39 |
-| engine bench, all runs | under 40 s | 37.5 s (25.1 s in run T38) | sign-off bench, run T39 |
-| equivalence, final netlist to RTL | proved | proved at both levels, with `scan_en` at 0 | runs P33 and T39, own check and sign-off |
-| scan shift, every chain | no wrong bit | 4 partition chains (8,699 flops), 12 engine chains (73,387 flops) | runs P33 and T39, own check |
+| pixel clock, partition, routed | 0.625 ns (the grade; 0.6667 ns is the longest that the constraints may state) | met: setup +17.5 ps at SS, hold +11.3 ps at FF; SIGNOFF PASS | run P34, sign-off |
+| pixel clock, top, routed | 0.625 ns | met: setup +11.7 ps at SS, hold +6.5 ps at FF | run T40, sign-off |
+| pixel clock, engine flat | 0.625 ns | met at SS and FF in both modes by every copy (+21.4 ps setup, on `rst_pix_n` to `u_stripe7`'s synchronizer, +11.3 ps hold), every boundary and the top's own logic (+12.8 ps setup at SS, +6.5 ps hold at FF) | runs P34 and T40, flat timing |
+| engine ports against the clock arrival that the integration notes state | every port group met at SS and FF in both modes, in the top's own sign-off, flat, and from the hand-off set | met flat and in the top's own sign-off: least setup +12.8 ps (`pix_out`, SS), least hold +18.9 ps (AHB-Lite inputs, FF); read from the hand-off set alone, every group equals the top's own timing (largest difference 0.00 ps) | runs P34 and T40: sign-off, flat port check, hand-off port check |
+| mean clock arrival of the top's registers | within 5 ps of release 1.3's (integration notes) | `clk_pix` -2.8, -0.1, +2.0 ps and `clk_fab` +0.7, +0.9, +1.3 ps at SS, TT, FF | run T40, own check (`make arrivals-dof_engine`) |
+| outline and pins | release 1.3's at both levels | held: 261.080 x 223.570 um with 159 pins, 1098.320 x 487.140 um with 257 pins | runs P34 and T40, own check (`make pins-LEVEL`) |
+| throughput, 3840-wide four-ring frame | 6.0 cycles per output pixel | 2.844 | engine bench, workload run (run T40) |
+| partition outline | rectangle, at most 58,800 um2, aspect 0.667 to 1.5 | 261.080 x 223.570 um (58,370 um2), aspect 1.17 | run P34 |
+| top outline, channels | rectangle, at most 539,000 um2, channels at most 12 um | 1098.320 x 487.140 um (535,036 um2), 10 um channels | run T40 |
+| utilization, as routed | none | partition 65.5%, top 88.5% (the partitions counted as macros) | runs P34 and T40, sign-off |
+| SLVT share of cells, as routed | at most 28% | partition 23.4%, top 13.5% | runs P34 and T40, own check |
+| power at the workload | none | partition 161.1 mW (141.8 mW of it in the memories), engine 1,302.9 mW (1,289.0 mW of it in the partitions) | runs P34 and T40, sign-off |
+| cells, as routed | about 345,000 | 396,525 (8 x 47,385 + 17,445), taps and fill left out | runs P34 and T40 |
+| partition clock tree | at most 0.22 ns at SS, skew at most 60 ps | 0.207 ns (sign-off latency less the 0.365 ns source latency), skew 26.6 ps | run P34, sign-off |
+| insertion delay, both levels | at most 0.65 ns | 614.0 ps | runs P34 and T40, clock tree measure |
+| skew | 60 ps in a partition, 120 ps overall | 30.3 ps, 57.1 ps | runs P34 and T40, clock tree measure |
+| partition clock pins | range at most 0.04 ns, within 0.35 to 0.38 ns | 8.3 ps (370.6 to 379.0 ps) | runs P34 and T40, clock tree measure |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.78%; top 1.208% on VDD and 1.389% on VSS by the own check (1.229% and 1.470% with the macros' power x 1.6/1.5), sum 2.099% at most (2.222% scaled); the sign-off's IR step reads 6.27% and 4.96% (listed, open) | runs P34 and T40 |
+| routing | no overflow, no router violation | partition 35 gcell edges over at global route, top 5 (open); no router violation at either level | runs P34 and T40 |
+| DRC and LVS | clean | clean at both levels on what the sign-off reads: 125 of 621 windows in the partition, 1,078 of 5,390 in the top | runs P34 and T40, sign-off |
+| mutants caught | 85% overall, 70% control | 93.3% / 95% partition, 96.7% / 95% top | sign-off mutants, runs P34 and T40 |
+| RTL coverage, engine bench | 90% of lines and branches | 100% / 100% | sign-off coverage, run T40 |
+| engine bench, all runs | under 40 s | 28.2 s (37.5 s in run T39, 25.1 s in run T38) | sign-off bench, run T40 |
+| equivalence, final netlist to RTL | proved | proved at both levels, with `scan_en` at 0 | runs P34 and T40, own check and sign-off |
+| scan shift, every chain | no wrong bit | 4 partition chains (8,699 flops), 12 engine chains (73,387 flops) | runs P34 and T40, own check |
 
 What is closed: timing of both levels at every corner and mode at 0.625 ns,
 the engine's ports against the clock arrival that the integration notes
@@ -133,12 +145,13 @@ equivalence, scan shift, the four-state check, coverage, mutants, the
 throughput goal, and the frame-done count around both resets. What is open is listed under *Open items* with its best
 figure and cause.
 
-The top's layout picture is drawn from run T39, and the partition's from run
-P32, whose figures run P33 repeats. Short
+The top's layout picture is drawn from run T39, whose layout run T40 repeats,
+and the partition's from run P32, whose layout runs P33 and P34 repeat. Short
 excerpts of the sign-off and release reports are in the run records *Closure
-sign-off of the grade* and *Frame done across the resets*, and the figures of
-each level's last run are in `runs/signoff.csv`. All figures in this README
-come from commit 75aee14 and its runs unless a row names another.
+sign-off of the grade*, *Frame done across the resets* and *Release 2.0*, and
+the figures of each level's last run are in `runs/signoff.csv`. All figures in
+this README come from commit 63a782c and its runs P34 and T40 unless a row
+names another.
 
 ## Building and testing
 
@@ -254,7 +267,7 @@ SPEF at SS and FF, and the SDC of each mode at SS and at FF (written out on the
 final netlist and that corner's parasitics, one corner a session, so that each
 port delay holds that corner's number) into `build/handoff/LEVEL`, with a
 `MANIFEST.rst` that names each file's content and corner, the commit and the
-run (`make handoff RUN_dof_stripe=P33 RUN_dof_engine=T39`). It redoes no stage
+run (`make handoff RUN_dof_stripe=P34 RUN_dof_engine=T40`). It redoes no stage
 whose inputs are unchanged, and nothing it writes is committed. `make
 handoff-ports-dof_engine` then times the top's ports at SS and FF in both modes
 from the hand-off set alone (its netlist, parasitics and written constraints,
@@ -264,8 +277,13 @@ every port group equals the top's own timing on the sign-off's database within
 sets of releases 1.0, 1.1, 1.2 and 1.3 were built so from runs P20 and T23, P21
 and T24, P22 and T25, and P23 and T26, in which the top was built as release
 1.1's layout with a functional ECO (integration notes, section on the ECO).
-The grade's set was started from runs P32 and T38 and stopped on a full disk, and none has been built from runs P33 and T39. What
-integration must provide and may assume is in the integration notes.
+The grade's set was started from runs P32 and T38 and stopped on a full disk.
+Release 2.0's set was built from runs P34 and T40 at commit 63a782c, and its
+ports read from it alone equal the top's own timing in every group at SS and
+FF in both modes (largest difference 0.00 ps); its manifests are in
+`runs/handoff` and the port reading in the generated run record *Top ports
+from the hand-off set*. What integration must provide and may assume is in the
+integration notes.
 
 ## RTL freeze
 
@@ -291,7 +309,8 @@ its own.
 ## Open items
 
 - The sign-off's IR step reads the top's drop as 6.27% on VDD and 4.96%
-  on VSS against 2% in runs T38 and T39 (signoff 1.6d), as it read 6.02% and
+  on VSS against 2% in runs T38 to T40 (signoff 1.6d), and again when run
+  alone on run T39's database in this version, as it read 6.02% and
   4.76% in runs T22 to T26. It puts each partition's whole current on its instance and
   draws it at the midpoints of the partition's 41 M6 supply pins, all in one
   column at its centre, where the partition's own grid draws it along every
@@ -304,7 +323,7 @@ its own.
   is fixed the top can't reach SIGNOFF PASS, and its release run fails on it
   alone (`release_dof_engine`).
 - Global routing ends over capacity on 35 gcell edges of the
-  partition and 5 of the top (runs P33 and T39), where release 1.3 had 8 and
+  partition and 5 of the top (runs P33 and T39, repeated by P34 and T40), where release 1.3 had 8 and
   none. Detailed routing ends with no violation at
   either level. The partition's overflow moved between 8 and 35 edges over the
   grade's runs with no change of its floorplan, and one trial (the placer's
@@ -331,14 +350,14 @@ its own.
   of its two inputs, and at an OAI221 the router's path took 3.97 ps for an arc
   whose tables give 10.6 ps or more. The cause inside the router's timer was
   not found, and the trace was not repeated on the grade's layout.
-- The sign-off's DRC reads a fifth of each die: 125 of 621 windows in the partition and 1,078 of 5,390 in the top (runs P33 and T39); the other
+- The sign-off's DRC reads a fifth of each die: 125 of 621 windows in the partition and 1,078 of 5,390 in the top (runs P34 and T40, as P33 and T39); the other
   windows were not read.
 - The read path keeps the macros clocked about 15 ps after the registers that
   capture their data; the one trial to clock them early clocked them later,
   and a branch of the tree of their own was not tried.
 - The engine bench's time is a wall-clock figure and depends on the load of
-  the machine: 37.5 s in run T39, against 25.1 s in run T38 and the bound of
-  40 s.
+  the machine: 28.2 s in run T40, 37.5 s in run T39 and 25.1 s in run T38,
+  against the bound of 40 s.
 - The extra bench `tests/frames/` takes 10 to 11.5 s a run in the sign-off's
   simulator, twice what was aimed at, since each of its 21 spacings needs a
   whole frame from an empty engine. It places the resets at one clock phase
@@ -348,8 +367,6 @@ its own.
   cycles after it rises, may or may not be counted (interface, *Resets*; the
   latest uncounted completion seen was 2.25 cycles after the release), and
   after a fabric reset `FRAMES` counts only once `clk_pix` runs.
-- No hand-off set of head has been built (`make handoff` with runs P33 and T39
-  was not run), so release 2.0 is not declared.
 - The bench run `copies` observes copies at the ports alone, which leaves
   three limits. It can't tell a commit in the cycle in which `STATUS[1]` falls
   from one a cycle before, since that cycle holds the write and no read (both
