@@ -112,9 +112,10 @@ multiple of 128 and then limited to 256 to 3840, so ``0x1000`` is stored as 3840
 
 ``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``. When a frame completes (the last
 output pixel of its eight stripes has left the engine), ``FRAMES`` counts up
-and ``IRQ_STATUS[0]`` is set, even when a pixel reset follows at once. If a
-write of 1 to ``IRQ_STATUS`` meets a frame completion in the same cycle, the
-bit stays set.
+and ``IRQ_STATUS[0]`` is set, even when a pixel reset follows at once. Both
+change within six ``clk_fab`` cycles after the ``clk_pix`` edge at which that
+pixel leaves the engine, with ``rst_fab_n`` high. If a write of 1 to
+``IRQ_STATUS`` meets a frame completion in the same cycle, the bit stays set.
 
 Configuration
 ~~~~~~~~~~~~~
