@@ -103,7 +103,7 @@ reason = "the chain inputs carry data only in shift mode and are bounded only by
 [[extra_bench]]
 top = "dof_engine_frames_tb"
 files = ["tests/frames/dof_engine_frames_tb.sv"]
-plusargs = ["+checks=spacing +fab_ns=2.5", "+checks=spacing +fab_ns=10", "+checks=spacing +fab_ns=10 +pix_ns=0.6667", "+checks=events +fab_ns=2.5 +fab_ns_after=10"]
+plusargs = ["+checks=spacing +fab_ns=2.5 +seed=1", "+checks=spacing +fab_ns=10 +seed=2", "+checks=spacing +fab_ns=10 +pix_ns=0.6667 +seed=3", "+checks=events +fab_ns=2.5 +fab_ns_after=10 +seed=4"]
 
 # code that no configuration of the engine reaches
 [[coverage.exclude]]

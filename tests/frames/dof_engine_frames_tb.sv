@@ -25,9 +25,13 @@ module dof_engine_frames_tb;
   // cycle is added for the pixel edge on which the frame completes
   localparam int COUNT_CYCLES = 5;
 
-  // a pulse of this fraction of a clk_pix period, falling at most half a period after an edge,
-  // spans no edge
-  localparam real SHORT_PULSE = 0.4;
+  // a frame-done event reaches irq within six clk_fab cycles of the frame's last output pixel
+  localparam int IRQ_CYCLES = 6;
+
+  // reset edges in the clk_pix cycle
+  localparam real EDGE_MARGIN = 0.05;
+  localparam real FALL_STEP = 0.6180339887;
+  localparam real RISE_STEP = 0.7548776662;
 
   logic        clk_pix;
   logic        rst_pix_n;
@@ -85,6 +89,8 @@ module dof_engine_frames_tb;
   real   pix_ns;
   real   fab_ns;
   real   fab_ns_after;
+  real   fab_start;
+  int    seed;
   real   timeout_us;
   string checks;
   string stage;
@@ -100,14 +106,42 @@ module dof_engine_frames_tb;
   bit  seen [FRAME_PIXELS];
   int  frames_done;
   real done_ns [$];
+  int  done_edges [$];
+
+  // every frame carries the same input, so each output pixel must repeat the first complete frame's
+  // value at its position. This checks consistency between frames and models none of the arithmetic.
+  logic [47:0] reference [FRAME_PIXELS];
+  bit          reference_known;
 
   // fabric side
   real fabric_fall_ns;
+  real fabric_fall_before_ns;
   real fabric_rise_ns;
   real irq_clear_ns;
   bit  irq_enabled;
   bit  offset_known;
   int  frames_offset;
+
+  // irq watch
+  int  fab_edges;
+  real fab_edge_ns;
+  bit  fab_reset_seen;
+  int  irq_clear_edge;
+  bit  irq_watch;
+  bit  irq_wrong;
+  bit  irq_before;
+  bit  enabled_before;
+  int  irq_latency;
+
+  // clock phase and reset placement
+  int unsigned random_state;
+  real         fab_move;
+  int          fab_move_cycles;
+  real         fall_start;
+  real         rise_start;
+  real         reset_fab_phase;
+  int          fall_bins [8];
+  int          phase_bins [8];
 
   task automatic fail(input string message);
     error_count++;
@@ -117,9 +151,19 @@ module dof_engine_frames_tb;
     end
   endtask
 
+  function automatic string counts_text(input int counts [8]);
+    counts_text = $sformatf("%0d", counts[0]);
+    for (int i = 1; i < 8; i++) begin
+      counts_text = $sformatf("%s %0d", counts_text, counts[i]);
+    end
+  endfunction
+
   task automatic finish_run;
     $display("clk_pix %0.4f ns, clk_fab %0.4f ns, checks %s: %0d frames completed, %0d error(s)",
              pix_ns, fab_ns, checks, frames_done, error_count);
+    $display("pixel resets by eighth of the clk_pix cycle %s, of the clk_fab cycle %s",
+             counts_text(fall_bins), counts_text(phase_bins));
+    $display("irq rose at most %0d clk_fab edges after the frame's last pixel", irq_latency);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -177,6 +221,7 @@ module dof_engine_frames_tb;
       fail($sformatf("output pixel at column %0d row %0d left twice in one frame", column, row));
     end else begin
       seen[row * WIDTH + column] = 1;
+      check_data(row * WIDTH + column, column, row);
     end
 
     out_index++;
@@ -184,7 +229,23 @@ module dof_engine_frames_tb;
       out_index = 0;
       clear_seen();
       frames_done++;
+      reference_known = 1;
       done_ns.push_back($realtime);
+      done_edges.push_back(fab_edge_ns == $realtime ? fab_edges - 1 : fab_edges);
+    end
+  endtask
+
+  task automatic check_data(input int position, input int column, input int row);
+    logic [47:0] data;
+
+    data = pix_out_data[47:0];
+    if ($isunknown(data)) begin
+      fail($sformatf("%s: output pixel at column %0d row %0d has data %h", stage, column, row, data));
+    end else if (!reference_known) begin
+      reference[position] = data;
+    end else if (data !== reference[position]) begin
+      fail($sformatf("%s: output pixel %0d of frame %0d, column %0d row %0d, is %h, %h in the first complete frame",
+                     stage, out_index, frames_done + 1, column, row, data, reference[position]));
     end
   endtask
 
@@ -243,6 +304,7 @@ module dof_engine_frames_tb;
     @(posedge clk_fab);
     if (address == REG_IRQ_STATUS && value[0]) begin
       irq_clear_ns = $realtime;
+      irq_clear_edge = fab_edge_ns == $realtime ? fab_edges : fab_edges + 1;
     end
     if (address == REG_IRQ_ENABLE) begin
       irq_enabled = value[0];
@@ -325,6 +387,79 @@ module dof_engine_frames_tb;
     end
   endtask
 
+  // irq in every clk_fab cycle. The event of a frame completing after edge k arrives at one of the
+  // edges k + 1 to k + IRQ_CYCLES, and a clear at edge c leaves the bit set by an event at c or later.
+  always @(posedge clk_fab) begin
+    fab_edges++;
+    fab_edge_ns = $realtime;
+    fab_reset_seen = !rst_fab_n;
+  end
+
+  always @(negedge clk_fab) begin
+    if (irq_watch) begin
+      watch_irq();
+    end
+  end
+
+  task automatic irq_fault(input string message);
+    if (!irq_wrong) begin
+      fail($sformatf("%s: %s", stage, message));
+    end
+    irq_wrong = 1;
+  endtask
+
+  task automatic watch_irq;
+    real certain_ns;
+    real fall_ns;
+    bit  must_set;
+    bit  may_set;
+    int  last;
+
+    // rst_fab_n may have fallen at this same falling edge, and it takes effect only at the next rising one
+    fall_ns = fabric_fall_ns < fab_edge_ns ? fabric_fall_ns : fabric_fall_before_ns;
+    certain_ns = fabric_rise_ns + COUNT_CYCLES * fab_ns;
+    must_set = 0;
+    may_set = 0;
+    for (int i = done_ns.size() - 1; i >= 0; i--) begin
+      if (done_ns[i] <= fall_ns || done_edges[i] + IRQ_CYCLES < irq_clear_edge) begin
+        break;
+      end
+      if (done_edges[i] < fab_edges) begin
+        may_set = 1;
+      end
+      if (done_ns[i] > certain_ns && done_edges[i] + 1 >= irq_clear_edge &&
+          done_edges[i] + IRQ_CYCLES <= fab_edges) begin
+        must_set = 1;
+      end
+    end
+
+    if ($isunknown(irq)) begin
+      irq_fault($sformatf("irq is %b", irq));
+    end else if (fab_reset_seen) begin
+      if (irq) begin
+        irq_fault("irq is 1 with rst_fab_n low");
+      end else begin
+        irq_wrong = 0;
+      end
+    end else if (irq && !(may_set && irq_enabled)) begin
+      irq_fault(irq_enabled ? "irq is 1 with no frame completed since IRQ_STATUS was cleared"
+                            : "irq is 1 with IRQ_ENABLE 0");
+    end else if (!irq && must_set && irq_enabled) begin
+      irq_fault($sformatf("irq is 0 %0d clk_fab edges after a counted frame completed", IRQ_CYCLES));
+    end else begin
+      irq_wrong = 0;
+    end
+
+    if (irq === 1'b1 && !irq_before && enabled_before && done_edges.size() > 0) begin
+      last = fab_edges - done_edges[done_edges.size() - 1];
+      if (last <= 2 * IRQ_CYCLES && last > irq_latency) begin
+        irq_latency = last;
+      end
+    end
+    irq_before = irq === 1'b1;
+    enabled_before = irq_enabled;
+  endtask
+
   task automatic clear_irq(input string what);
     logic [31:0] status;
     bus_write(REG_IRQ_STATUS, 32'd1);
@@ -377,27 +512,73 @@ module dof_engine_frames_tb;
     end
   endtask
 
-  // rst_pix_n falls a fraction of a period after the current edge and stays low over the given
-  // number of edges, or over none
-  task automatic pixel_reset(input real fall, input int cycles);
+  // seeded xorshift
+  function automatic real random_unit;
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    random_unit = real'(random_state) / 4294967296.0;
+  endfunction
+
+  // irrational steps from a seeded start spread the trials evenly over the cycle, clear of the edges
+  function automatic real spread(input real start, input real step, input int k);
+    real x;
+    x = start + step * real'(k);
+    spread = EDGE_MARGIN + (1.0 - 2.0 * EDGE_MARGIN) * (x - $floor(x));
+  endfunction
+
+  // clk_fab moves by a seeded fraction of its period, spread over four cycles so that each cycle stays
+  // within 100 to 400 MHz: later at the faster clocks, earlier at the slower ones. The bus must be idle,
+  // since a shortened low phase would put the read sample past the edge.
+  task automatic move_fabric_phase;
+    real offset;
+    offset = random_unit() * fab_ns;
+    fab_move = fab_ns * 1.25 <= 10.0 ? offset : offset - fab_ns;
+    fab_move_cycles = 4;
+    wait (fab_move_cycles == 0);
+  endtask
+
+  // rst_pix_n falls a fraction of a period after the current edge. With cycles 0 it rises before
+  // the next edge, at the fraction rise; otherwise it stays low over that many edges and rises
+  // the fraction rise after the last.
+  task automatic pixel_reset(input real fall, input int cycles, input real rise);
     #(fall * pix_ns);
     rst_pix_n = 1'b0;
+    reset_fab_phase = ($realtime - fab_edge_ns) / fab_ns;
+    fall_bins[int'($floor(fall * 8.0))]++;
+    phase_bins[reset_fab_phase >= 1.0 ? 7 : int'($floor(reset_fab_phase * 8.0))]++;
     pix_in_valid = 1'b0;
     in_index = 0;
     out_index = 0;
     clear_seen();
     if (cycles == 0) begin
-      #(SHORT_PULSE * pix_ns);
+      #((rise - fall) * pix_ns);
     end else begin
       repeat (cycles) @(posedge clk_pix);
-      #(0.5 * pix_ns);
+      #(rise * pix_ns);
     end
     rst_pix_n = 1'b1;
   endtask
 
+  // a pulse between two edges falls in the first part of the cycle so that it has room to last
+  task automatic random_reset(input int cycles);
+    real fall;
+    real rise;
+    fall = EDGE_MARGIN + (1.0 - 2.0 * EDGE_MARGIN) * random_unit();
+    if (cycles == 0) begin
+      fall = EDGE_MARGIN + 0.6 * (fall - EDGE_MARGIN);
+      rise = fall + EDGE_MARGIN + (1.0 - 3.0 * EDGE_MARGIN - fall) * random_unit();
+    end else begin
+      rise = EDGE_MARGIN + (1.0 - 2.0 * EDGE_MARGIN) * random_unit();
+    end
+    pixel_reset(fall, cycles, rise);
+  endtask
+
   task automatic idle_reset(input int cycles, input string what);
+    stage = what;
+    move_fabric_phase();
     @(posedge clk_pix);
-    pixel_reset(0.3, cycles);
+    random_reset(cycles);
     settle();
     check_counts(what);
   endtask
@@ -410,6 +591,7 @@ module dof_engine_frames_tb;
     @(negedge clk_fab);
     rst_fab_n = 1'b0;
     bus_idle();
+    fabric_fall_before_ns = fabric_fall_ns;
     fabric_fall_ns = $realtime;
     for (int c = 1; c <= last; c++) begin
       @(negedge clk_fab);
@@ -422,6 +604,7 @@ module dof_engine_frames_tb;
         offset_known = 0;
         irq_enabled = 0;
         irq_clear_ns = 0.0;
+        irq_clear_edge = 0;
       end
       if (c == release_after) begin
         hold_last = 0;
@@ -453,14 +636,18 @@ module dof_engine_frames_tb;
     clear_seen();
     irq_enabled = 0;
     irq_clear_ns = 0.0;
+    irq_clear_edge = 0;
+    irq_wrong = 0;
     offset_known = 0;
     frames_offset = 0;
     fabric_fall_ns = $realtime;
+    fabric_fall_before_ns = $realtime;
 
     repeat (8) @(negedge clk_fab);
     $asserton;
     rst_fab_n = 1'b1;
     fabric_rise_ns = $realtime;
+    irq_watch = 1;
     @(posedge clk_pix);
     #(0.3 * pix_ns);
     rst_pix_n = 1'b1;
@@ -484,7 +671,8 @@ module dof_engine_frames_tb;
   endtask
 
   // frames stream back to back, and rst_pix_n falls d edges after the edge of a frame's last output
-  // pixel, low over 1 to 40 edges or, where the length is 0, for part of one cycle between two edges
+  // pixel, low over 1 to 40 edges or, where the length is 0, for part of one cycle between two edges.
+  // A reset over one edge that falls late and rises early is shorter than a cycle too.
   function automatic int reset_cycles(input int spacing);
     case (spacing)
       0: reset_cycles = 1;    1: reset_cycles = 40;   2: reset_cycles = 2;
@@ -497,38 +685,34 @@ module dof_engine_frames_tb;
     endcase
   endfunction
 
-  function automatic real reset_fall(input int spacing);
-    case (spacing % 4)
-      0: reset_fall = 0.25;
-      1: reset_fall = 0.5;
-      2: reset_fall = 0.75;
-      default: reset_fall = 0.4;
-    endcase
-    if (reset_cycles(spacing) == 0 && reset_fall > 0.5) begin
-      reset_fall = 0.5;
-    end
-  endfunction
-
   task automatic spacing_trials;
     string what;
     int target;
+    real fall;
+    real rise;
 
     frames_to_send = 1 << 20;
     for (int d = 0; d < SPACINGS; d++) begin
+      fall = spread(fall_start, FALL_STEP, d);
       if (reset_cycles(d) == 0) begin
-        what = $sformatf("spacing %0d, reset of %0.2f clk_pix cycles between edges, falling %0.2f after the edge",
-                         d, SHORT_PULSE, reset_fall(d));
+        fall = EDGE_MARGIN + 0.6 * (fall - EDGE_MARGIN);
+        rise = fall + EDGE_MARGIN + (1.0 - 3.0 * EDGE_MARGIN - fall) * random_unit();
+        what = $sformatf("spacing %0d, reset between edges from %0.3f to %0.3f of the clk_pix cycle",
+                         d, fall, rise);
       end else begin
-        what = $sformatf("spacing %0d, reset over %0d clk_pix edges, falling %0.2f after the edge",
-                         d, reset_cycles(d), reset_fall(d));
+        rise = spread(rise_start, RISE_STEP, d);
+        what = $sformatf("spacing %0d, reset over %0d clk_pix edges, falling %0.3f after the edge and rising %0.3f after the last",
+                         d, reset_cycles(d), fall, rise);
       end
+      move_fabric_phase();
       target = frames_done + 1;
       wait_frames(target, what);
       if ($realtime != done_ns[done_ns.size() - 1]) begin
         fail($sformatf("%s: the bench missed the edge of the last pixel", what));
       end
       repeat (d) @(posedge clk_pix);
-      pixel_reset(reset_fall(d), reset_cycles(d));
+      pixel_reset(fall, reset_cycles(d), rise);
+      what = $sformatf("%s, %0.3f of the clk_fab cycle", what, reset_fab_phase);
       settle();
       check_counts(what);
       clear_irq(what);
@@ -556,25 +740,28 @@ module dof_engine_frames_tb;
 
   // pixel resets in the middle of a frame
   task automatic dropped_frames;
+    move_fabric_phase();
     frames_to_send = 1;
     expect_within("input of a dropped frame", frame_ns());
     wait (in_index >= 100);
     expect_done();
-    pixel_reset(0.6, 3);
+    random_reset(3);
     settle();
     check_counts("reset after 100 input pixels");
 
+    move_fabric_phase();
     frames_to_send = 1;
     expect_within("output of a dropped frame", frame_ns());
     wait (out_index >= FRAME_PIXELS / 2);
     expect_done();
-    pixel_reset(0.2, 20);
+    random_reset(20);
     settle();
     check_counts("reset in the middle of the output");
 
+    move_fabric_phase();
     frames_to_send = 1;
     hold_last_pixel("reset with the last output pixel held");
-    pixel_reset(0.7, 1);
+    random_reset(1);
     hold_last = 0;
     settle();
     check_counts("reset with the last output pixel held");
@@ -658,14 +845,32 @@ module dof_engine_frames_tb;
     void'($value$plusargs("fab_ns_after=%f", fab_ns_after));
     checks = "all";
     void'($value$plusargs("checks=%s", checks));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0) begin
+      random_state = 32'h2545f491;
+    end
+    fall_start = random_unit();
+    rise_start = random_unit();
+    fab_start = random_unit() * fab_ns;
 
     error_count = 0;
     monitor_on = 0;
     stage = "bring-up";
     stage_deadline = 0.0;
     frames_done = 0;
+    reference_known = 0;
+    fab_edges = 0;
+    fab_edge_ns = 0.0;
+    fab_move = 0.0;
+    fab_move_cycles = 0;
+    irq_watch = 0;
+    irq_before = 0;
+    enabled_before = 0;
+    irq_latency = 0;
 
-    // the fabric clock starts out of phase with the pixel clock
+    // the fabric clock starts at a seeded offset from the pixel clock
     clk_pix = 1'b0;
     clk_fab = 1'b0;
     fork
@@ -676,9 +881,14 @@ module dof_engine_frames_tb;
         clk_pix = 1'b0;
       end
       begin
-        #0.37;
+        #(fab_start);
         forever begin
-          #(fab_ns - $floor(fab_ns * 500.0 + 0.5) / 1000.0);
+          if (fab_move_cycles > 0) begin
+            #(fab_ns - $floor(fab_ns * 500.0 + 0.5) / 1000.0 + fab_move / 4.0);
+            fab_move_cycles--;
+          end else begin
+            #(fab_ns - $floor(fab_ns * 500.0 + 0.5) / 1000.0);
+          end
           clk_fab = 1'b1;
           #($floor(fab_ns * 500.0 + 0.5) / 1000.0);
           clk_fab = 1'b0;
@@ -689,6 +899,7 @@ module dof_engine_frames_tb;
     // a second pass, after both resets, runs the checks at another clk_fab period
     for (int pass = 0; pass < (fab_ns_after > 0.0 ? 2 : 1); pass++) begin
       if (pass == 1) begin
+        irq_watch = 0;
         monitor_on = 0;
         rst_pix_n = 1'b0;
         rst_fab_n = 1'b0;
