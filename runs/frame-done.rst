@@ -143,3 +143,54 @@ so both steps failed. With that fixed, the same two reports read:
 
 The release run was not repeated with the fixed script. The hand-off set of
 this layout was not built.
+
+Extra bench after release 2.0
+=============================
+
+After release 2.0 the extra bench was widened where the earlier version left
+gaps, and the interface now states the latency of the frame-done event (six
+``clk_fab`` cycles, section *Registers*). Before every trial ``clk_fab`` moves
+by a seeded fraction of its period, spread over four cycles that stay within
+100 to 400 MHz. The pixel reset's fall and rise are spread over the
+``clk_pix`` cycle, 5% clear of its edges, and pulses between two edges last
+0.05 to 0.9 of a cycle. ``irq`` is checked in every ``clk_fab`` cycle against
+the register state that the bench expects: 0 in a fabric reset, never 1 with no
+frame to set it, and 1 by the sixth edge after a counted frame. Every output
+pixel must equal the first complete frame's at its position, since each frame
+carries the same input. This is a consistency check and not a model.
+
+Each run was built and run alone in the sign-off's simulator, with the
+sign-off's period argument. Five mutated copies of the RTL were made for the
+new checks. The earlier bench passes all five.
+
+=====================================  =========  ===========  ====  ====  ====  ====  ====
+run                                    time       before fix   m1    m2    m3    m4    m5
+=====================================  =========  ===========  ====  ====  ====  ====  ====
+spacing, ``clk_fab`` 400 MHz           11.0 s     27           1     10    21    pass  3
+spacing, ``clk_fab`` 100 MHz           9.7 s      60 (cap)     1     10    8     pass  3
+spacing, 100 MHz, ``clk_pix`` 1.5 GHz  11.4 s     60 (cap)     1     10    10    pass  3
+idle, mid-frame and fabric resets      10.2 s     6            pass  10    7     16    pass
+=====================================  =========  ===========  ====  ====  ====  ====  ====
+
+The copies are: m1, one pixel bit flipped in the first frame after the third
+pixel reset; m2, a bit flipped in ten early pixels of the first frame after the
+fifth; m3, ``irq`` held low for three cycles after ``IRQ_STATUS`` rises; m4, an
+``irq`` pulse when the pixel side comes alive after a reset, with no event;
+m5, the event lost when the reset falls in the last fifth of a ``clk_pix``
+cycle, which the earlier bench's fixed fractions (0.75 at most) never reached.
+The figures are error counts, and a run stops at the bench's cap of 60. The
+event reached ``irq`` at most five edges after the frame's last pixel at
+400 MHz and four at 100 MHz in these runs, and five and four in two further
+runs, at 400 MHz with ``clk_pix`` at 1.5 GHz and at 250 MHz.
+The top's function checks (``--only lock,design,bench,mutants,coverage``) pass
+on the new bench with line and branch coverage at 100% and mutants at 96.7%
+and 95%, with the two survivors of run T40.
+
+What it still can't see: an error that repeats in every frame, or stale data
+equal to fresh data, since the frames are alike; with ``RINGS`` 0 the blur
+arithmetic is barely used (the locked benches check values against the
+model). A false ``irq`` at a pixel reset is seen only by the last run, since
+in the spacing runs ``IRQ_STATUS`` is already set by the frame before the
+reset. The seeds are fixed, so each run covers the same points every time.
+Run alone in the simulator, a failing run exits with status 0, since the bench
+reports a miss by a printed line; the sign-off judges the printed lines.

@@ -37,6 +37,16 @@ levels from a clean clone of commit 63a782c, which changes no build input
 after 75aee14, ran their sign-off, release bars and hand-off sets, and gave
 the same layouts and figures (run record *Release 2.0*).
 
+After release 2.0, head states the frame-done latency in the interface (six
+`clk_fab` cycles, section *Registers*) and widens the extra bench
+`tests/frames/` (commits 05326d1 and f2f5434): `clk_fab` phases and reset
+edges spread over both cycles, `irq` checked in every cycle, and the output
+pixels of every frame compared with the first. No layout input changed. The
+top's function checks (`--only lock,design,bench,mutants,coverage`) passed on
+head with the same coverage, mutant score and survivors, and the full
+sign-off of head was not run (run record *Frame done across the resets*,
+section *Extra bench after release 2.0*).
+
 | release | commit | what changed | why | `dof_stripe` | `dof_engine` |
 |---|---|---|---|---|---|
 | 1.0 | 4d2ae69 | first release: both levels to GDS, full sign-off, flat timing and flat port check, hand-off sets | a build of both levels that rebuilds from one commit, with every check run and every miss listed | SIGNOFF PASS; release bars PASS (run P20) | SIGNOFF OPEN on ir; release bars FAIL on ir alone (run T23) |
@@ -358,11 +368,17 @@ its own.
 - The engine bench's time is a wall-clock figure and depends on the load of
   the machine: 28.2 s in run T40, 37.5 s in run T39 and 25.1 s in run T38,
   against the bound of 40 s.
-- The extra bench `tests/frames/` takes 10 to 11.5 s a run in the sign-off's
+- The extra bench `tests/frames/` takes 9.7 to 11.4 s a run in the sign-off's
   simulator, twice what was aimed at, since each of its 21 spacings needs a
-  whole frame from an empty engine. It places the resets at one clock phase
-  and at four fractions of the cycle, checks output positions but not pixel
-  values, and reads `irq` at each register read, not in every cycle.
+  whole frame from an empty engine. Its pixel check compares every frame with
+  the first, which carries the same input, so an error that repeats in every
+  frame is not seen, and with `RINGS` 0 the blur arithmetic is barely used
+  there. A false `irq` at a pixel reset is seen only by its last run. Its
+  seeds are fixed, so each run covers the same phases every time. At 400 MHz
+  the event reaches `irq` five `clk_fab` edges after the frame's last pixel,
+  one cycle inside the six that the interface states. Run alone in the
+  simulator, a failing run exits with status 0; the sign-off judges its
+  printed lines.
 - A frame that completes while `rst_fab_n` is low, or within four `clk_fab`
   cycles after it rises, may or may not be counted (interface, *Resets*; the
   latest uncounted completion seen was 2.25 cycles after the release), and
