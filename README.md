@@ -189,9 +189,9 @@ runs, are listed in `tools/README.rst`.
 CI runs on every landing and aims at 30 minutes. Its steps run side by side
 with fixed core counts, and each leaves a log in `build/ci`. Its flows run at
 the sign-off's 8 threads, so that CI builds the signed-off layouts. On a clean
-clone of commit 849e189 with an empty HOME, `.ci/run` passed all 17 steps with
-no listed miss in 23 minutes, 20 of them in the top's function check, whose
-mutants now run the extra bench too. The route steps read +18.0 ps setup and
+clone of commit fb77d99 with an empty HOME, `.ci/run` passed all 17 steps with
+no listed miss in 25 minutes, 22 of them in the top's function check, whose
+mutants run the extra bench too. The route steps read +18.0 ps setup and
 +6.3 ps hold at the top and +22.8 and +12.0 ps in the partition.
 
 | step | check |
