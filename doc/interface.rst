@@ -235,8 +235,7 @@ the first ``in_eol`` of a frame and the height from ``in_eof``. ``in_ready`` and
 the boundary is cleared, and stay 0 while the partition is in reset. ``cfg_max_rings`` must not
 change while ``status_busy`` is 1. ``status_busy`` is 1 from the first ``clk_pix``
 edge after the one that takes a frame's first pixel until the first edge after
-the one at which its last output pixel leaves ``out_*``, and stays 1 while
-another frame is in the partition.
+the one at which its last output pixel leaves ``out_*``, and 0 at other times.
 
 The output of a stripe frame is the ``Ws * H`` core pixels in raster order, the
 last with ``out_eof`` set.
