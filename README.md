@@ -41,7 +41,9 @@ After release 2.0, head states the frame-done latency in the interface (six
 `clk_fab` cycles, section *Registers*) and widens the extra bench
 `tests/frames/` (commits 05326d1 and f2f5434): `clk_fab` phases and reset
 edges spread over both cycles, `irq` checked in every cycle, and the output
-pixels of every frame compared with the first. No layout input changed. The
+pixels of every frame compared with the first. The interface's section
+*Partition* states that the partition's `status_busy` is 0 outside each
+frame's span (commit f509252). No layout input changed. The
 top's function checks (`--only lock,design,bench,mutants,coverage`) passed on
 head with the same coverage, mutant score and survivors, and the full
 sign-off of head was not run (run record *Frame done across the resets*,
